@@ -1,0 +1,506 @@
+Implied price enumerator: specification
+=======================================
+
+The implied price enumerator ``ipe`` keeps the top of book of up to 256
+futures instruments (outrights and calendar spreads). On each book update
+it prices every implied order that the updated instrument reaches through
+one or two spread legs, keeps the best candidate of each reached target
+for that update, and sends every improvement to order entry. Book updates
+and configuration arrive on one 96-bit valid/ready link from the book
+builder on the west side. Implied quotes and configuration acknowledgements
+leave on one 96-bit valid/ready link to order entry on the east side, in
+the order-entry clock domain.
+
+The block is one flat level on ASAP7 with the metal stack cut at M7. It
+runs at 805.664 MHz (``clk``), with the order-entry side at 644.531 MHz
+(``oe_clk``), and holds ``LANES`` + 2 SRAM macros of 256 words by 128
+bits. Ports, formats and handshakes are given in the interface
+description. This document gives the function, the pipeline, the units
+and their boundaries, the clocking and resets, and the derived sizes.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 6 (4, 6, 7 or 8 allowed)
+     - paths priced per cycle, one price table copy each
+   * - ``SCAN_CHAINS``
+     - 40
+     - scan chain ports, at most 480 flops a chain
+   * - instruments
+     - 256
+     - table depth
+   * - path slots
+     - 72
+     - 8 hop-one and 64 hop-two paths an update
+   * - ranking slots
+     - 72
+     - distinct targets of one update
+   * - quote queue
+     - 8 x ``LANES`` entries
+     - core-side egress buffer, also the number of credits
+   * - asynchronous FIFO
+     - 8 entries
+     - the only data crossing
+   * - ``FIFO_CAP``
+     - 3
+     - FIFO occupancy up to which queued quotes are moved in
+
+``LANES`` is 5 in no configuration, because a neighbour group of eight
+paths could then span three issue cycles.
+
+Prices, quantities and edges
+----------------------------
+
+Prices are 24-bit two's complement ticks and quantities 16-bit unsigned.
+A side whose quantity is zero is empty, and its price is then of no
+meaning. Each instrument X has eight edge slots. An edge at X says that
+target T is implied from a running value R and a leg L:
+
+* implied bid of T = rr x (R bid, or minus R ask if the running sign is
+  negative) + lr x (L bid, or minus L ask if the leg sign is negative)
+* implied ask of T = rr x (R ask, or minus R bid if the running sign is
+  negative) + lr x (L ask, or minus L bid if the leg sign is negative)
+
+Here rr and lr are the running and leg ratios, 1 to 4. The quantity of
+each term is the quantity of the side that the term uses, divided by the
+term's ratio and rounded down. The implied quantity of a side is the
+smaller of its two term quantities. A side is empty when a side that it
+uses is empty, when a term quantity is zero after the division, or when
+the sum lies outside the 24-bit range (-8,388,608 to 8,388,607). The sum
+is formed on 27 bits, so no intermediate value wraps.
+
+For a hop-one path R is the update itself. For a hop-two path R is the
+hop-one result at the intermediate target, with its quantities, as the
+lane computed it. An empty hop-one side makes the hop-two sides that use
+it empty.
+
+As an example, the spread S = A - 2B, updated through B, is an edge at B
+with target S, leg A, running sign negative, running ratio 2, leg sign
+positive and leg ratio 1. With A bid 200 for 50 lots and B offered at 48
+for 10 lots, the implied S bid is 200 - 2 x 48 = 104 for min(50, 10 / 2)
+= 5 lots.
+
+Paths, schedule and pruning
+---------------------------
+
+An update of instrument U reads U's eight edges. Path slots 0 to 7 are
+the hop-one paths, one for each edge of U. Neighbour k is the target of
+U's edge k. Path slots 8 + 8k to 15 + 8k are the hop-two paths through
+neighbour k, one for each edge of neighbour k, with the hop-one result of
+slot k as their running value.
+
+Slot s is priced by lane s mod ``LANES``. A hop-one slot s is issued in
+issue cycle floor(s / ``LANES``) and a hop-two slot in issue cycle
+floor(s / ``LANES``) + 2. The offset of two cycles puts every hop-one
+result into the hop-one store before a hop-two path reads it. An update
+therefore spans floor(71 / ``LANES``) + 3 issue cycles: 14 at six lanes,
+20 at four. The slot positions are fixed, so invalid, pruned and killed
+paths keep their places and every neighbour group spans at most two
+consecutive issue cycles.
+
+A path takes part (is live) when its edge is valid and it is not pruned.
+A path is pruned when its target is U, when its leg is U, or, for a
+hop-two path, when its target is its own intermediate target. All eight
+paths of neighbour k are dead when hop-one path k is invalid, pruned or
+killed as a duplicate.
+
+Duplicate check
+---------------
+
+Two live paths of one update are duplicates when they lie in the same
+group (the hop-one group, or the group of one neighbour) and their edges
+are equal in target, leg, both signs and both ratios. Of two duplicates
+the one with the higher path slot is killed. The check compares each
+issued path with the live paths of the same issue cycle and of the
+previous issue cycle of the same update, which covers every group. The
+kill reaches the lane in the cycle after issue, before the lane result is
+registered, so no duplicate reaches ranking. A killed hop-one path also
+kills its neighbour's group.
+
+Ranking
+-------
+
+The frontier gives every distinct target of an update a ranking slot, 0
+to 71, in the order in which the targets are first issued, and marks the
+first live path of each ranking slot. Ranking keeps, for each ranking
+slot, a bid price and an ask price, each with a flag that marks it empty.
+
+The live candidates of one issue cycle that share a ranking slot are
+merged first into the one of the lowest lane: the merged bid is the
+highest non-empty bid (the lowest lane wins a tie, with its quantity),
+and the merged ask the lowest non-empty ask. The merged candidate is
+first when any of its parts is.
+
+A candidate side improves its slot when it is not empty and the kept side
+is empty or has a worse price (a lower bid, a higher ask). Equal prices
+are not improvements. On the first candidate of a slot the kept sides are
+taken as empty. An improved side replaces the kept side. Each candidate
+that improves at least one side makes one quote, which carries the target,
+the improved sides with their prices and quantities, and the update tag.
+A side that did not improve has price 0 and quantity 0 in the quote.
+Quotes of one issue cycle are in lane order, and issue cycles are ranked
+in issue order.
+
+Egress, lead quotes and credits
+-------------------------------
+
+Ranking writes up to ``LANES`` quotes a cycle into the quote queue, which
+moves one entry a cycle into the asynchronous FIFO. The first quote of
+each update is its lead quote. The lead quote is written into the FIFO
+straight from ranking, ahead of the queue, whenever the FIFO is not full;
+otherwise it waits in the lead register. A quote is a lead only while the
+lead register is empty, else it takes the queue like any other. Queued
+quotes are moved into the FIFO only while the FIFO, as counted on the
+write side, holds fewer than ``FIFO_CAP`` entries. The lead quote of an
+update therefore waits behind at most ``FIFO_CAP`` quotes in the FIFO and
+one in the output register, whatever is queued in the core.
+
+A lead quote can thus leave ahead of quotes and acknowledgements of
+earlier updates that are still queued. Quotes carry their update tag, so
+order entry can tell them apart. No other reordering happens: within one
+update quotes leave in ranking order, and an acknowledgement leaves after
+every quote that was priced with the old edge.
+
+The quote queue holds 8 x ``LANES`` entries, and the same number of
+credits guards it. A live path takes a credit at issue. Ranking returns
+the credit of every path that it ranks, killed and merged ones included,
+and the quote that a path makes takes a credit until it leaves the queue
+or the lead register. An acknowledgement takes a credit while it is
+queued. The frontier issues a cycle only while at least ``LANES`` credits
+are free, and otherwise pauses the whole issue schedule of the update.
+No quote is ever dropped for lack of room, and no lane stalls.
+
+Admission and configuration
+---------------------------
+
+The ingress holds two words in a skid register and presents them in link
+order. A book update is handed to the frontier when the price tables are
+free for its write cycle, that is, in the last issue cycle of the update
+before it at the earliest, and when no edge write is in progress. An
+update thus occupies the tables for one write cycle and floor(71 /
+``LANES``) + 3 issue cycles, 15 cycles at six lanes against the
+required interval of ceil(72 / ``LANES``) + 4 = 16, and 21 at four lanes
+against 22. Admission does not wait for credits or for the egress.
+
+An edge write is taken when the previous update's last candidate has been
+ranked, when the acknowledgement of the previous edge write has left the
+block, and when the order-entry domain is not in reset. The configuration
+unit reads the adjacency word that holds the edge slot, replaces the
+32-bit edge, writes the word back and passes the acknowledgement to the
+egress. Only one edge write is outstanding at a time. Its acknowledgement
+is kept in a core register until the order-entry side reports, across the
+crossing, that it has been transferred. If the order-entry domain is reset
+before that report, the acknowledgement is sent again after the reset, so
+order entry can see an acknowledgement twice and tells a repeat by its
+config tag.
+
+Words of any kind other than 1 and 2 are taken from the link and
+dropped.
+
+Pipeline
+--------
+
+Cycle 0 is the edge at which the link transfer of a book update happens.
+With an idle engine the update moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - 0
+     - ingress
+     - ``in_data`` registered
+   * - 1
+     - ingress, frontier
+     - hand-off: book write to every lane table, adjacency read of U
+   * - 2
+     - frontier
+     - issue cycle 0: edges, pruning, ranking slots, leg reads; paths
+       registered
+   * - 3
+     - lanes, duplicate check
+     - leg data, implied sums and minima; kill; lane results registered,
+       hop-one store written
+   * - 4
+     - ranking
+     - merge of candidates with one ranking slot
+   * - 5
+     - ranking
+     - slot compare and update; quotes registered
+   * - 6
+     - egress
+     - queue write, or lead quote written into the FIFO
+   * - 7 to 12
+     - asynchronous FIFO
+     - two ``oe_clk`` synchronizer stages, read into the output
+       register, transfer
+
+The adjacency words of neighbour k are read in the issue cycle before its
+group starts, and held for the two issue cycles that the group spans. The
+adjacency tables take one read a cycle, so no two groups start in one
+issue cycle for any allowed ``LANES``.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` clocks every register but the FIFO's read side, the output
+register and their synchronizers, which run on ``oe_clk``. The two clocks
+are asynchronous. The FIFO is the only data crossing: its storage is
+written on ``clk`` and read under a synchronized pointer, and its Gray
+pointers cross through two-stage synchronizers. A toggle from the
+order-entry side that reports a transferred acknowledgement crosses the
+same way.
+
+Each reset is active low and asserts asynchronously. In its own domain a
+reset synchronizer asserts at once and releases after two clock edges,
+and its output is the synchronous reset of every register of the domain.
+The same output gates ``in_ready`` (core) and ``out_valid``
+(order-entry) low at once, so that no port accepts or offers a transfer
+while the logic behind it is in reset. Each reset also reaches the other
+domain, through a reset synchronizer followed by two plain flops, so that
+it asserts there synchronously to the running clock and never upsets
+registers in their setup window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain
+     - order-entry domain
+   * - ``rst_n`` asserted
+     - ``in_ready`` low at once; every register reset; the quote queue,
+       the lead register and the acknowledgement register emptied; after
+       release every table is cleared (256 cycles) with ``in_ready`` low
+     - within two ``oe_clk`` edges the FIFO read side is emptied; a quote
+       already in the output register is still offered until taken
+   * - ``oe_rst_n`` asserted
+     - within two ``clk`` edges the queue, the lead register and the FIFO
+       write side are emptied; book updates are still accepted and their
+       quotes dropped; edge writes are held at the ingress; a pending
+       acknowledgement is kept and queued again after release
+     - ``out_valid`` low at once; every register reset
+
+The FIFO write pointer is reset four ``clk`` cycles after ``rst_n``
+asserts, after the read side has stopped reading, so that the read side
+never samples a pointer in mid-jump. The minimum reset lengths cover the
+synchronizers, this delay and the pointer synchronizers of the other
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - derived from
+   * - ``rst_n``
+     - 8 ``clk`` periods (9.93 ns)
+     - two ``oe_clk`` edges to reach the read side, four ``clk`` cycles to
+       the write pointer reset, two ``oe_clk`` edges for the pointer to
+       settle there
+   * - ``oe_rst_n``
+     - 8 ``oe_clk`` periods (12.41 ns)
+     - four ``clk`` edges to reach the write side, two ``oe_clk`` edges for
+       the reset write pointer to settle at the read side
+
+At power-up both resets are asserted together.
+
+Scan and clock gating
+---------------------
+
+Every register bank of four bits or more with an enable is clocked
+through ``ipe_clock_gate``, an ICG cell whose test enable is ``scan_en``.
+A gated bank with a synchronous reset opens its gate during reset. Control
+registers have synchronous resets, while data registers that a valid bit
+qualifies have none. Registers use synchronous
+resets from the synchronizer outputs, so every flop but the eight of the
+async-clear pairs of the four reset synchronizers can be a scan flop. In
+``test_mode`` the reset synchronizers pass their reset input straight
+through. Chains hold one clock domain each, at most 480 flops, and none
+ends on a synchronizer's first stage. The RTL has the ports
+``scan_in`` and ``scan_out``, with ``scan_out`` tied low until the chains
+are stitched after the first global placement.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingress
+     - ``ipe_ingress``
+     - skid register, decode, admission, book write to every price
+       table, power-up table clear
+   * - configuration
+     - ``ipe_config``
+     - edge write as read-modify-write of one adjacency word,
+       acknowledgement
+   * - frontier
+     - ``ipe_frontier``
+     - adjacency reads, pruning, ranking slot assignment, issue schedule,
+       hop-one store
+   * - duplicate check
+     - ``ipe_dedup``
+     - kill of duplicate paths
+   * - lane
+     - ``ipe_lane``
+     - price table, leg read, running value select, implied sums and
+       minima
+   * - ranking
+     - ``ipe_ranking``
+     - merge, per-slot compare, quotes
+   * - egress
+     - ``ipe_egress``
+     - quote queue, lead register, acknowledgement register, credits,
+       FIFO feed
+   * - FIFO
+     - ``ipe_async_fifo``
+     - storage, Gray pointers, synchronizers, output register
+   * - wrappers
+     - ``ipe_sram_256x128``, ``ipe_clock_gate``, ``ipe_sync``,
+       ``ipe_reset_sync``
+     - macro, ICG cell, synchronizers
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+All signals below are on ``clk`` unless stated. Per-lane buses are packed
+with lane 0 in the least significant bits. A book is 80 bits: bid price,
+bid quantity, ask price and ask quantity, most significant first, the
+upper 80 bits of a price table word. An edge is carried as its 22 field
+bits (target, leg, running sign, leg sign, running ratio minus one, leg
+ratio minus one, in edge word order).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - timing
+   * - top
+     - every unit
+     - ``reset`` (core, synchronous, active high), ``peer_reset`` (the
+       order-entry domain in reset, seen in the core), ``scan_en``
+     - ``reset`` asserts asynchronously, ``peer_reset`` synchronously
+   * - configuration
+     - frontier, ingress
+     - ``config_busy``
+     - from the hand-off of an edge write until its write-back
+   * - ingress
+     - frontier
+     - ``update_valid``, ``update_ready``, ``update_instrument`` [7:0],
+       ``update_book`` [79:0], ``update_tag`` [3:0]
+     - hand-off in a cycle with both valid and ready
+   * - ingress
+     - lanes
+     - ``book_write_enable``, ``book_write_address`` [7:0],
+       ``book_write_data`` [127:0]
+     - in the hand-off cycle, and for every address during the clear
+   * - ingress
+     - top
+     - ``clear_active``, ``clear_address`` [7:0]
+     - adjacency clear, the same cycles
+   * - ingress
+     - configuration
+     - ``config_valid``, ``config_ready``, ``config_word`` [95:0]
+     - hand-off in a cycle with both valid and ready
+   * - configuration
+     - adjacency tables
+     - ``config_active``, ``config_enable`` [1:0],
+       ``config_write_enable``, ``config_address`` [7:0],
+       ``config_write_data`` [127:0]
+     - owns the tables while ``config_active``
+   * - configuration
+     - egress
+     - ``ack_valid``, ``ack_word`` [95:0]
+     - one cycle, after the write-back
+   * - egress
+     - configuration
+     - ``ack_outstanding``
+     - from ``ack_valid`` until the transfer is reported
+   * - frontier
+     - adjacency tables
+     - ``adjacency_read``, ``adjacency_address`` [7:0]; data back
+       ``adjacency_data`` [255:0] (table 1 above table 0)
+     - data in the next cycle
+   * - frontier
+     - lanes
+     - ``leg_read`` [L], ``leg_address`` [8L]
+     - in the issue cycle, to the table inputs
+   * - frontier
+     - lanes, duplicate check
+     - ``path_live`` [L], ``path_group`` [4L] (0 hop-one, 1 + k
+       neighbour k), ``path_slot`` [7L], ``path_edge`` [22L],
+       ``path_rank_slot`` [7L], ``path_first`` [L], ``issue_valid``,
+       ``issue_first``, ``issue_last``, ``issue_tag`` [3:0],
+       ``issue_book`` [79:0] (the update's book)
+     - registered at the end of the issue cycle
+   * - frontier
+     - lanes
+     - ``hop_one_store`` [640] (entry k at bits 80k)
+     - entry k valid from the cycle after hop-one slot k's result
+   * - duplicate check
+     - lanes, frontier
+     - ``kill`` [L]
+     - in the cycle after issue, before the lane result register
+   * - lanes
+     - ranking, frontier
+     - ``cand_taken`` [L] (live at issue), ``cand_valid`` [L] (live and
+       not killed), ``cand_rank_slot`` [7L], ``cand_first`` [L],
+       ``cand_target`` [8L], ``cand_book`` [80L]
+     - registered, two cycles after issue
+   * - frontier
+     - ranking
+     - ``result_valid``, ``result_first``, ``result_last``,
+       ``result_tag`` [3:0]
+     - aligned with the lane results
+   * - ranking
+     - egress
+     - ``quote_valid`` [L], ``quote_lead`` [L], ``quote_data`` [96L],
+       ``ranked_count`` [3:0]
+     - registered; ``ranked_count`` is the number of taken paths ranked
+   * - ranking, frontier
+     - configuration
+     - ``engine_idle``
+     - no update is between hand-off and the ranking compare
+   * - frontier
+     - egress
+     - ``issue_count`` [3:0]
+     - live paths issued this cycle
+   * - egress
+     - frontier
+     - ``issue_allow``
+     - at least ``LANES`` credits free
+   * - egress
+     - FIFO
+     - ``fifo_write``, ``fifo_write_data`` [95:0]; back
+       ``fifo_count`` [3:0] (write side) and ``ack_done_toggle``
+       (synchronized)
+     - one write a cycle
+
+Floorplan and physical plan
+---------------------------
+
+The outline is a rectangle 1.5 times as wide as high, sized at RTL freeze
+so that the synthesized standard-cell area with scan flops, plus the macro
+area, is 50% of the core. The macros stand in one row along the south
+edge, the adjacency pair in the middle and half of the price tables on
+each side, as R0 or MY with their pin edges facing shared channels. The
+frontier and ranking sit above the adjacency pair, each lane in its
+channel and above its macro, the ingress at the west edge and the egress
+read side at the east edge. Routing uses M2 to M7. The power grid has M1
+and M2 rails, M5 straps over the core and the macros, and M6 and M7
+straps, with the block's supply pins on M7. The clock root is at the
+middle of the west edge.

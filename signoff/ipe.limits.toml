@@ -1,0 +1,56 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 5.0
+
+# core clock, 805.664 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.2412
+uncertainty_ns = [0.010, 0.040]
+
+# order-entry clock, 644.531 MHz
+[[timing.clock]]
+name = "oe_clk"
+modes = ["func"]
+period_ns = 1.5515
+uncertainty_ns = [0.010, 0.040]
+
+# scan shift, both clocks
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]
+
+# book builder
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# order entry
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+# sustained update rate at six lanes
+[[goal]]
+figure = "bench_update_interval_cycles"
+max = 16.0
+
+# first implied quote of a one-hop path
+[[goal]]
+figure = "bench_one_hop_latency_cycles"
+max = 15.0

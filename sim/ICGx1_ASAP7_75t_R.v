@@ -1,0 +1,20 @@
+// behavioural model of the kit's integrated clock gate, for the
+// project's own simulations: the enable is held while the clock is high
+module ICGx1_ASAP7_75t_R (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latched;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
