@@ -182,8 +182,9 @@ Admission and configuration
 
 The ingress holds two words in a skid register and presents them in link
 order. A book update is handed to the frontier when the price tables are
-free for its write cycle, that is, in the last issue cycle of the update
-before it at the earliest, and when no edge write is in progress. An
+free for its write cycle, that is, in the cycle after the last issue
+cycle of the update before it at the earliest, and when no edge write is
+in progress. An
 update thus occupies the tables for one write cycle and floor(71 /
 ``LANES``) + 3 issue cycles, 15 cycles at six lanes against the
 required interval of ceil(72 / ``LANES``) + 4 = 16, and 21 at four lanes
