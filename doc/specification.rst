@@ -127,9 +127,11 @@ kills its neighbour's group.
 Ranking
 -------
 
-The frontier gives every distinct target of an update a ranking slot, 0
-to 71, in the order in which the targets are first issued, and marks the
-first live path of each ranking slot. Ranking keeps, for each ranking
+The frontier gives every distinct target of an update a ranking slot,
+which is the path slot (0 to 71) of the target's first live path, and
+marks that path as the first of its ranking slot. Slot numbers rise in
+first-issue order but need not be dense, which saves the logic that would
+pack them. Ranking keeps, for each ranking
 slot, a bid price and an ask price, each with a flag that marks it empty.
 
 The live candidates of one issue cycle that share a ranking slot are
@@ -229,11 +231,10 @@ With an idle engine the update moves as follows.
        registered
    * - 3
      - lanes, duplicate check
-     - leg data, implied sums and minima; kill; lane results registered,
-       hop-one store written
+     - leg data, implied sums and minima; kill; lane results registered
    * - 4
-     - ranking
-     - merge of candidates with one ranking slot
+     - ranking, frontier
+     - merge of candidates with one ranking slot; hop-one store written
    * - 5
      - ranking
      - slot compare and update; quotes registered
@@ -421,7 +422,8 @@ ratio minus one, in edge word order).
      - adjacency tables
      - ``config_active``, ``config_enable`` [1:0],
        ``config_write_enable``, ``config_address`` [7:0],
-       ``config_write_data`` [127:0]
+       ``config_write_data`` [127:0]; data back ``adjacency_data``
+       [255:0]
      - owns the tables while ``config_active``
    * - configuration
      - egress
