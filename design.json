@@ -1,0 +1,56 @@
+{
+  "top": "ipe",
+  "files": [
+    "rtl/ipe_sram_256x128.v",
+    "rtl/ipe_clock_gate.v",
+    "rtl/ipe_sync.v",
+    "rtl/ipe_reset_sync.v",
+    "rtl/ipe_ingress.v",
+    "rtl/ipe_config.v",
+    "rtl/ipe_frontier.v",
+    "rtl/ipe_dedup.v",
+    "rtl/ipe_lane.v",
+    "rtl/ipe_ranking.v",
+    "rtl/ipe_egress.v",
+    "rtl/ipe_async_fifo.v",
+    "rtl/ipe.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.2412, "target_ns": 1.2412},
+    {"port": "oe_clk", "period_ns": 1.5515, "target_ns": 1.5515}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "oe_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ipe_tb",
+    "files": ["model/ipe_model.sv", "tb/ipe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=dense",
+      "+test=config",
+      "+test=algebra",
+      "+test=prune",
+      "+test=ranking",
+      "+test=egress",
+      "+test=heavy",
+      "+test=reset_core",
+      "+test=reset_oe",
+      "+test=reset_both",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ipe_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ipe_func.sdc"]},
+  "goal": {"figure": "bench_update_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
