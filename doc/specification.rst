@@ -174,8 +174,11 @@ The quote queue holds 8 x ``LANES`` entries, and the same number of
 credits guards it. A live path takes a credit at issue. Ranking returns
 the credit of every path that it ranks, killed and merged ones included,
 and the quote that a path makes takes a credit until it leaves the queue
-or the lead register. An acknowledgement takes a credit while it is
-queued. The frontier issues a cycle only while at least ``LANES`` credits
+or the lead register. An acknowledgement takes no queue entry. The egress
+notes the queue position behind the last quote queued before it and sends
+the acknowledgement from its own register when the queue reaches that
+position, so quotes of later updates can never pass it, whatever the
+credits. The frontier issues a cycle only while at least ``LANES`` credits
 are free, and otherwise pauses the whole issue schedule of the update.
 No quote is ever dropped for lack of room, and no lane stalls.
 
@@ -291,9 +294,12 @@ registers in their setup window.
        acknowledgement is kept and queued again after release
      - ``out_valid`` low at once; every register reset
 
-The FIFO write pointer is reset four ``clk`` cycles after ``rst_n``
-asserts, after the read side has stopped reading, so that the read side
-never samples a pointer in mid-jump. The minimum reset lengths cover the
+The FIFO write pointer is reset by the core reset only once that reset has
+been asserted for four ``clk`` cycles, after the read side has stopped
+reading, so that the read side never samples a pointer in mid-jump. It
+releases with the core reset. The read side also forgets, on the core
+reset, that its output register holds an acknowledgement, so that a stale
+acknowledgement taken after a core reset reports nothing. The minimum reset lengths cover the
 synchronizers, this delay and the pointer synchronizers of the other
 side.
 
