@@ -1,6 +1,6 @@
 module ipe #(
-    parameter LANES = 6,
-    parameter SCAN_CHAINS = 40
+    parameter LANES = 4,
+    parameter SCAN_CHAINS = 26
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -70,6 +70,7 @@ module ipe #(
     wire         config_busy;
     wire         update_valid;
     wire         update_ready;
+    wire         update_ready_soon;
     wire [7:0]   update_instrument;
     wire [79:0]  update_book;
     wire [3:0]   update_tag;
@@ -93,6 +94,7 @@ module ipe #(
         .config_busy        (config_busy),
         .update_valid       (update_valid),
         .update_ready       (update_ready),
+        .update_ready_soon  (update_ready_soon),
         .update_instrument  (update_instrument),
         .update_book        (update_book),
         .update_tag         (update_tag),
@@ -177,6 +179,7 @@ module ipe #(
         .config_busy       (config_busy),
         .update_valid      (update_valid),
         .update_ready      (update_ready),
+        .update_ready_soon (update_ready_soon),
         .update_instrument (update_instrument),
         .update_book       (update_book),
         .update_tag        (update_tag),

@@ -8,6 +8,7 @@ module ipe_frontier #(
 
     input  wire                  update_valid,
     output wire                  update_ready,
+    output wire                  update_ready_soon,
     input  wire [7:0]            update_instrument,
     input  wire [79:0]           update_book,
     input  wire [3:0]            update_tag,
@@ -102,6 +103,10 @@ module ipe_frontier #(
     assign handoff = update_valid & update_ready;
     assign issuing = active & issue_allow;
     assign final_issue = issuing & (cycle == LAST_CYCLE);
+
+    // the ingress takes a word only when its hand-off can follow at once,
+    // so that an update never waits behind another one in the ingress
+    assign update_ready_soon = (~active & ~handoff) | (issuing & (cycle == LAST_CYCLE - 5'd1));
 
     always @(posedge clk) begin
         if (reset) begin

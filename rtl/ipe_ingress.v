@@ -9,6 +9,7 @@ module ipe_ingress (
     input  wire [95:0]  in_data,
 
     input  wire         config_busy,
+    input  wire         update_ready_soon,
 
     output wire         update_valid,
     input  wire         update_ready,
@@ -28,26 +29,20 @@ module ipe_ingress (
     output wire [7:0]   clear_address
 );
 
-    // skid register: entry 0 is the head
-    reg  [1:0]  count;
-    reg  [95:0] entry_0;
-    reg  [95:0] entry_1;
+    // ingress register
+    reg         head_valid;
+    reg  [95:0] head_word;
     reg         accepting;
-    wire        head_valid;
     wire [3:0]  head_kind;
     wire        head_book;
     wire        head_config;
     wire        handoff;
     wire        push;
     wire        pop;
-    wire [1:0]  count_next;
-    wire        load_0;
-    wire        load_1;
-    wire        entry_0_clk;
-    wire        entry_1_clk;
+    wire        head_valid_next;
+    wire        head_clk;
 
-    assign head_valid = count != 2'd0;
-    assign head_kind = entry_0[95:92];
+    assign head_kind = head_word[95:92];
     assign head_book = head_valid & (head_kind == 4'd1);
     assign head_config = head_valid & (head_kind == 4'd2);
 
@@ -58,31 +53,17 @@ module ipe_ingress (
     // other kinds leave the head at once
     assign pop = handoff | (head_config & config_ready) | (head_valid & ~head_book & ~head_config);
     assign push = in_valid & accepting;
-    assign count_next = count + {1'b0, push} - {1'b0, pop};
+    assign head_valid_next = push | (head_valid & ~pop);
 
-    assign load_0 = (push & ((count == 2'd0) | pop)) | (pop & (count == 2'd2));
-    assign load_1 = push & (count == 2'd1) & ~pop;
-
-    ipe_clock_gate u_entry_0_gate (
+    ipe_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (load_0),
+        .enable      (push),
         .test_enable (scan_en),
-        .gated_clk   (entry_0_clk)
+        .gated_clk   (head_clk)
     );
 
-    ipe_clock_gate u_entry_1_gate (
-        .clk         (clk),
-        .enable      (load_1),
-        .test_enable (scan_en),
-        .gated_clk   (entry_1_clk)
-    );
-
-    always @(posedge entry_0_clk) begin
-        entry_0 <= (count == 2'd2) ? entry_1 : in_data;
-    end
-
-    always @(posedge entry_1_clk) begin
-        entry_1 <= in_data;
+    always @(posedge head_clk) begin
+        head_word <= in_data;
     end
 
     // power-up clear of every table, one address a cycle
@@ -95,13 +76,13 @@ module ipe_ingress (
 
     always @(posedge clk) begin
         if (reset) begin
-            count <= 2'd0;
+            head_valid <= 1'b0;
             clearing <= 1'b1;
             accepting <= 1'b0;
         end else begin
-            count <= count_next;
+            head_valid <= head_valid_next;
             clearing <= clearing & ~clear_done;
-            accepting <= (count_next != 2'd2) & (~clearing | clear_done);
+            accepting <= ~head_valid_next & update_ready_soon & (~clearing | clear_done);
         end
     end
 
@@ -123,14 +104,14 @@ module ipe_ingress (
     // in_ready falls with the asynchronous assertion of the reset
     assign in_ready = accepting & reset_n_async;
 
-    assign update_instrument = entry_0[91:84];
-    assign update_book = entry_0[83:4];
-    assign update_tag = entry_0[3:0];
-    assign config_word = entry_0;
+    assign update_instrument = head_word[91:84];
+    assign update_book = head_word[83:4];
+    assign update_tag = head_word[3:0];
+    assign config_word = head_word;
 
     assign book_write_enable = clearing | handoff;
-    assign book_write_address = clearing ? clear_counter : entry_0[91:84];
-    assign book_write_data = {entry_0[83:4] & {80{~clearing}}, 48'd0};
+    assign book_write_address = clearing ? clear_counter : head_word[91:84];
+    assign book_write_data = {head_word[83:4] & {80{~clearing}}, 48'd0};
 
     assign clear_active = clearing;
     assign clear_address = clear_counter;
