@@ -1,0 +1,38 @@
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_TECH     := $(TECH_DIR)/asap7_tech_m7.lef $(TECH_DIR)/make_tracks.tcl $(TECH_DIR)/setRC.tcl
+LAYOUT_LEFS     := $(TECH_DIR)/asap7_tech_m7.lef $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                   $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef
+LAYOUT_COMMON   := flow/settings.tcl flow/setup.tcl flow/timing.tcl
+LAYOUT_ENV      := PLATFORM_DIR=$(LAYOUT_PLATFORM) TECH_LEF=$(TECH_DIR)/asap7_tech_m7.lef \
+                   TECH_TRACKS=$(TECH_DIR)/make_tracks.tcl TECH_RC=$(TECH_DIR)/setRC.tcl \
+                   NETLIST=$(SYNTH_DIR)/ipe.v SDC_FILE=$(SDC_FUNC) LAYOUT_DIR=$(LAYOUT_DIR)
+LAYOUT_PNR      := timeout 3600 laypnr -threads $(THREADS) -exit
+
+.PHONY: floorplan place picture check-floorplan
+
+floorplan: $(LAYOUT_DIR)/ipe_floorplan.def
+
+place: $(LAYOUT_DIR)/ipe_place.def
+
+picture: $(LAYOUT_DIR)/ipe_place.png
+
+$(LAYOUT_DIR)/floorplan.stamp: $(SYNTH_DIR)/ipe.v $(SDC_FUNC) $(LAYOUT_TECH) $(LAYOUT_COMMON) \
+                               flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
+	$(content_stamp)
+
+$(LAYOUT_DIR)/ipe_floorplan.def: $(LAYOUT_DIR)/floorplan.stamp
+	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl
+
+$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl
+	$(content_stamp)
+
+$(LAYOUT_DIR)/ipe_place.def: $(LAYOUT_DIR)/place.stamp $(LAYOUT_DIR)/ipe_floorplan.def
+	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
+
+$(LAYOUT_DIR)/ipe_place.png: $(LAYOUT_DIR)/ipe_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	  timeout 600 openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+check-floorplan: $(LAYOUT_DIR)/ipe_place.def
+	python3 flow/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(LAYOUT_DIR)/ipe_place.def --lanes $(LANES)

@@ -1,0 +1,27 @@
+# synthesis with gatesyn
+
+SYNTH_NETLIST := $(SYNTH_DIR)/ipe.v
+SYNTH_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef)
+
+.PHONY: synth synth-parameters
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
+
+# LANES changes the netlist, THREADS does not
+$(SYNTH_DIR)/parameters.txt: synth-parameters
+	@mkdir -p $(dir $@)
+	@echo "LANES=$(LANES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/asap7_tech_m7.lef $(TECH_DIR)/setRC.tcl $(SYNTH_DIR)/parameters.txt
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	rm -rf $(SYNTH_DIR)/stages
+	RTL_FILES="$(RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
+	TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(SYNTH_DIR) \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+
+$(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_NETLIST) flow/cells_by_unit.tcl
+	tclsh flow/cells_by_unit.tcl $< $(SYNTH_LEFS) > $@
