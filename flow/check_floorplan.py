@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+"""Hold the floorplan, the placed design and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+UTILIZATION = 0.50
+UTILIZATION_TOLERANCE = 0.005
+ASPECT_RATIO = 1.5
+ASPECT_TOLERANCE = 0.01
+SIGNAL_LAYERS = "M2-M7"
+TOP_LAYER = 7
+STRAP_SHARE = 0.25
+CHAIN_LENGTH = 480
+UNSCANNED_FLOPS = 8
+CLOCK_PIN_TOLERANCE = 2.0
+CHANNEL_RANGE = (10.0, 14.0)
+WEST_PORTS = ["clk", "rst_n", "in_*", "scan_in*", "scan_en", "test_mode"]
+EAST_PORTS = ["oe_clk", "oe_rst_n", "out_*", "scan_out*"]
+PLAIN_FLOP = re.compile(r"^DFF[HL]QN?x\d+_ASAP7")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
+UNSCANNED_FLOP = re.compile(r"^(DFFASR|ASYNC_)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
+
+failures = []
+
+
+def report(name, passed, detail):
+    print(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
+    if not passed:
+        failures.append(name)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] == "set":
+                settings[words[1]] = words[2]
+    return settings
+
+
+def read_lef(paths):
+    cells = {}
+    layers = {}
+    for path in paths:
+        name = None
+        layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    cells[name] = {"class": "", "width": 0.0, "height": 0.0}
+                elif words[0] == "LAYER" and name is None and len(words) == 2:
+                    layer = words[1]
+                    layers.setdefault(layer, {})
+                elif words[0] == "END" and len(words) > 1 and words[1] in (name, layer):
+                    name = None if words[1] == name else name
+                    layer = None if words[1] == layer else layer
+                elif name and words[0] == "CLASS":
+                    cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    cells[name]["width"] = float(words[1])
+                    cells[name]["height"] = float(words[3])
+                elif layer and words[0] in ("WIDTH", "SPACING") and words[0].lower() not in layers[layer]:
+                    layers[layer][words[0].lower()] = float(words[1])
+    return cells, layers
+
+
+def sections(path):
+    text = open(path).read()
+    found = {"TRACKS": []}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    found["units"] = float(units.group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    found["die"] = [float(value) / found["units"] for value in die.groups()]
+    for line in text.splitlines():
+        if line.startswith("TRACKS "):
+            found["TRACKS"].append(line.split())
+    for name in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        body = match.group(1) if match else ""
+        found[name] = [statement.split() for statement in body.split(";") if statement.strip().startswith("-")]
+    return found
+
+
+def point_after(words, keys):
+    for index, word in enumerate(words):
+        if word in keys:
+            return float(words[index + 2]), float(words[index + 3]), words[index + 5], word
+    return None
+
+
+def layer_number(name):
+    match = re.match(r"M(\d+)$", name)
+    return int(match.group(1)) if match else 99
+
+
+def check_outline(floorplan, cells, settings):
+    margin = float(settings["core_margin"])
+    die = floorplan["die"]
+    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    used = 0.0
+    for words in floorplan["COMPONENTS"]:
+        cell = cells[words[2]]
+        if "WELLTAP" not in cell["class"] and "ENDCAP" not in cell["class"]:
+            used += cell["width"] * cell["height"]
+    utilization = used / (width * height)
+    print(f"      die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {width:.3f} x {height:.3f} um")
+    report("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           f"{100 * utilization:.2f}% of the core, target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.1f}")
+    aspect = width / height
+    report("aspect ratio", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
+           f"{aspect:.3f}, target {ASPECT_RATIO} +- {ASPECT_TOLERANCE}")
+    report("settings", settings.get("core_utilization") == f"{UTILIZATION:.2f}" and settings.get("aspect_ratio") == str(ASPECT_RATIO),
+           f"core_utilization {settings.get('core_utilization')}, aspect_ratio {settings.get('aspect_ratio')}")
+    return core
+
+
+def check_macros(placed, cells, core, lanes):
+    units = placed["units"]
+    macros = []
+    for words in placed["COMPONENTS"]:
+        if cells[words[2]]["class"].startswith("BLOCK"):
+            x, y, orientation, status = point_after(words, ("FIXED", "PLACED", "FIRM"))
+            halo = [float(value) / units for value in words[words.index("HALO") + 1:words.index("HALO") + 5]] if "HALO" in words else []
+            macros.append({"name": words[1], "master": words[2], "x": x / units, "y": y / units,
+                           "orientation": orientation, "status": status, "halo": halo})
+    macros.sort(key=lambda macro: macro["x"])
+    west = lanes // 2
+    expected = [f"P{lane}" for lane in range(west)] + ["A0", "A1"] + [f"P{lane}" for lane in range(west, lanes)]
+    order = []
+    for macro in macros:
+        price = re.search(r"lane\W*(\d+)\W.*u_price", macro["name"])
+        adjacency = re.search(r"u_adjacency_(\d+)", macro["name"])
+        order.append(f"P{price.group(1)}" if price else f"A{adjacency.group(1)}" if adjacency else macro["name"])
+    report("macro order", order == expected, f"{' '.join(order)} west to east, expected {' '.join(expected)}")
+    bad = [macro["name"] for macro in macros if macro["orientation"] not in ("N", "FN")]
+    report("macro orientation", not bad, f"{len(macros) - len(bad)} of {len(macros)} in R0 or MY" + (f", turned: {bad}" if bad else ""))
+    bad = [macro["name"] for macro in macros if abs(macro["y"] - core[1]) > 0.001 or macro["status"] != "FIXED"]
+    report("south row", not bad, f"{len(macros) - len(bad)} of {len(macros)} fixed on the core's south edge" + (f", off: {bad}" if bad else ""))
+    channels = []
+    facing = True
+    for west_macro, east_macro in zip(macros[0::2], macros[1::2]):
+        facing = facing and west_macro["orientation"] == "FN" and east_macro["orientation"] == "N"
+        width = cells[west_macro["master"]]["width"]
+        channels.append((west_macro["x"] + width, east_macro["x"]))
+    widths = [east - west for west, east in channels]
+    report("channels", facing and all(CHANNEL_RANGE[0] <= width <= CHANNEL_RANGE[1] for width in widths),
+           f"pin edges {'face' if facing else 'do not face'} each other across " + ", ".join(f"{width:.2f}" for width in widths) + " um")
+    bad = [macro["name"] for macro in macros if len(macro["halo"]) != 4 or min(macro["halo"]) <= 0]
+    report("macro halos", not bad, f"{len(macros) - len(bad)} of {len(macros)} have a halo" + (f", missing: {bad}" if bad else ""))
+    blockages = []
+    for words in placed["BLOCKAGES"]:
+        if words[1] == "PLACEMENT" and "RECT" in words:
+            start = words.index("RECT")
+            blockages.append([float(words[index]) / units for index in (start + 2, start + 3, start + 6, start + 7)])
+    macro_top = core[1] + max(cells[macro["master"]]["height"] for macro in macros)
+    covered = sum(1 for west, east in channels
+                  if any(box[0] <= west and box[2] >= east and box[1] <= macro_top + 0.5 and box[3] > macro_top for box in blockages))
+    report("channel mouths", covered == len(channels), f"{covered} of {len(channels)} mouths under a placement blockage")
+
+
+def check_pins(placed):
+    units = placed["units"]
+    die = placed["die"]
+    sides = {}
+    layers = {}
+    clock_y = None
+    for words in placed["PINS"]:
+        name = words[1]
+        if "SPECIAL" in words:
+            for index, word in enumerate(words):
+                if word == "LAYER":
+                    layers.setdefault(name, set()).add(words[index + 1])
+            continue
+        x, y, _, _ = point_after(words, ("FIXED", "PLACED"))
+        x, y = x / units, y / units
+        layers.setdefault(name, set()).add(words[words.index("LAYER") + 1])
+        sides[name] = "west" if x < die[0] + 1 else "east" if x > die[2] - 1 else "south" if y < die[1] + 1 else "north"
+        if name == "clk":
+            clock_y = y
+    misplaced = []
+    for name, side in sides.items():
+        base = name.split("[")[0]
+        wanted = "west" if any(fnmatch.fnmatchcase(base, pattern) for pattern in WEST_PORTS) else \
+                 "east" if any(fnmatch.fnmatchcase(base, pattern) for pattern in EAST_PORTS) else "none"
+        if side != wanted:
+            misplaced.append(f"{name} on {side}, wanted {wanted}")
+    report("pin sides", not misplaced, f"{len(sides) - len(misplaced)} of {len(sides)} signal pins on their edge" + (f", {misplaced[:5]}" if misplaced else ""))
+    middle = (die[1] + die[3]) / 2
+    report("clock pin", clock_y is not None and abs(clock_y - middle) <= CLOCK_PIN_TOLERANCE,
+           f"clk at y {clock_y} um, middle of the west edge {middle:.2f} um +- {CLOCK_PIN_TOLERANCE}")
+    supply = {name: layer for name, layer in layers.items() if name in ("VDD", "VSS")}
+    report("supply pins", set(supply) == {"VDD", "VSS"} and all(layer == {"M7"} for layer in supply.values()),
+           ", ".join(f"{name} on {' '.join(sorted(layer))}" for name, layer in sorted(supply.items())) or "none")
+    high = sorted({layer for layer_set in layers.values() for layer in layer_set if layer_number(layer) > TOP_LAYER})
+    report("pin layers", not high, "all pins on M7 or below" if not high else f"pins on {high}")
+
+
+def check_layers(placed, settings, layers):
+    report("routing layers", settings.get("signal_layers") == SIGNAL_LAYERS,
+           f"signal_layers {settings.get('signal_layers')}, target {SIGNAL_LAYERS}")
+    high = sorted({words[-2] for words in placed["TRACKS"] if layer_number(words[-2]) > TOP_LAYER})
+    high += sorted({layer for layer in layers if layer_number(layer) > TOP_LAYER and layer_number(layer) < 99})
+    report("metal stack", not high, "no tracks or technology layers above M7" if not high else f"above M7: {sorted(set(high))}")
+
+
+def check_straps(placed, core, layers):
+    # in database units, so that a track exactly at spacing from a strap stays free
+    units = placed["units"]
+    for layer, axis in (("M6", "Y"), ("M7", "X")):
+        tracks = []
+        for words in placed["TRACKS"]:
+            if words[-2] == layer and words[1] == axis:
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                tracks += [start + index * step for index in range(count)]
+        low, high = (core[1], core[3]) if axis == "Y" else (core[0], core[2])
+        tracks = [track for track in tracks if round(low * units) <= track <= round(high * units)]
+        reach = round((layers[layer]["spacing"] + layers[layer]["width"] / 2) * units)
+        spans = []
+        for words in placed["SPECIALNETS"]:
+            for index, word in enumerate(words):
+                if word != layer or words[index + 2:index + 5] != ["+", "SHAPE", "STRIPE"] or words[index + 9:index + 10] != ["("]:
+                    continue
+                half = int(words[index + 1]) // 2
+                x1, y1, x2, y2 = words[index + 6], words[index + 7], words[index + 10], words[index + 11]
+                along = (y2 in ("*", y1)) if axis == "Y" else (x2 in ("*", x1))
+                if half > 0 and along:
+                    centre = int(y1 if axis == "Y" else x1)
+                    spans.append((centre - half - reach, centre + half + reach))
+        taken = sum(1 for track in tracks if any(lower < track < upper for lower, upper in spans))
+        share = taken / len(tracks) if tracks else 1.0
+        report(f"strap share {layer}", share <= STRAP_SHARE, f"{taken} of {len(tracks)} tracks, {100 * share:.1f}%, limit {100 * STRAP_SHARE:.0f}%")
+
+
+def check_scan(placed):
+    masters = {words[1]: words[2] for words in placed["COMPONENTS"]}
+    plain = [name for name, master in masters.items() if PLAIN_FLOP.match(master)]
+    scan = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    unscanned = [name for name, master in masters.items() if UNSCANNED_FLOP.match(master)]
+    report("scan flops", not plain and len(unscanned) <= UNSCANNED_FLOPS,
+           f"{len(scan)} scan flops, {len(plain)} plain, {len(unscanned)} with asynchronous clear (at most {UNSCANNED_FLOPS})")
+    pin_net = {}
+    net_loads = {}
+    for words in placed["NETS"]:
+        net = words[1]
+        connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        net_loads[net] = connections
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    def clock_port(net, seen=()):
+        for instance, pin in net_loads.get(net, []):
+            if instance == "PIN":
+                return pin
+            if pin == "GCLK":
+                return clock_port(pin_net.get((instance, "CLK")), seen + (net,))
+            if pin == "Y" and REPEATER.match(masters.get(instance, "")) and net not in seen:
+                return clock_port(pin_net.get((instance, "A")), seen + (net,))
+        return None
+
+    chains = []
+    mixed = []
+    ends = []
+    for words in placed["PINS"]:
+        if not words[1].startswith("scan_in"):
+            continue
+        net = pin_net.get(("PIN", words[1]))
+        flops = []
+        visited = set()
+        while net and net not in visited:
+            visited.add(net)
+            following = None
+            for instance, pin in net_loads.get(net, []):
+                if instance in scan and pin == "SI":
+                    flops.append(instance)
+                    following = pin_net.get((instance, "QN"))
+                    break
+                if instance != "PIN" and REPEATER.match(masters.get(instance, "")) and pin == "A":
+                    following = pin_net.get((instance, "Y"))
+            net = following
+        if not flops:
+            continue
+        chains.append(len(flops))
+        if len({clock_port(pin_net.get((flop, "CLK"))) for flop in flops}) != 1:
+            mixed.append(words[1])
+        if "stage_1" in flops[-1]:
+            ends.append(words[1])
+    if not chains:
+        print(f"note  scan chains: not stitched yet, {len(scan)} scan flops wait for chains")
+        return
+    report("scan chains", max(chains) <= CHAIN_LENGTH and sum(chains) == len(scan),
+           f"{len(chains)} chains, longest {max(chains)} (at most {CHAIN_LENGTH}), {sum(chains)} of {len(scan)} flops on a chain")
+    report("chain clocks", not mixed, "one clock domain in each chain" if not mixed else f"mixed clocks from {mixed[:5]}")
+    report("chain ends", not ends, "no chain ends on a synchronizer's first stage" if not ends else f"ending on a first stage: {ends[:5]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--lanes", type=int, default=6)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    cells, layers = read_lef(arguments.lef)
+    floorplan = sections(arguments.floorplan)
+    placed = sections(arguments.placed)
+
+    core = check_outline(floorplan, cells, settings)
+    check_macros(placed, cells, core, arguments.lanes)
+    check_pins(placed)
+    check_layers(placed, settings, layers)
+    check_straps(placed, core, layers)
+    check_scan(placed)
+
+    if failures:
+        print(f"floorplan check failed: {', '.join(failures)}")
+        return 1
+    print("floorplan check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,150 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design ipe
+source [file join [file dirname [info script]] timing.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline from the netlist
+# plain flops are counted at the size of their scan twins, which replace them below
+set site [[$db findMaster $tap_cell] getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx(\d+)_(ASAP7_75t_\w+)$} [$master getName] -> edge drive suffix]} {
+    set master [$db findMaster SDF${edge}x${drive}_$suffix]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set rows [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
+set sites [expr {round($core_target / ($rows * $row_height) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "outline: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%, aspect %.3f" \
+  $core_width $core_height [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
+
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(TECH_TRACKS)
+set_routing_layers -signal $signal_layers
+
+# macro row
+# west to east: half of the price tables, the adjacency pair, the other half
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set prices {}
+set adjacency {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {lane\W*(\d+)\W.*u_price} $name -> lane]} {
+    lappend prices [list $lane $inst]
+  } elseif {[regexp {u_adjacency_(\d+)} $name -> table]} {
+    lappend adjacency [list $table $inst]
+  } else {
+    error "macro $name is neither a price nor an adjacency table"
+  }
+}
+set prices [lmap entry [lsort -integer -index 0 $prices] {lindex $entry 1}]
+set adjacency [lmap entry [lsort -integer -index 0 $adjacency] {lindex $entry 1}]
+set west_count [expr {[llength $prices] / 2}]
+set row_order [concat [lrange $prices 0 $west_count-1] $adjacency [lrange $prices $west_count end]]
+
+# pairs face each other across a channel, the row is flush with the west, south and east edges
+set macro_master_db [$db findMaster $macro_master]
+set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
+set pair_count [expr {([llength $row_order] + 1) / 2}]
+set channel_count [expr {[llength $row_order] / 2}]
+set spare [expr {$core_x1 - $core_x0 - [llength $row_order] * $macro_width - $channel_count * $channel_width}]
+if {$spare < 0} {
+  error "macro row does not fit the core width"
+}
+set pair_gap [expr {$pair_count > 1 ? $spare / ($pair_count - 1) : 0.0}]
+set index 0
+foreach inst $row_order {
+  set pair [expr {$index / 2}]
+  set second [expr {$index % 2}]
+  set x [expr {$core_x0 + $pair * $pair_gap + $index * $macro_width + ($pair + $second) * $channel_width}]
+  set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+  set orientation [expr {$second ? "R0" : "MY"}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-36s %s at %.3f %.3f" [$inst getName] $orientation $x $core_y0]
+  incr index
+}
+set macro_top [expr {$core_y0 + $macro_height}]
+
+# keep-outs
+# a halo around each macro, and a soft blockage over each channel mouth so that
+# the lane logic above leaves room for the macro pins to escape north; a partial
+# blockage would cover the fixed taps there, which fails check_placement
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $row_order {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+for {set index 0} {$index + 1 < [llength $row_order]} {incr index 2} {
+  set west_box [[lindex $row_order $index] getBBox]
+  set east_box [[lindex $row_order $index+1] getBBox]
+  set mouth_x0 [expr {[$west_box xMax] - round($channel_width / 2 * $dbu)}]
+  set mouth_x1 [expr {[$east_box xMin] + round($channel_width / 2 * $dbu)}]
+  set mouth_y0 [$west_box yMax]
+  set blockage [odb::dbBlockage_create $block $mouth_x0 $mouth_y0 $mouth_x1 [expr {$mouth_y0 + round($mouth_depth * $dbu)}]]
+  $blockage setSoft
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# inputs and the core clock on the west edge, outputs and the order-entry clock on the east,
+# all above the macro row; clk is fixed at the middle of the west edge
+set die [$block getDieArea]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set pin_low [expr {ceil($macro_top + $macro_halo + 2.0)}]
+set pin_high [expr {floor($die_y1 - 4.0)}]
+set west_ports {}
+foreach pattern {rst_n in_* scan_in* scan_en test_mode} {
+  lappend west_ports {*}[lmap port [get_ports $pattern] {get_name $port}]
+}
+set east_ports {}
+foreach pattern {oe_clk oe_rst_n out_* scan_out*} {
+  lappend east_ports {*}[lmap port [get_ports $pattern] {get_name $port}]
+}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {$name ne "clk" && $name ni $west_ports && $name ni $east_ports} {
+    error "port $name has no edge"
+  }
+}
+place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$die_y1 / 2}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names $west_ports -region left:$pin_low-$pin_high
+set_io_pin_constraint -pin_names $east_ports -region right:$pin_low-$pin_high
+place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2
+
+source [file join [file dirname [info script]] power_grid.tcl]
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+report_design_area
+write_db $::env(LAYOUT_DIR)/ipe_floorplan.odb
+write_def $::env(LAYOUT_DIR)/ipe_floorplan.def

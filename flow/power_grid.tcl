@@ -1,0 +1,81 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# rails on M1 and M2 along the rows, M5 and M6 straps, M7 straps that carry the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default cut arrays between M6 and M7 break the V6 spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# macro grid
+# M5 straps over each memory reach its M4 supply pins
+define_pdn_grid -name memory -macro -cells $macro_master -voltage_domains CORE -grid_over_boundary -halo 0.1
+add_pdn_stripe -grid memory -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
+
+pdngen
+
+# strap share of the M6 and M7 tracks
+# a track is taken when a wire of minimum width on it would sit closer to a strap than the minimum spacing
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+foreach layer_name {M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  if {$horizontal} {
+    set low [$core yMin]
+    set high [$core yMax]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+  } else {
+    set low [$core xMin]
+    set high [$core xMax]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+  }
+  set spans {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box isVia]} {
+          continue
+        }
+        if {$horizontal} {
+          lappend spans [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+        } else {
+          lappend spans [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+        }
+      }
+    }
+  }
+  set taken 0
+  set total 0
+  foreach track $tracks {
+    if {$track < $low || $track > $high} {
+      continue
+    }
+    incr total
+    foreach span $spans {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+        incr taken
+        break
+      }
+    }
+  }
+  set share [expr {double($taken) / $total}]
+  puts [format "strap share %s: %d of %d tracks, %.1f%%" $layer_name $taken $total [expr {100 * $share}]]
+  if {$share > $strap_share_limit} {
+    error "straps take more than [expr {100 * $strap_share_limit}]% of the $layer_name tracks"
+  }
+}

@@ -1,0 +1,15 @@
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_memory_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_layers M6:M7
+set clock_tree_skew 40
+set clock_sink_slew 60
+
+# repair
+set setup_margin 10
+set hold_margin 15
+
+# clock report limits
+set clock_insertion_limit 350
+set clock_skew_limit 80

@@ -1,0 +1,36 @@
+# outline
+set core_utilization 0.50
+set aspect_ratio 1.5
+set core_margin 2.16
+
+# rows
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# macro row
+set macro_master fakeram_256x128
+set channel_width 12.0
+set macro_halo 1.0
+set mouth_depth 10.0
+
+# routing
+set signal_layers M2-M7
+set pin_layer M4
+
+# power grid
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 8.64
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 10.8
+set strap_share_limit 0.25
+
+# placement
+set place_density 0.62
+
+# scan
+set chain_length_limit 480
