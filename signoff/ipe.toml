@@ -1,0 +1,91 @@
+include = "signoff/ipe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ipe.v"
+def = "build/layout/ipe_final.def"
+gds = "build/layout/ipe_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# the kit without M8, M9 and the vias to them
+[platform]
+lef = [
+    "build/tech/asap7_tech_m7.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/tech/rcx_patterns.rules"
+
+# in_ready and out_ready belong to the other link's clock
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+# scan ports in functional mode carry the budgets of their side
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# the book builder's and order entry's drivers, one input and 50 um of wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
