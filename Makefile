@@ -26,5 +26,31 @@ endef
 help:
 	@echo "targets: tech synth floorplan place equiv bench early check-floorplan ci signoff"
 
+# continuous integration: the function checks, the flow through global
+# placement, its constraints before routing, the floorplan targets, and the
+# placed netlist against the RTL
+CI_STEPS := ci-function place check-floorplan early equiv-placed
+
+.PHONY: ci ci-function early equiv-placed
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function -j $(THREADS)
+
+early: $(LAYOUT_DIR)/ipe_place.def
+	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+equiv-placed: $(LAYOUT_DIR)/ipe_place.def
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/ipe_place.v
+
 include flow/tech.mk
 include $(sort $(wildcard tools/*.mk))
+
+$(LAYOUT_DIR)/ipe_place.v: $(LAYOUT_DIR)/ipe_place.def ;

@@ -21,10 +21,15 @@ puts "repair: [expr {[clock seconds] - $start}] s"
 detailed_placement
 global_connect
 check_placement -verbose
+
+# every supply pin must reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
 puts "placement: [expr {[clock seconds] - $start}] s"
 
 write_db $::env(LAYOUT_DIR)/ipe_place.odb
 write_def $::env(LAYOUT_DIR)/ipe_place.def
+write_verilog $::env(LAYOUT_DIR)/ipe_place.v
 
 # report at the slow corner, with the derates of the constraints
 estimate_parasitics -placement
