@@ -41,7 +41,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
+ci-function: tech
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function -j $(THREADS)
 
 early: $(LAYOUT_DIR)/ipe_place.def

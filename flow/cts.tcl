@@ -31,7 +31,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -apply_ndr none -no_inverters -no_gate_clones
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
-# leaf buffers of the ungated clk tree
+# leaf buffers of the ungated clk tree, those that drive flops
 set leaves {}
 set nets [list [$block findNet clk]]
 while {[llength $nets]} {
@@ -48,7 +48,7 @@ while {[llength $nets]} {
     set output [[$inst findITerm Y] getNet]
     set drives_registers 0
     foreach load [$output getITerms] {
-      if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      if {[$load isInputSignal] && ![regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
         set drives_registers 1
       }
     }
@@ -86,8 +86,10 @@ foreach memory $memories {
 }
 
 # trunk rule
-# nets whose every load is a tree buffer get double width and spacing on M6 and M7
-create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
+# Nets whose every load is a tree buffer get double spacing on M6 and M7. The
+# width stays at the minimum, because the width table of these layers allows
+# 32 nm and then 160 nm, and the router would draw a 64 nm wire as taper.
+create_ndr -name clock_trunk -spacing [list $clock_trunk_layers *2]
 set trunk_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

@@ -6,8 +6,8 @@ proc report_stage {stage} {
     foreach delay {max min} {
       puts "-- $corner $delay"
       report_checks -path_delay $delay -scenes $corner -format slack_only
-      if {[catch {sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay} tns]} { set tns "n/a" }
-      puts "tns $corner $delay: $tns"
+      set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]
+      puts [format "tns %s %s: %.1f ps" $corner $delay [expr {$tns * 1e12}]]
     }
     report_clock_latency -clock {clk oe_clk} -scenes $corner
   }

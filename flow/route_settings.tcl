@@ -13,3 +13,17 @@ set hold_margin 15
 # clock report limits
 set clock_insertion_limit 350
 set clock_skew_limit 80
+
+# routing
+set global_route_adjustment 0.25
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavor
+  }
+}
+set route_time_limit 3600
+
+# ECO round
+# hold below this slack on extracted wires starts a round
+set eco_hold_floor 5

@@ -8,6 +8,12 @@ module ipe_tb;
   localparam int INTERVAL_LIMIT = (72 + LANES - 1) / LANES + 4;
   localparam real LATENCY_LIMIT = 15.0;
   localparam int CLEAR_CYCLES = 256;
+  localparam int CLEAR_SLACK = 4;
+
+  // shortest resets allowed, in periods of their own clocks
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int OE_RESET_CYCLES = 8;
+
   localparam int MAX_ERRORS = 4;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -51,6 +57,7 @@ module ipe_tb;
     bit          droppable;
     bit          floating;
     int          epoch;
+    int          issue_cycle;
   } entry_t;
 
   ipe_model model;
@@ -88,6 +95,7 @@ module ipe_tb;
   longint   measure_last;
   longint   clk_cycles;
   real      last_accept_time;
+  longint   last_accept_cycle;
   int       oe_window_accepts;
   int       stall_cycles;
   int       longest_stall;
@@ -105,6 +113,10 @@ module ipe_tb;
   bit       clear_counting;
   int       clear_cycles_seen;
   int       clear_checks;
+  longint   ready_return_cycle;
+  int       first_cycle_words;
+  int       oe_release_edges;
+  int       first_cycle_reads;
   real      core_reset_delay;
   real      core_reset_length;
   real      oe_reset_delay;
@@ -288,6 +300,7 @@ module ipe_tb;
 
   always @(posedge oe_rst_n) begin
     oe_reset_since_edge = 1'b1;
+    oe_release_edges = 0;
   end
 
   always @(negedge oe_rst_n) begin
@@ -319,8 +332,15 @@ module ipe_tb;
       if (in_ready === 1'b1) begin
         clear_counting = 1'b0;
         clear_checks++;
+        ready_return_cycle = clk_cycles;
+        if (in_valid === 1'b1) begin
+          first_cycle_words++;
+        end
         if (clear_cycles_seen < CLEAR_CYCLES) begin
           fail($sformatf("in_ready returned %0d cycles after rst_n, before the table clear", clear_cycles_seen));
+        end
+        if (clear_cycles_seen > CLEAR_CYCLES + CLEAR_SLACK) begin
+          fail($sformatf("in_ready returned %0d cycles after rst_n, late", clear_cycles_seen));
         end
       end else begin
         clear_cycles_seen++;
@@ -348,6 +368,7 @@ module ipe_tb;
     end
     accept_count++;
     last_accept_time = $realtime;
+    last_accept_cycle = clk_cycles;
     if (oe_rst_n === 1'b0) begin
       oe_window_accepts++;
     end
@@ -382,6 +403,7 @@ module ipe_tb;
       entry.droppable = oe_window && !entry.is_ack;
       entry.floating = 1'b0;
       entry.epoch = epoch;
+      entry.issue_cycle = model.items[i].issue_cycle;
       expected.push_back(entry);
     end
   endfunction
@@ -405,6 +427,17 @@ module ipe_tb;
       end
     end
     oe_reset_since_edge = 1'b0;
+
+    // the first edges after the release find the FIFO empty, with out_ready high
+    if (oe_rst_n === 1'b1 && oe_release_edges < 3) begin
+      oe_release_edges++;
+      if (oe_release_edges == 1 && out_ready === 1'b1) begin
+        first_cycle_reads++;
+      end
+      if (checks_on && oe_resets > 0 && out_valid !== 1'b0) begin
+        fail($sformatf("out_valid high %0d oe_clk edges after the oe_rst_n release", oe_release_edges));
+      end
+    end
 
     if (out_valid === 1'b1 && out_ready === 1'b1) begin
       transfer_count++;
@@ -717,10 +750,18 @@ module ipe_tb;
     end
   endtask
 
-  // the link buffer and the engine can still hold three updates when the
-  // egress is empty, so timing starts only after they have gone
+  // the ingress and the engine can still hold two updates when the egress
+  // is empty, so timing starts only after they have gone
   task automatic settle();
     cycles(3 * INTERVAL_LIMIT + 10);
+  endtask
+
+  // an update holds the tables for one interval after it is taken, so this
+  // holds when no edge write is in progress
+  task automatic wait_tables_free();
+    while (clk_cycles - last_accept_cycle < INTERVAL_LIMIT) begin
+      cycles(1);
+    end
   endtask
 
   task automatic wait_in_ready(int limit_cycles);
@@ -896,6 +937,9 @@ module ipe_tb;
 
   task automatic test_config();
     int cluster;
+    int series_start;
+    int acks;
+    bit series_done;
     int slot;
     int instrument;
     logic [31:0] bits;
@@ -929,7 +973,7 @@ module ipe_tb;
     send_book(cluster, random_book(5000, 50, 1, 100, 0));
 
     // one edge write outstanding, so with its acknowledgement held the next
-    // edge write and one update fill the two-word buffer and the link stalls
+    // edge write waits in the ingress and the link stalls behind it
     release_time = $realtime + 80 * clk_period;
     ready_mode = READY_LOW;
     send_edge_fields(cluster, 5, cluster + 27, cluster + 13, 1'b0, 1'b1, 1, 3);
@@ -940,6 +984,38 @@ module ipe_tb;
       fail("word behind a held edge write taken while the acknowledgement was not transferred");
     end
     drain(2000);
+
+    // edge writes back to back against a stopped east link: one is written,
+    // the next waits in the ingress, and the rest wait on the link until
+    // order entry takes each acknowledgement in turn
+    ready_mode = READY_LOW;
+    release_time = 1.0e12;
+    series_start = accept_count;
+    acks = ack_count;
+    series_done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 12; i++) begin
+          send_edge_fields(cluster + 8, i % 8, cluster + 20 + i, cluster + 10 + i % 8, i[0], i[1], 1 + i % 4, 1);
+        end
+        series_done = 1'b1;
+      end
+    join_none
+    cycles(300);
+    if (accept_count - series_start != 2) begin
+      fail($sformatf("%0d edge writes taken while the first acknowledgement was held", accept_count - series_start));
+    end
+    if (out_valid !== 1'b1) begin
+      fail("acknowledgement not offered while out_ready was low");
+    end
+    ready_mode = READY_HIGH;
+    while (!series_done) begin
+      cycles(1);
+    end
+    drain(2000);
+    if (ack_count - acks != 12) begin
+      fail($sformatf("%0d acknowledgements for 12 edge writes", ack_count - acks));
+    end
 
     // other kinds are dropped, and an edge can be removed
     send({4'h0, 92'h123456789abcdef});
@@ -1048,6 +1124,7 @@ module ipe_tb;
   task automatic test_prune();
     int u;
     int instrument;
+    longint offered;
     u = 70;
 
     // hop-one edges with target U, leg U, a duplicate pair and an invalid
@@ -1082,6 +1159,31 @@ module ipe_tb;
     end
     drain(2000);
 
+    // all eight hop-one edges equal, so slots 1 to 7 are killed with their
+    // groups, and neighbour 0 repeats one edge eight times. Killed paths take
+    // credits at issue, so back-to-back updates keep the shortest interval
+    // only if ranking returns those credits.
+    for (int slot = 0; slot < 8; slot++) begin
+      send_edge_fields(240, slot, 241, 242, 1'b0, 1'b1, 1, 1);
+      send_edge_fields(241, slot, 243, 244, 1'b1, 1'b0, 1, 2);
+    end
+    send_book(242, random_book(3000, 20, 1, 100, 0));
+    send_book(244, random_book(9000, 20, 1, 100, 0));
+    drain(2000);
+    wait_tables_free();
+    for (int round = 0; round < 24; round++) begin
+      offered = last_accept_cycle;
+      send_book(240, random_book(3000, 20, 1, 100, 0));
+      if (model.live_count != 16) begin
+        fail($sformatf("kill run with %0d live paths", model.live_count));
+      end
+      if (round > 0 && last_accept_cycle - offered > INTERVAL_LIMIT) begin
+        fail($sformatf("update after a kill run taken %0d cycles after the one before",
+                       last_accept_cycle - offered));
+      end
+    end
+    drain(2000);
+
     // random pool with many self references and duplicates
     for (instrument = 90; instrument < 96; instrument++) begin
       for (int slot = 0; slot < 8; slot += 2) begin
@@ -1097,6 +1199,37 @@ module ipe_tb;
     for (int round = 0; round < 120; round++) begin
       instrument = random_range(90, 95);
       send_book(instrument, random_book(1000, 30, 0, 60, 5));
+    end
+    drain(4000);
+  endtask
+
+  // hop-two slot 8 + h is issued in row r = (8 + h) / LANES. With pairing 0
+  // rows 2m and 2m + 1 share their targets, with pairing 1 rows 2m + 1 and
+  // 2m + 2, so every ranking slot outside the last row meets a path of
+  // another leg and running ratio in the next issue cycle. That path sits
+  // rotation lanes lower, because ranking keeps a merged candidate in the
+  // lowest lane of its group.
+  task automatic slot_pairs(int u, int first_target, int pairing, int rotation);
+    for (int k = 0; k < 8; k++) begin
+      send_edge_fields(u, k, u + 1 + k, 250, k[0], 1'b0, 1, 1);
+    end
+    for (int h = 0; h < 64; h++) begin
+      int row;
+      int second;
+      int target;
+      row = (8 + h) / LANES;
+      second = (row + pairing) % 2;
+      target = first_target + LANES * ((row + pairing) / 2) + ((8 + h) % LANES + rotation * second) % LANES;
+      send_edge_fields(u + 1 + h / 8, h % 8, target, 251 + second, h[1], h[4], 1 + second, 1);
+    end
+    for (int round = 0; round < 12; round++) begin
+      for (int leg = 250; leg < 253; leg++) begin
+        send_book(leg, box_book(-2000, 2000, 0, 300, -2000, 2000, 0, 300));
+      end
+      send_book(u, random_book(random_range(-3000, 3000), 400, 0, 300, 0));
+      if (model.live_count != 72) begin
+        fail($sformatf("slot pairing update with %0d live paths", model.live_count));
+      end
     end
     drain(4000);
   endtask
@@ -1161,6 +1294,12 @@ module ipe_tb;
       send_book(instrument, random_book(500, 6, 1, 40, 5));
     end
     drain(4000);
+
+    // every ranking slot of a hop-two path is met again one issue cycle later
+    for (int rotation = 0; rotation < LANES; rotation++) begin
+      slot_pairs(20, 212, 1, rotation);
+      slot_pairs(170, 180, 0, rotation);
+    end
   endtask
 
   // eight improving hop-one paths and their neighbours against an empty table
@@ -1259,6 +1398,9 @@ module ipe_tb;
     end
     drain(4000);
     report_latency();
+    if (overtakes == 0) begin
+      fail("no lead quote overtook the queued quotes of an earlier update");
+    end
   endtask
 
   // a few edges and legs that make quotes at hop one and hop two
@@ -1302,7 +1444,7 @@ module ipe_tb;
       send_book(u, random_book(1000, 10, 1, 50, 0));
       offset = 0.3 + round * 0.413;
       resets = core_resets;
-      start_core_reset(offset - ($realtime - last_accept_time), 8 * clk_period);
+      start_core_reset(offset - ($realtime - last_accept_time), CORE_RESET_CYCLES * clk_period);
       for (int i = 0; i < round % 3; i++) begin
         send_book(u, random_book(1000, 10, 1, 50, 0));
       end
@@ -1319,10 +1461,14 @@ module ipe_tb;
     if (clear_checks < 48) begin
       fail($sformatf("only %0d table clears seen", clear_checks));
     end
+    if (first_cycle_words != clear_checks) begin
+      fail($sformatf("a word offered at only %0d of %0d returns of in_ready", first_cycle_words, clear_checks));
+    end
   endtask
 
   task automatic test_reset_oe();
     int u;
+    longint offered;
     u = 210;
     configure_small(u);
     drain(500);
@@ -1350,7 +1496,7 @@ module ipe_tb;
       send_book(u, random_book(1000, 10, 1, 50, 0));
       offset = 0.2 + round * 0.587;
       resets = oe_resets;
-      start_oe_reset(offset - ($realtime - last_accept_time), 8 * oe_period);
+      start_oe_reset(offset - ($realtime - last_accept_time), OE_RESET_CYCLES * oe_period);
       send_book(u, random_book(1000, 10, 1, 50, 0));
       wait_oe_reset(resets + 1);
       ready_mode = READY_HIGH;
@@ -1373,23 +1519,76 @@ module ipe_tb;
       while (ack_count == acks) begin
         @(posedge oe_clk);
       end
-      start_oe_reset(0.05 + round * 0.4, 8 * oe_period);
+      start_oe_reset(0.05 + round * 0.4, OE_RESET_CYCLES * oe_period);
       wait_oe_reset(resets + 1);
       send_book(u, random_book(1000, 10, 1, 50, 0));
       drain(800);
     end
 
-    // with an idle link an update is taken at once during oe_rst_n
-    start_oe_reset(0.1, 8 * oe_period);
+    // the core leaves the order-entry reset at the fourth clk edge after
+    // oe_rst_n rises, and a quote of issue cycle c is made at the fifth edge
+    // after its update was taken plus c. With oe_rst_n rising just after
+    // the d-th edge from the acceptance, exactly the quotes of issue cycles
+    // below d are dropped.
+    ready_mode = READY_HIGH;
+    for (int delay = 0; delay < 6; delay++) begin
+      int update;
+      drain(800);
+      wait_tables_free();
+      assert_oe_reset();
+      cycles(OE_RESET_CYCLES * 2);
+      send_book(u, random_book(1000, 10, 1, 50, 0));
+      update = accept_time.size() - 1;
+      repeat (delay) @(posedge clk);
+      #0.2;
+      release_oe_reset();
+      for (int i = expected.size() - 1; i >= 0; i--) begin
+        if (expected[i].update == update) begin
+          if (expected[i].issue_cycle < delay) begin
+            expected.delete(i);
+          end else begin
+            expected[i].droppable = 1'b0;
+          end
+        end
+      end
+      drain(800);
+    end
+
+    // admission ignores oe_rst_n: with the tables free an update is taken
+    // in the first cycle it is offered, else one interval after the last
+    wait_tables_free();
+    start_oe_reset(0.1, OE_RESET_CYCLES * oe_period);
     wait (oe_rst_n === 1'b0);
     cycles(1);
+    offered = clk_cycles;
     send_book(u, random_book(1000, 10, 1, 50, 0));
-    if (oe_rst_n !== 1'b0) begin
-      fail("book update not taken during oe_rst_n");
+    if (oe_rst_n !== 1'b0 || last_accept_cycle != offered + 1) begin
+      fail($sformatf("book update with idle tables taken %0d cycles after the offer during oe_rst_n",
+                     last_accept_cycle - offered));
     end
     drain(800);
-    if (oe_window_accepts == 0) begin
-      fail("no book update taken during oe_rst_n");
+
+    wait_tables_free();
+    start_oe_reset(0.1, 40 * oe_period);
+    wait (oe_rst_n === 1'b0);
+    cycles(1);
+    for (int i = 0; i < 3; i++) begin
+      offered = last_accept_cycle;
+      send_book(u, random_book(1000, 10, 1, 50, 0));
+      if (i > 0 && last_accept_cycle - offered > INTERVAL_LIMIT) begin
+        fail($sformatf("book update taken %0d cycles after the one before during oe_rst_n",
+                       last_accept_cycle - offered));
+      end
+    end
+    if (oe_rst_n !== 1'b0) begin
+      fail("book updates not taken during oe_rst_n");
+    end
+    drain(800);
+    if (oe_window_accepts < 4) begin
+      fail($sformatf("only %0d words taken during oe_rst_n", oe_window_accepts));
+    end
+    if (first_cycle_reads < oe_resets / 2) begin
+      fail($sformatf("out_ready high at only %0d of %0d oe_rst_n releases", first_cycle_reads, oe_resets));
     end
   endtask
 
@@ -1416,25 +1615,30 @@ module ipe_tb;
       lead = random_range(0, 1000) / 100.0;
       case (round % 4)
         0: begin
-          start_core_reset(0.1, 8 * clk_period);
-          start_oe_reset(0.1, 8 * oe_period);
+          start_core_reset(0.1, CORE_RESET_CYCLES * clk_period);
+          start_oe_reset(0.1, OE_RESET_CYCLES * oe_period);
         end
         1: begin
-          start_core_reset(0.1, 8 * clk_period);
-          start_oe_reset(0.1 + lead * 0.7, 8 * oe_period);
+          start_core_reset(0.1, CORE_RESET_CYCLES * clk_period);
+          start_oe_reset(0.1 + lead * 0.7, OE_RESET_CYCLES * oe_period);
         end
         2: begin
-          start_oe_reset(0.1, 8 * oe_period);
-          start_core_reset(0.1 + lead, 8 * clk_period);
+          start_oe_reset(0.1, OE_RESET_CYCLES * oe_period);
+          start_core_reset(0.1 + lead, CORE_RESET_CYCLES * clk_period);
         end
         default: begin
-          start_core_reset(lead, 8 * clk_period);
-          start_oe_reset(lead, 8 * oe_period);
+          start_core_reset(lead, CORE_RESET_CYCLES * clk_period);
+          start_oe_reset(lead, OE_RESET_CYCLES * oe_period);
         end
       endcase
       send_book(u, random_book(1000, 10, 1, 50, 0));
       wait_core_reset(resets + 1);
       ready_mode = READY_HIGH;
+
+      // the first word after the clear is a book update or an edge write
+      if (round % 2 == 1) begin
+        send_book(u + 5, random_book(300, 5, 1, 50, 0));
+      end
       send_edge_fields(u + 1, 1, u + 7, u + 5, 1'b0, 1'b0, 1, 1);
       drain(800);
     end
@@ -1443,6 +1647,12 @@ module ipe_tb;
       send_book(u, random_book(1000, 10, 1, 50, 0));
     end
     drain(1000);
+    if (first_cycle_words != clear_checks) begin
+      fail($sformatf("a word offered at only %0d of %0d returns of in_ready", first_cycle_words, clear_checks));
+    end
+    if (first_cycle_reads < oe_resets / 2) begin
+      fail($sformatf("out_ready high at only %0d of %0d oe_rst_n releases", first_cycle_reads, oe_resets));
+    end
   endtask
 
   task automatic test_random();
@@ -1535,6 +1745,7 @@ module ipe_tb;
     measure_last = 0;
     clk_cycles = 0;
     last_accept_time = 0.0;
+    last_accept_cycle = 0;
     oe_window_accepts = 0;
     stall_cycles = 0;
     longest_stall = 0;
@@ -1550,6 +1761,10 @@ module ipe_tb;
     clear_counting = 1'b0;
     clear_cycles_seen = 0;
     clear_checks = 0;
+    ready_return_cycle = 0;
+    first_cycle_words = 0;
+    oe_release_edges = 0;
+    first_cycle_reads = 0;
     last_ack_word = '0;
     last_ack_time = 0.0;
     last_ack_valid = 1'b0;
