@@ -28,10 +28,10 @@ Parameters
      - value
      - meaning
    * - ``LANES``
-     - 6 (4, 6, 7 or 8 allowed)
+     - 4 (4, 6, 7 or 8 allowed)
      - paths priced per cycle, one price table copy each
    * - ``SCAN_CHAINS``
-     - 40
+     - 26
      - scan chain ports, at most 480 flops a chain
    * - instruments
      - 256
@@ -53,7 +53,15 @@ Parameters
      - FIFO occupancy up to which queued quotes are moved in
 
 ``LANES`` is 5 in no configuration, because a neighbour group of eight
-paths could then span three issue cycles.
+paths could then span three issue cycles. The trial synthesis set
+``LANES`` to 4: the full design synthesizes to 43,562 cells at four lanes
+and 64,415 at six, which places at about 52,700 and 77,900 instances
+before the clock tree, so four lanes come nearest the planned 50,000. The
+required update interval is then ceil(72 / 4) + 4 = 22 cycles. The
+four-lane netlist has 11,060 flops, of which 115 are on ``oe_clk`` and 8
+are the asynchronous-clear pairs of the reset synchronizers, so 25 core
+chains of about 440 flops and one order-entry chain make
+``SCAN_CHAINS`` 26, with room for about 40 more flops a chain.
 
 Prices, quantities and edges
 ----------------------------
