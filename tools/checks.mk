@@ -1,0 +1,59 @@
+# own target checks: scan shift and reset from an unknown state in Poppy, IR feed
+# points, and the layout targets
+
+CHECKS_DIR       := $(BUILD)/checks
+CHECKS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+CHECKS_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+CHECKS_CELL_LEFS := $(foreach flavor,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                    $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef
+CHECKS_MODELS    := $(wildcard $(CHECKS_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+                    $(CHECKS_PLATFORM)/verilog/stdcell/empty.v sim/fakeram_256x128.v
+# the kit's own layer names still include M8, M9, V7 and V8, which the reduced copy may drop
+CHECKS_LAYER_MAP := $(CHECKS_PLATFORM)/KLayout/asap7.lyp
+SCAN_CHAIN_LIMIT ?= 480
+
+SCAN_NETLIST     := $(or $(NETLIST),$(LAYOUT_DIR)/ipe_place.v)
+TARGET_DEF       := $(or $(DEF),$(LAYOUT_DIR)/ipe_final.def)
+TARGET_GDS       := $(or $(GDS),$(LAYOUT_DIR)/ipe_final.gds)
+TARGET_FLOORPLAN := $(or $(FLOORPLAN),$(LAYOUT_DIR)/ipe_floorplan.def)
+
+.PHONY: scan-shift sim-x power-sources check-targets
+
+# the kit models only its RVT cells; the other flavors have the same functions,
+# so a copy of the netlist takes the RVT names
+define gate_netlist
+	mkdir -p $(1)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(2) > $(1)/netlist.v
+endef
+
+scan-shift:
+	$(call gate_netlist,$(CHECKS_DIR)/scan_shift,$(SCAN_NETLIST))
+	python3 flow/scan_shift/scan_chains.py $(SCAN_NETLIST) $(addprefix --lef ,$(CHECKS_CELL_LEFS)) \
+	  --limit $(SCAN_CHAIN_LIMIT) --table $(CHECKS_DIR)/scan_shift/chains.txt; traced=$$?; \
+	chains=$$(grep -cE '^[0-9]' $(CHECKS_DIR)/scan_shift/chains.txt); \
+	timeout 1800 poppy sim -nospecify --top scan_shift_tb -G CHAINS=$$chains -G LIMIT=$(SCAN_CHAIN_LIMIT) \
+	  +table=$(CHECKS_DIR)/scan_shift/chains.txt --threads $(THREADS) \
+	  flow/scan_shift/scan_shift_tb.sv $(CHECKS_DIR)/scan_shift/netlist.v $(CHECKS_MODELS) \
+	  > $(CHECKS_DIR)/scan_shift/sim.log 2>&1; simulated=$$?; \
+	cat $(CHECKS_DIR)/scan_shift/sim.log; \
+	test $$traced -eq 0 -a $$simulated -eq 0
+
+sim-x:
+	mkdir -p $(CHECKS_DIR)/sim_x
+	timeout 900 poppy sim --top reset_x_tb -G LANES=$(LANES) --threads $(THREADS) \
+	  tb/reset_x/reset_x_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECKS_DIR)/sim_x/rtl.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/sim_x/rtl.log; exit $$status
+ifneq ($(NETLIST),)
+	$(call gate_netlist,$(CHECKS_DIR)/sim_x,$(NETLIST))
+	timeout 900 poppy sim -nospecify +define+NETLIST --top reset_x_tb --threads $(THREADS) \
+	  tb/reset_x/reset_x_tb.sv $(CHECKS_DIR)/sim_x/netlist.v $(CHECKS_MODELS) > $(CHECKS_DIR)/sim_x/netlist.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/sim_x/netlist.log; exit $$status
+endif
+
+power-sources:
+	python3 flow/power_sources.py $(TARGET_DEF) $(LAYOUT_DIR)/power_sources.toml
+
+check-targets: $(TECH_DIR)/asap7_tech_m7.lef
+	$(CHECKS_PYTHON) flow/check_targets.py $(addprefix --lef ,$< $(CHECKS_CELL_LEFS)) \
+	  --def $(TARGET_DEF) --floorplan $(TARGET_FLOORPLAN) --gds $(TARGET_GDS) --layer-map $(CHECKS_LAYER_MAP) \
+	  $(if $(NETLIST),--netlist $(NETLIST))
