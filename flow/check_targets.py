@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+"""Hold a layout to the targets that sign-off does not measure."""
+
+import argparse
+import os
+import re
+import sys
+
+from power_sources import special_wires
+
+SLVT_SHARE = 0.28
+STRAP_SHARE = 0.25
+STRAP_LAYERS = ("M6", "M7")
+TOP_METAL = 7
+UTILIZATION = 0.50
+UTILIZATION_TOLERANCE = 0.005
+SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
+PHYSICAL_CLASS = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
+PHYSICAL_NAME = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+failures = []
+
+
+def report(name, passed, detail):
+    print(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
+    if not passed:
+        failures.append(name)
+
+
+def read_lef(paths):
+    cells = {}
+    layers = {}
+    for path in paths:
+        cell = None
+        layer = None
+        spacing_table = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    cell = words[1]
+                    cells[cell] = {"class": "", "area": 0.0}
+                elif words[0] == "LAYER" and cell is None and len(words) == 2:
+                    layer = words[1]
+                    layers[layer] = {"spacing": [], "direction": ""}
+                elif words[0] == "END" and len(words) > 1 and words[1] in (cell, layer):
+                    if words[1] == cell:
+                        cell = None
+                    else:
+                        layer = None
+                    spacing_table = False
+                elif cell and words[0] == "CLASS":
+                    cells[cell]["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif cell and words[0] == "SIZE":
+                    cells[cell]["area"] = float(words[1]) * float(words[3])
+                elif layer and words[0] == "DIRECTION":
+                    layers[layer]["direction"] = words[1]
+                elif layer and words[0] == "WIDTH" and not spacing_table and "width" not in layers[layer]:
+                    layers[layer]["width"] = float(words[1])
+                elif layer and words[0] == "SPACING" and len(words) == 3 and not layers[layer]["spacing"]:
+                    layers[layer]["spacing"] = [(0.0, float(words[1]))]
+                elif layer and words[0] == "SPACINGTABLE":
+                    spacing_table = True
+                    layers[layer]["spacing"] = []
+                elif layer and spacing_table and words[0] == "WIDTH":
+                    layers[layer]["spacing"].append((float(words[1]), float(words[2])))
+    return cells, layers
+
+
+def read_def(path):
+    text = open(path).read()
+    found = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)), "tracks": [], "rows": []}
+    for line in text.splitlines():
+        words = line.split()
+        if line.startswith("TRACKS "):
+            found["tracks"].append(words)
+        elif line.startswith("ROW "):
+            x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+            found["rows"].append((x, y, x + count * step, y))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    found["components"] = [statement.split()[1:3] for statement in section.group(1).split(";")
+                           if statement.strip().startswith("-")] if section else []
+    return found
+
+
+def core_area(layout):
+    # rows span the core; the highest row adds one row height above its origin
+    units = layout["units"]
+    rows = layout["rows"]
+    heights = sorted({row[1] for row in rows})
+    height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    return (min(row[0] for row in rows) / units, heights[0] / units,
+            max(row[2] for row in rows) / units, (heights[-1] + height) / units)
+
+
+def physical(master, cells):
+    return PHYSICAL_NAME.match(master) or any(cells.get(master, {}).get("class", "").startswith(kind)
+                                              for kind in PHYSICAL_CLASS)
+
+
+def standard_cells(masters, cells):
+    return [master for master in masters
+            if not cells.get(master, {}).get("class", "").startswith("BLOCK") and not physical(master, cells)]
+
+
+def check_slvt(layout, cells, netlist):
+    # taps, fill and decap carry no logic and are never chosen by Vt, so they are left
+    # out of the count, as the sign-off placement figures leave them out
+    sources = [("DEF", [master for _, master in layout["components"]])]
+    if netlist:
+        text = open(netlist).read()
+        sources.append(("netlist", re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s", text, re.M)))
+    for source, masters in sources:
+        logic = standard_cells(masters, cells)
+        slvt = sum(1 for master in logic if SLVT_CELL.search(master))
+        share = slvt / len(logic) if logic else 1.0
+        report(f"SLVT share ({source})", bool(logic) and share <= SLVT_SHARE,
+               f"{slvt} of {len(logic)} standard cells, {100 * share:.1f}%, limit {100 * SLVT_SHARE:.0f}%")
+
+
+def spacing_to(layer, width):
+    return max((spacing for above, spacing in layer["spacing"] if width >= above), default=0.0)
+
+
+def check_straps(layout, path, layers, core):
+    # a track is taken when a wire of minimum width on it would sit closer to a strap
+    # than the spacing that the strap's width asks for
+    units = layout["units"]
+    for name in STRAP_LAYERS:
+        layer = layers[name]
+        horizontal = layer["direction"] == "HORIZONTAL"
+        axis = "Y" if horizontal else "X"
+        low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
+        tracks = set()
+        for words in layout["tracks"]:
+            if words[1] == axis and words[-2] == name:
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                tracks.update(start + index * step for index in range(count))
+        tracks = [track / units for track in sorted(tracks) if low <= track / units <= high]
+        wires = [box for boxes in special_wires(path, name).values() for box in boxes]
+        spans = []
+        for x1, y1, x2, y2 in wires:
+            across = (y1, y2) if horizontal else (x1, x2)
+            along = (x2 - x1) if horizontal else (y2 - y1)
+            if along <= across[1] - across[0]:
+                continue
+            reach = spacing_to(layer, across[1] - across[0]) + layer["width"] / 2
+            spans.append((across[0] - reach, across[1] + reach))
+        taken = sum(1 for track in tracks if any(lower + 1e-6 < track < upper - 1e-6 for lower, upper in spans))
+        share = taken / len(tracks) if tracks else 1.0
+        report(f"strap share {name}", bool(tracks) and share <= STRAP_SHARE,
+               f"{taken} of {len(tracks)} tracks under {len(spans)} straps, {100 * share:.1f}%, limit {100 * STRAP_SHARE:.0f}%")
+
+
+def read_layer_map(path):
+    # layer properties name each layer as "80 / 0 M8 drawing"
+    names = {}
+    for number, name in re.findall(r"<name>\s*(\d+)\s*/\s*\d+\s+(\S+)", open(path).read()):
+        names.setdefault(int(number), name)
+    return names
+
+
+def check_gds(path, layer_map):
+    import klayout.db as db
+
+    names = read_layer_map(layer_map)
+    layout = db.Layout()
+    layout.read(path)
+    above = {}
+    unmapped = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = names.get(info.layer, "")
+        match = re.match(r"^([MV])(\d+)$", name)
+        high = match and int(match.group(2)) >= (TOP_METAL + 1 if match.group(1) == "M" else TOP_METAL)
+        for top in layout.top_cells():
+            shapes = top.begin_shapes_rec(index)
+            if shapes.at_end():
+                continue
+            if not name:
+                unmapped.add(f"{info.layer}/{info.datatype}")
+            elif high:
+                count = 0
+                while not shapes.at_end():
+                    count += 1
+                    shapes.next()
+                key = f"{name} ({info.layer}/{info.datatype})"
+                above[key] = above.get(key, 0) + count
+    tops = " ".join(cell.name for cell in layout.top_cells())
+    detail = "no shapes above M7" if not above else ", ".join(f"{count} shapes on {name}" for name, count in sorted(above.items()))
+    if unmapped:
+        detail += f"; layers outside the map: {' '.join(sorted(unmapped))}"
+    report("metal stack (GDS)", not above and bool(tops), f"{detail}, top cell {tops or 'none'}")
+
+
+def check_utilization(floorplan, cells):
+    core = core_area(floorplan)
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(cells[master]["area"] for _, master in floorplan["components"]
+               if master in cells and not physical(master, cells))
+    unknown = sorted({master for _, master in floorplan["components"] if master not in cells})
+    share = used / area
+    report("starting utilization", not unknown and abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           f"{used:.1f} um2 of cells and macros in a core of {area:.1f} um2, {100 * share:.2f}%, "
+           f"target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.1f}"
+           + (f"; masters missing from the LEF: {' '.join(unknown[:3])}" if unknown else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--gds")
+    parser.add_argument("--layer-map")
+    arguments = parser.parse_args()
+
+    missing = [path for path in [arguments.def_file, arguments.floorplan, arguments.netlist]
+               if path and not os.path.isfile(path)]
+    if missing:
+        report("inputs", False, f"missing {' '.join(missing)}")
+        return 1
+    cells, layers = read_lef(arguments.lef)
+    layout = read_def(arguments.def_file)
+    floorplan = read_def(arguments.floorplan)
+
+    check_slvt(layout, cells, arguments.netlist)
+    check_straps(layout, arguments.def_file, layers, core_area(layout))
+    if arguments.gds and os.path.isfile(arguments.gds):
+        check_gds(arguments.gds, arguments.layer_map)
+    else:
+        report("metal stack (GDS)", False, f"no GDS at {arguments.gds}")
+    check_utilization(floorplan, cells)
+
+    if failures:
+        print(f"target check failed: {', '.join(failures)}")
+        return 1
+    print("target check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
