@@ -54,3 +54,7 @@ include flow/tech.mk
 include $(sort $(wildcard tools/*.mk))
 
 $(LAYOUT_DIR)/ipe_place.v: $(LAYOUT_DIR)/ipe_place.def ;
+
+# the small picture for the README, from the placed block
+runs/ipe_place.png: $(LAYOUT_DIR)/ipe_place.png
+	magick $< -resize 640x -colors 64 -strip $@
