@@ -99,6 +99,7 @@ module ipe_tb;
   int       oe_window_accepts;
   int       stall_cycles;
   int       longest_stall;
+  int       stall_limit;
 
   // reset bookkeeping
   int       epoch;
@@ -113,7 +114,6 @@ module ipe_tb;
   bit       clear_counting;
   int       clear_cycles_seen;
   int       clear_checks;
-  longint   ready_return_cycle;
   int       first_cycle_words;
   int       oe_release_edges;
   int       first_cycle_reads;
@@ -332,7 +332,6 @@ module ipe_tb;
       if (in_ready === 1'b1) begin
         clear_counting = 1'b0;
         clear_checks++;
-        ready_return_cycle = clk_cycles;
         if (in_valid === 1'b1) begin
           first_cycle_words++;
         end
@@ -351,6 +350,9 @@ module ipe_tb;
       stall_cycles++;
       if (stall_cycles > longest_stall) begin
         longest_stall = stall_cycles;
+      end
+      if (stall_limit > 0 && stall_cycles > stall_limit) begin
+        fail($sformatf("word offered for %0d cycles, limit %0d", stall_cycles, stall_limit));
       end
     end else begin
       stall_cycles = 0;
@@ -428,7 +430,7 @@ module ipe_tb;
     end
     oe_reset_since_edge = 1'b0;
 
-    // the first edges after the release find the FIFO empty, with out_ready high
+    // nothing is offered in the first edges after the release
     if (oe_rst_n === 1'b1 && oe_release_edges < 3) begin
       oe_release_edges++;
       if (oe_release_edges == 1 && out_ready === 1'b1) begin
@@ -1127,6 +1129,33 @@ module ipe_tb;
     longint offered;
     u = 70;
 
+    // all eight hop-one edges equal, so slots 1 to 7 are killed with their
+    // groups, and neighbour 0 repeats one edge eight times. Killed paths take
+    // credits at issue, so back-to-back updates keep the shortest interval
+    // only if ranking returns those credits.
+    for (int slot = 0; slot < 8; slot++) begin
+      send_edge_fields(240, slot, 241, 242, 1'b0, 1'b1, 1, 1);
+      send_edge_fields(241, slot, 243, 244, 1'b1, 1'b0, 1, 2);
+    end
+    send_book(242, random_book(3000, 20, 1, 100, 0));
+    send_book(244, random_book(9000, 20, 1, 100, 0));
+    drain(2000);
+    wait_tables_free();
+    stall_limit = INTERVAL_LIMIT;
+    for (int round = 0; round < 24; round++) begin
+      offered = last_accept_cycle;
+      send_book(240, random_book(3000, 20, 1, 100, 0));
+      if (model.live_count != 16) begin
+        fail($sformatf("kill run with %0d live paths", model.live_count));
+      end
+      if (round > 0 && last_accept_cycle - offered > INTERVAL_LIMIT) begin
+        fail($sformatf("update after a kill run taken %0d cycles after the one before",
+                       last_accept_cycle - offered));
+      end
+    end
+    stall_limit = 0;
+    drain(2000);
+
     // hop-one edges with target U, leg U, a duplicate pair and an invalid
     // edge whose fields point at a live cluster
     send_edge_fields(u, 0, u, 71, 1'b0, 1'b0, 1, 1);
@@ -1156,31 +1185,6 @@ module ipe_tb;
       send_book(u, random_book(3000, 20, 1, 100, 0));
       instrument = random_range(71, 79);
       send_book(instrument, random_book(3000, 20, 1, 100, 0));
-    end
-    drain(2000);
-
-    // all eight hop-one edges equal, so slots 1 to 7 are killed with their
-    // groups, and neighbour 0 repeats one edge eight times. Killed paths take
-    // credits at issue, so back-to-back updates keep the shortest interval
-    // only if ranking returns those credits.
-    for (int slot = 0; slot < 8; slot++) begin
-      send_edge_fields(240, slot, 241, 242, 1'b0, 1'b1, 1, 1);
-      send_edge_fields(241, slot, 243, 244, 1'b1, 1'b0, 1, 2);
-    end
-    send_book(242, random_book(3000, 20, 1, 100, 0));
-    send_book(244, random_book(9000, 20, 1, 100, 0));
-    drain(2000);
-    wait_tables_free();
-    for (int round = 0; round < 24; round++) begin
-      offered = last_accept_cycle;
-      send_book(240, random_book(3000, 20, 1, 100, 0));
-      if (model.live_count != 16) begin
-        fail($sformatf("kill run with %0d live paths", model.live_count));
-      end
-      if (round > 0 && last_accept_cycle - offered > INTERVAL_LIMIT) begin
-        fail($sformatf("update after a kill run taken %0d cycles after the one before",
-                       last_accept_cycle - offered));
-      end
     end
     drain(2000);
 
@@ -1568,10 +1572,12 @@ module ipe_tb;
     end
     drain(800);
 
+    // three updates in one long oe_rst_n
     wait_tables_free();
     start_oe_reset(0.1, 40 * oe_period);
     wait (oe_rst_n === 1'b0);
     cycles(1);
+    stall_limit = INTERVAL_LIMIT;
     for (int i = 0; i < 3; i++) begin
       offered = last_accept_cycle;
       send_book(u, random_book(1000, 10, 1, 50, 0));
@@ -1580,6 +1586,7 @@ module ipe_tb;
                        last_accept_cycle - offered));
       end
     end
+    stall_limit = 0;
     if (oe_rst_n !== 1'b0) begin
       fail("book updates not taken during oe_rst_n");
     end
@@ -1749,6 +1756,7 @@ module ipe_tb;
     oe_window_accepts = 0;
     stall_cycles = 0;
     longest_stall = 0;
+    stall_limit = 0;
     epoch = 0;
     core_resets = 0;
     oe_resets = 0;
@@ -1761,7 +1769,6 @@ module ipe_tb;
     clear_counting = 1'b0;
     clear_cycles_seen = 0;
     clear_checks = 0;
-    ready_return_cycle = 0;
     first_cycle_words = 0;
     oe_release_edges = 0;
     first_cycle_reads = 0;
