@@ -93,13 +93,13 @@ Ports
      - static in each mode
      - west
      - scan shift enable and clock gate test enable
-   * - ``scan_in[39:0]``
+   * - ``scan_in[25:0]``
      - in
      - 40
      - ``clk`` or ``oe_clk``
      - west
      - scan chain inputs
-   * - ``scan_out[39:0]``
+   * - ``scan_out[25:0]``
      - out
      - 40
      - ``clk`` or ``oe_clk``
@@ -162,9 +162,11 @@ these cases:
 
 * from the moment ``rst_n`` is asserted, without waiting for a clock edge,
   until the table clear that follows the release has finished,
-* while the two-word input buffer is full, which happens when the frontier
-  is still issuing the previous update or an edge write is held (see
-  Conflicts).
+* while the ingress register holds a word, and whenever a book update
+  taken now could not be handed to the frontier in the next cycle, that
+  is, while the frontier is issuing an update and is not yet in its
+  second-last issue cycle (see Conflicts). An update is therefore never
+  kept waiting inside the block behind another one.
 
 On the east link the block is the sender. ``out_valid`` is forced low at
 once when ``oe_rst_n`` is asserted, and the word that was offered is then
@@ -581,8 +583,8 @@ instrument, table or link.
    * - edge write while an acknowledgement is outstanding
      - Held at the ingress, with every word behind it, until order entry
        has taken the acknowledgement and the transfer has been reported
-       back across the crossing. ``in_ready`` falls once the input buffer
-       is full.
+       back across the crossing. ``in_ready`` stays low while the held
+       word occupies the ingress register.
    * - edge write while the order-entry domain is in reset
      - Held at the ingress in the same way until the core sees the
        order-entry domain out of reset and any repeated acknowledgement has

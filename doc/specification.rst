@@ -193,8 +193,12 @@ No quote is ever dropped for lack of room, and no lane stalls.
 Admission and configuration
 ---------------------------
 
-The ingress holds two words in a skid register and presents them in link
-order. A book update is handed to the frontier when the price tables are
+The ingress holds one word in its register and presents the words in link
+order. It takes a word from the link only when a book update taken then
+could be handed to the frontier in the next cycle, that is, while the
+frontier is idle or in its second-last issue cycle, so that an update
+never waits inside the block behind another one and the one-hop latency
+counts from a hand-off in the next cycle. A book update is handed to the frontier when the price tables are
 free for its write cycle, that is, in the cycle after the last issue
 cycle of the update before it at the earliest, and when no edge write is
 in progress. An
@@ -356,7 +360,7 @@ Units
      - job
    * - ingress
      - ``ipe_ingress``
-     - skid register, decode, admission, book write to every price
+     - ingress register, decode, admission, book write to every price
        table, power-up table clear
    * - configuration
      - ``ipe_config``

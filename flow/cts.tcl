@@ -5,8 +5,35 @@ source [file join [file dirname [info script]] route_settings.tcl]
 read_db $::env(LAYOUT_DIR)/ipe_place.odb
 source [file join [file dirname [info script]] timing.tcl]
 set_signoff_parts -noise_cures 0
+set_opt_config -keep_port_buffers 1
 set block [ord::get_db_block]
 set start [clock seconds]
+
+# port buffers
+# An input that meets logic, or an output that logic drives, gets a buffer at
+# the port. Those placed so far would be taken out by repair, so they are kept
+# by dont_touch.
+set dbu [$block getDbUnitsPerMicron]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|DFF|SDF)} [$master getName]] && ![$master isBlock]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer_[get_name $port] -net_name port_[get_name $port]]
+  set_dont_touch $buffer
+  puts "port buffer on [get_name $port]"
+}
 
 # layers
 # the trunk, which reaches no register or macro, goes on M6 and M7
@@ -77,10 +104,9 @@ foreach memory $memories {
     }
   }
   $pin connect [[$best findITerm A] getNet]
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell $clock_memory_buffer -load_pins [get_pins -of_objects [get_cells [$memory getName]] -filter "name == clk"] \
+  insert_buffer -buffer_cell $clock_memory_buffer -load_pins [get_pins [$memory getName]/clk] \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.0}]] \
-    -buffer_name clock_memory_$index -net_name clock_memory_$index]
+    -buffer_name clock_memory_$index -net_name clock_memory_$index
   puts [format "memory %s: leaf %s at %.1f um" [$memory getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
@@ -122,6 +148,7 @@ report_stage "clock tree, before repair"
 # repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design_with_scan
 detailed_placement
 check_placement -verbose
 global_connect

@@ -13,3 +13,13 @@ proc report_stage {stage} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# The scan enable and test mode trees are constant under the functional case
+# analysis, so their slew is not timed and repair would leave them alone.
+# Sign-off checks their slew, so the case analysis is lifted for the repair.
+proc repair_design_with_scan {} {
+  global slew_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}

@@ -7,8 +7,12 @@ set clock_tree_skew 40
 set clock_sink_slew 60
 
 # repair
+# slew and load are held 10% under their limits, because sign-off extraction
+# read a net 4% slower than the layout tool's
 set setup_margin 10
 set hold_margin 15
+set slew_margin 10
+set port_buffer BUFx4_ASAP7_75t_R
 
 # clock report limits
 set clock_insertion_limit 350
