@@ -537,9 +537,10 @@ under these conditions:
 * ``out_ready`` is high from the acceptance until the transfer,
 * a hop-one path of the first issue cycle (slots 0 to ``LANES`` - 1)
   makes a quote,
-* the update is admitted in the cycle after its acceptance, which holds
-  when the previous update was accepted at least the shortest interval
-  earlier, its issue did not pause, and no edge write is in progress,
+* the update is admitted in the cycle after its acceptance, which the
+  ingress ensures by taking a word only when that hand-off can follow,
+  unless the previous update's issue pauses for credits in between or an
+  edge write is in progress,
 * the quote queue has room for one issue cycle, which holds unless earlier
   updates have made more quotes than the egress could move.
 
