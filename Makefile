@@ -42,7 +42,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function: tech
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function -j $(THREADS)
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function -j $(THREADS)
 
 early: $(LAYOUT_DIR)/ipe_place.def
 	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early -j $(THREADS)
