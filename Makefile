@@ -41,10 +41,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function: tech
+ci-function: tech $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function -j $(THREADS)
 
-early: $(LAYOUT_DIR)/ipe_place.def
+early: $(LAYOUT_DIR)/ipe_place.def $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 equiv-placed: $(LAYOUT_DIR)/ipe_place.def
@@ -58,3 +58,8 @@ $(LAYOUT_DIR)/ipe_place.v: $(LAYOUT_DIR)/ipe_place.def ;
 # the small picture for the README, from the placed block
 runs/ipe_place.png: $(LAYOUT_DIR)/ipe_place.png
 	magick $< -resize 640x -colors 64 -strip $@
+
+# IR feed points on the M7 straps, which the floorplan already holds; the
+# sign-off configuration includes them
+$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sources.py
+	python3 flow/power_sources.py $< $@

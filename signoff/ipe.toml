@@ -1,4 +1,5 @@
-include = "signoff/ipe.limits.toml"
+# the IR feed points are generated from the floorplan by make
+include = ["signoff/ipe.limits.toml", "build/layout/power_sources.toml"]
 design = "design.json"
 
 [files]
