@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] tool_defaults.tcl]
 
 set platform_dir $::env(PLATFORM_DIR)
 set threshold_flavors {R L SL}

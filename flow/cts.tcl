@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 read_db $::env(LAYOUT_DIR)/ipe_place.odb
 source [file join [file dirname [info script]] timing.tcl]
-set_signoff_parts -noise_cures 0
-set_opt_config -keep_port_buffers 1
+tool_stage_settings
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -54,8 +53,7 @@ foreach inst [$block getInsts] {
 
 # tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_tree_skew -max_slew $clock_sink_slew \
-  -apply_ndr none -no_inverters -no_gate_clones
+  -apply_ndr none {*}[tool_cts_options]
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # leaf buffers of the ungated clk tree, those that drive flops

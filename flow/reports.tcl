@@ -6,7 +6,7 @@ proc report_stage {stage} {
     foreach delay {max min} {
       puts "-- $corner $delay"
       report_checks -path_delay $delay -scenes $corner -format slack_only
-      set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]
+      set tns [tool_tns $corner $delay]
       puts [format "tns %s %s: %.1f ps" $corner $delay [expr {$tns * 1e12}]]
     }
     report_clock_latency -clock {clk oe_clk} -scenes $corner

@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+
+read_db $::env(LAYOUT_DIR)/ipe_cts.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] timing.tcl]
+set_propagated_clock [all_clocks]
+tool_stage_settings
+tool_extraction_rules $::env(TECH_RULES)
+set start [clock seconds]
+
+# global route
+set_routing_layers -signal $signal_layers -clock [string map {: -} $clock_trunk_layers]
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+global_route -verbose -congestion_report_file $::env(LAYOUT_DIR)/ipe_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage "global route"
+puts "global route: [expr {[clock seconds] - $start}] s"
+
+# repair on global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_design_with_scan
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage "global route, repaired"
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+# fill
+# Every row is filled ahead of detailed routing, so the router sees the decap
+# cells, whose M1 shapes could break spacing to wires drawn before them. Large
+# cells come first to keep the instance count down.
+filler_placement $fill_cells
+global_connect
+
+# antennas
+# ASAP7 gives no antenna rules, so this is expected to find nothing
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+# detailed route
+detailed_route -output_drc $::env(LAYOUT_DIR)/ipe_route_drc.rpt -verbose 1 {*}[tool_route_options]
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+
+check_placement -verbose
+tool_check_wiring
+
+# the database and DEF are written ahead of extraction, which drops the router's patches
+write_db $::env(LAYOUT_DIR)/ipe_route.odb
+write_def $::env(LAYOUT_DIR)/ipe_route.def
+
+extract_parasitics -for_timing
+report_stage "detailed route"
+tool_check_drc $::env(LAYOUT_DIR)/ipe_route_drc.rpt
+check_antennas
+puts "total: [expr {[clock seconds] - $start}] s"
