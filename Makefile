@@ -67,12 +67,13 @@ $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sou
 # sign-off: every check of the sign-off command on the final layout, then the
 # project's own checks of the targets that the command does not measure
 SIGNOFF_J   ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := clock-report check-targets check-floorplan sim-x scan-shift
 
 .PHONY: signoff
 signoff: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml
 	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J); then passed=$$((passed + 1)); \
+	if signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff step failed: sign-off command"; fi; \
 	for step in $(SIGNOFF_OWN); do \
 	  if $(MAKE) --no-print-directory $$step NETLIST=$(LAYOUT_DIR)/ipe_final.v; then passed=$$((passed + 1)); \
@@ -80,3 +81,7 @@ signoff: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/p
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the small picture of the routed block
+runs/ipe_final.png: $(LAYOUT_DIR)/ipe_final.png
+	magick $< -resize 640x -colors 64 -strip $@

@@ -27,9 +27,12 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
+  # bus brackets would become escaped names, which the parasitics of other
+  # tools then fail to match
+  set stem [string map {[ _ ] {}} [get_name $port]]
   set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name port_buffer_[get_name $port] -net_name port_[get_name $port]]
+    -buffer_name port_buffer_$stem -net_name port_$stem]
   set_dont_touch $buffer
   puts "port buffer on [get_name $port]"
 }

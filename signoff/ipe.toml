@@ -90,3 +90,34 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.ack_toggle", "u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and a toggle that changes once for each transferred acknowledgement, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word"]
+reason = "FIFO storage, read only at entries that the synchronized write pointer shows written, and stable while read"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "oe_rst_n"]
+to = ["u_core_reset.stage_1", "u_core_reset.stage_2", "u_oe_reset.stage_1", "u_oe_reset.stage_2", "u_core_peer_reset.stage_1", "u_core_peer_reset.stage_2", "u_oe_peer_reset.stage_1", "u_oe_peer_reset.stage_2"]
+reason = "each reset enters each clock domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "oe_rst_n"]
+reason = "within its own domain a reset synchronizer's output asserts at once and is the synchronous reset of every register there, so the registers enter reset within one edge of each other and stay there for the minimum reset length; it releases on an edge. In the other domain each reset asserts and releases on edges, through two more flops."
+
+# the two kinds that leave the block, 1 and 2, have zero in the top two
+# bits of the kind field
+[[allow]]
+what = "constant_output"
+names = ["out_data[94]", "out_data[95]"]
+reason = "quotes (kind 1) and acknowledgements (kind 2) both leave bits 95 and 94 at zero"
