@@ -24,7 +24,7 @@ endef
 
 .PHONY: help
 help:
-	@echo "targets: tech synth floorplan place equiv bench early check-floorplan ci signoff"
+	@echo "targets: tech synth floorplan place cts route eco final gds views equiv early ci signoff"
 
 # continuous integration: the function checks, the flow through global
 # placement, its constraints before routing, the floorplan targets, and the
@@ -71,7 +71,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := clock-report check-targets check-floorplan sim-x scan-shift
 
 .PHONY: signoff
-signoff: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml
+signoff: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
 	@passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff step failed: sign-off command"; fi; \

@@ -1,0 +1,56 @@
+The project's own checks on bad inputs
+======================================
+
+Each of the project's own checks was run once on an input altered to break
+it, under ``build/``, to show that it fails. None of the altered inputs is
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - altered input
+     - what it printed, exit status
+   * - floorplan and scan targets (``make check-floorplan``)
+     - placed DEF with the adjacency table A0 turned to ``W`` and
+       ``out_valid`` moved to the west edge
+     - ``FAIL macro orientation: 7 of 8 in R0 or MY``, ``FAIL pin sides:
+       281 of 282``, exit 1
+   * - clock insertion and skew (``make clock-report``)
+     - skew limit tightened to 20 ps (``CLOCK_SKEW_LIMIT=20``)
+     - fails at both corners, make stops with an error
+   * - scan shift (``make scan-shift``)
+     - placed netlist with one scan input tied to its own flop's data net
+     - ``FAIL chain 4: 594 flops ... starts at scan_in[5]; longer than
+       480``, 46 bits wrong in simulation, exit 2
+   * - scan shift
+     - one ``oe_clk`` flop moved to ``clk``
+     - ``FAIL chain 25: ... mixes clocks clk oe_clk``, exit 2
+   * - reset from an unknown state (``make sim-x``)
+     - RTL copy without the order-entry reset of the FIFO's output flag
+     - ``out_valid unknown in clk cycle 16 (power-up)``, exit 2
+   * - IR feed points (``make power-sources``)
+     - DEF without M7 special wires
+     - ``FAIL power sources: no M7 wires on VDD VSS``, exit 2
+   * - SLVT share (``make check-targets``)
+     - a third of the cells renamed to SLVT
+     - ``FAIL SLVT share (DEF): 18034 of 47815 standard cells, 37.7%``
+   * - strap share
+     - M7 straps widened from 0.544 to 2.4 um
+     - ``FAIL strap share M7: 1055 of 3448 tracks, 30.6%``
+   * - shapes above M7
+     - GDS with one box on layer 80/0
+     - ``FAIL metal stack (GDS): 1 shapes on M8 (80/0)``
+   * - starting utilization
+     - floorplan DEF with an extra row
+     - ``FAIL starting utilization: ... 37.14%``
+   * - equivalence (``make equiv``)
+     - netlist with one gate changed
+     - not equivalent, exit 1
+
+The testbench was also run against altered copies of the RTL: a copy that
+keeps the credits of killed paths fails ``test=prune`` with "word offered
+for 23 cycles, limit 22", and 30 operator mutants made outside the sign-off
+command were caught 23 times by the functional runs before the bench was
+strengthened (the sign-off command's own draw is in the first sign-off
+record).
