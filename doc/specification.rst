@@ -63,6 +63,15 @@ are the asynchronous-clear pairs of the reset synchronizers, so 25 core
 chains of about 440 flops and one order-entry chain make
 ``SCAN_CHAINS`` 26, with room for about 40 more flops a chain.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 78ec708, the last change to ``rtl/``, with
+the outline given under Floorplan: a die of 224.964 by 151.470 um
+(34,075.3 um2). The first whole sign-off called for no change of the RTL.
+From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and the reason is recorded with the change.
+
 Prices, quantities and edges
 ----------------------------
 
@@ -514,14 +523,40 @@ ratio minus one, in edge word order).
 Floorplan and physical plan
 ---------------------------
 
-The outline is a rectangle 1.5 times as wide as high, sized at RTL freeze
-so that the synthesized standard-cell area with scan flops, plus the macro
-area, is 50% of the core. The macros stand in one row along the south
-edge, the adjacency pair in the middle and half of the price tables on
-each side, as R0 or MY with their pin edges facing shared channels. The
-frontier and ranking sit above the adjacency pair, each lane in its
-channel and above its macro, the ingress at the west edge and the egress
-read side at the east edge. Routing uses M2 to M7. The power grid has M1
-and M2 rails, M5 straps over the core and the macros, and M6 and M7
-straps, with the block's supply pins on M7. The clock root is at the
-middle of the west edge.
+The outline is a rectangle 1.5 times as wide as high, sized so that the
+synthesized standard-cell area with scan flops, plus the macro area, is
+50% of the core. The four-lane netlist has 7,807.8 um2 of cells with its
+flops counted as scan flops and 8,426.9 um2 of macros (six of 16.72 by
+84.0 um), 16,234.7 um2 in all, so the core is 4,086 sites by 545 rows,
+220.644 by 147.150 um (32,467.8 um2, 50.00%, aspect 1.499). With a margin
+of 2.16 um the die is 224.964 by 151.470 um, 34,075.3 um2. The outline was
+frozen with the RTL.
+
+The macros stand in one row along the south edge, flush with the core's
+edge so that no short row beside them lacks taps, in the order P0 P1 A0 A1
+P2 P3 (Pk is lane k's price table, A0 and A1 the adjacency tables). They
+are placed R0 or MY so that each pair's pin edges face a shared channel of
+12 um, and each mouth of a channel is under a soft placement blockage.
+The frontier and ranking sit above the adjacency pair, the ingress at the
+west edge and the FIFO's read side and output register at the east edge.
+Input pins and ``clk`` (at the middle) are on the west edge, the order-entry
+pins and ``oe_clk`` on the east edge.
+
+Routing uses M2 to M7. The power grid has M1 and M2 rails, M5 straps of
+0.12 um at a pitch of 2.16 um over the core and the macros (reaching the
+macros' M4 supply pins), M6 straps of 0.288 um at 4.32 um and M7 straps of
+0.544 um at 10.8 um, with the block's supply pins on M7. The straps take
+17.7% of the M6 tracks and 11.9% of the M7 tracks, against a limit of 25%.
+The power bumps stand every 40 um for each rail, the VSS array half a pitch
+off the VDD array in both directions, and each bump's 16 um landing pad
+feeds the M7 strap of its net under it. Those landings are the feed points
+of the IR-drop analysis, with 5 mW taken for each SRAM. The M6 pitch was
+halved from 8.64 um after the first analysis read 4.4% of drop on VSS at
+the westmost price table, which lies 27 um from its nearest VSS bump.
+
+The ``clk`` tree is built from LVT buffers, with its root at the middle of
+the west edge and its trunk nets on M6 and M7 at double spacing. The
+macros' clock pins hang on the register tree, each through a buffer beside
+the nearest leaf buffer, so they are clocked at the registers' depth. The
+insertion delay is bounded by 350 ps and the skew by 80 ps at every
+register and macro clock pin.

@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set rows [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
 set sites [expr {round($core_target / ($rows * $row_height) / $site_width)}]
+if {[info exists frozen_sites]} {
+  set sites $frozen_sites
+  set rows $frozen_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "outline: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]

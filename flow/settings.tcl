@@ -1,7 +1,11 @@
 # outline
+# frozen with the RTL: 4086 sites by 545 rows give a core of 220.644 by
+# 147.150 um, at 50.00% for the four-lane netlist with scan flops
 set core_utilization 0.50
 set aspect_ratio 1.5
 set core_margin 2.16
+set frozen_sites 4086
+set frozen_rows 545
 
 # rows
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -23,7 +27,7 @@ set m5_spacing 0.072
 set m5_pitch 2.16
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 8.64
+set m6_pitch 4.32
 set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 10.8
