@@ -8,7 +8,7 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 FIRST_STAGE = re.compile(r"\.stage_1(\[\d+\])?\$")
 CLOCKS = ("clk", "oe_clk")
 
