@@ -79,6 +79,40 @@ the stage, macros excluded unless noted.
      - not run
      - 16,684
      - placement.rst
+   * - first whole sign-off
+     - e0fadeb
+     - routed, GDS, sign-off
+     - +68.9
+     - 0
+     - +12.5
+     - 8 edges over adjusted capacity
+     - 0
+     - 8,816
+     - first_signoff.rst
+   * - second whole sign-off, IR drop
+     - 6f4da78
+     - sign-off
+     - +68.9
+     - 0
+     - +12.5
+     - as above
+     - 0
+     - 8,816
+     - ir_drop.rst
+   * - whole sign-off, clean checkout
+     - feb0f06
+     - sign-off, views
+     - +61.8
+     - 0
+     - +11.6
+     - as above
+     - 0
+     - 8,835
+     - final_signoff.rst
 
-``runs/ipe_place.png`` is made by ``make runs/ipe_place.png`` from the
-picture of the placed block.
+``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
+runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of
+the placed and the routed block. The routing record covers the stages
+between placement and sign-off, and ``own_checks.rst`` the project's own
+checks on bad inputs. ``signoff.csv`` holds the main figures of the last
+whole sign-off, written by its ``--record``.
