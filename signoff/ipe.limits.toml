@@ -45,12 +45,18 @@ name = "out_*"
 modes = ["func"]
 output_ns = [0.0, 0.7]
 
-# sustained update rate at six lanes
+# sustained update rate at four lanes, ceil(72 / 4) + 4 cycles
 [[goal]]
 figure = "bench_update_interval_cycles"
-max = 16.0
+max = 22.0
 
 # first implied quote of a one-hop path
 [[goal]]
 figure = "bench_one_hop_latency_cycles"
 max = 15.0
+
+# outline frozen with the RTL: 224.964 x 151.470 um, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34075.2
+max = 34075.4
