@@ -1,7 +1,6 @@
 # ipe implementation: make help lists the targets
 
 BUILD       ?= build
-LANES       ?= 4
 THREADS     ?= 4
 TECH_DIR    := $(BUILD)/tech
 SYNTH_DIR   := $(BUILD)/synth
@@ -10,6 +9,21 @@ BENCH_DIR   := $(BUILD)/bench
 SIGNOFF_CFG := signoff/ipe.toml
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v))
+RTL_INCLUDE := rtl
+RTL_HEADERS := $(sort $(wildcard $(RTL_INCLUDE)/*.vh))
+
+# the lane count is the design's own, so that no tool and no bench can be
+# given another; a trial at other lane counts edits rtl/ipe_lanes.vh
+DESIGN_LANES := $(shell sed -nE 's/^`define IPE_LANES[[:space:]]+([0-9]+)[[:space:]]*$$/\1/p' $(RTL_INCLUDE)/ipe_lanes.vh)
+ifeq ($(DESIGN_LANES),)
+$(error no lane count found in $(RTL_INCLUDE)/ipe_lanes.vh)
+endif
+ifneq ($(origin LANES),undefined)
+ifneq ($(LANES),$(DESIGN_LANES))
+$(error LANES=$(LANES) differs from the design's $(DESIGN_LANES) in $(RTL_INCLUDE)/ipe_lanes.vh)
+endif
+endif
+LANES := $(DESIGN_LANES)
 SIM_MODELS  := sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_R.v
 SDC_FUNC    := constraints/ipe_func.sdc
 SDC_SHIFT   := constraints/ipe_shift.sdc

@@ -15,7 +15,7 @@
     "rtl/ipe_async_fifo.v",
     "rtl/ipe.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {"port": "clk", "period_ns": 1.2412, "target_ns": 1.2412},
     {"port": "oe_clk", "period_ns": 1.5515, "target_ns": 1.5515}
@@ -27,7 +27,7 @@
   "bench": {
     "top": "ipe_tb",
     "files": ["model/ipe_model.sv", "tb/ipe_tb.sv"],
-    "inc": [],
+    "inc": ["rtl"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -39,7 +39,7 @@
       "+test=prune",
       "+test=ranking",
       "+test=egress",
-      "+test=heavy",
+      "+test=heavy+egress_load",
       "+test=reset_core",
       "+test=reset_oe",
       "+test=reset_both",

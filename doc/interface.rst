@@ -485,7 +485,8 @@ Throughput
 An update occupies the price tables for one write cycle and floor(71 /
 ``LANES``) + 3 issue cycles, and the next update is admitted as soon as
 the tables are free. Admission waits for nothing else except an edge write
-in progress, so it does not wait for credits or for the egress.
+in progress. It does not look at the credits or the egress, but an update
+whose issue pauses for credits holds the tables for longer.
 
 .. list-table::
    :header-rows: 1
@@ -518,14 +519,68 @@ exceed what the egress moves. The egress moves one word a cycle from the
 quote queue into the FIFO, but only while the FIFO, as counted on its
 write side, holds fewer than ``FIFO_CAP`` (3) words. The sustained egress
 rate is therefore set by the round trip of the FIFO pointers through both
-synchronizers, and it is below one word per ``oe_clk`` cycle. Under a
-heavier quote load the quote queue (8 x ``LANES`` entries) fills, issue
-pauses until it has room, and the egress sets the update rate. No quote
-is lost.
+synchronizers, and it is below one word per ``oe_clk`` cycle.
 
 An edge write waits until the last path of the previous update has been
 ranked, and the next update waits for the write-back, so an edge write
 widens the gap between the updates on either side of it.
+
+Quote load above the egress rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While quotes wait in the quote queue and both clocks run at their nominal
+periods, the egress moves 8 words in every 15 ``clk`` cycles (12
+``oe_clk`` cycles), which is 0.533 words per ``clk`` cycle. The rate
+depends on the clocks and ``FIFO_CAP`` and not on ``LANES``. Even with
+``out_ready`` held high, ``out_valid`` is then high in only two
+``oe_clk`` cycles of three.
+
+When updates make quotes faster than this, the quote queue fills and the
+frontier pauses the issue schedule of the update in hand until ``LANES``
+credits are free again. The following is then seen at the ports:
+
+* The paused update keeps the price tables, and the ingress takes the next
+  word only when that update has reached its second-last issue cycle.
+  ``in_ready`` is therefore high for one cycle in each update interval
+  while ``in_valid`` is held high, and the interval grows to the quotes of
+  one update divided by the egress rate. The pace of the egress thus
+  reaches the west link through the paused issue, and no word is refused
+  or dropped there.
+* Every quote is transferred once, and none is dropped for lack of room.
+  Quotes of one update leave in ranking order and the updates follow in
+  link order, except that the lead quote of each update enters the FIFO
+  ahead of the queue and leaves before the queued quotes of earlier
+  updates.
+* The first issue cycle of an update also waits for credits, so the last
+  condition under Latency does not hold and the 15-cycle bound does not
+  apply to the lead quote.
+* The quotes held in the block are limited to the paths not yet issued,
+  the 8 x ``LANES`` credits, the FIFO and the output register, so the
+  backlog does not grow with the length of the burst.
+
+The testbench measures these figures in ``test=egress_load``, where every
+path of each update reaches a target of its own and makes a quote (72
+quotes an update), with updates offered back to back and ``out_ready``
+held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - four lanes
+     - six lanes
+   * - update interval
+     - 135 cycles
+     - 135 cycles
+   * - ``in_ready`` high
+     - 1 cycle of each interval
+     - 1 cycle of each interval
+   * - quotes transferred
+     - 0.533 per ``clk`` cycle, 0.667 per ``oe_clk`` cycle
+     - 0.533 per ``clk`` cycle, 0.667 per ``oe_clk`` cycle
+   * - lead quote latency, worst of a run
+     - 21.8 to 23.4 cycles
+     - 29.7 to 31.0 cycles
 
 Latency
 -------

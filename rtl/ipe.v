@@ -1,5 +1,7 @@
+`include "ipe_lanes.vh"
+
 module ipe #(
-    parameter LANES = 4,
+    parameter LANES = `IPE_LANES,
     parameter SCAN_CHAINS = 26
 ) (
     input  wire                   clk,

@@ -1,3 +1,4 @@
++incdir+rtl
 rtl/ipe_sync.v
 rtl/ipe_reset_sync.v
 rtl/ipe_clock_gate.v

@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
+`include "ipe_lanes.vh"
 
 module ipe_tb;
   import ipe_model_pkg::*;
 
-  parameter int LANES = 4;
+  localparam int LANES = `IPE_LANES;
 
   localparam int INTERVAL_LIMIT = (72 + LANES - 1) / LANES + 4;
   localparam real LATENCY_LIMIT = 15.0;
@@ -64,6 +65,7 @@ module ipe_tb;
   entry_t   expected [$];
 
   string    test_name;
+  string    test_list [$];
   int       seed;
   int unsigned random_state;
   real      clk_period;
@@ -80,6 +82,7 @@ module ipe_tb;
   bit       lead_timed [$];
   bit       first_seen [$];
   real      worst_latency;
+  real      latency_sum;
   int       latency_count;
   bit       timing_leads;
   int       late_leads;
@@ -93,7 +96,12 @@ module ipe_tb;
   int       measure_updates;
   longint   measure_first;
   longint   measure_last;
+  int       measure_first_transfers;
+  int       measure_last_transfers;
+  longint   measure_first_oe;
+  longint   measure_last_oe;
   longint   clk_cycles;
+  longint   oe_cycles;
   real      last_accept_time;
   longint   last_accept_cycle;
   int       oe_window_accepts;
@@ -391,8 +399,12 @@ module ipe_tb;
       if (measure_on) begin
         if (measure_updates == 0) begin
           measure_first = clk_cycles;
+          measure_first_transfers = transfer_count;
+          measure_first_oe = oe_cycles;
         end
         measure_last = clk_cycles;
+        measure_last_transfers = transfer_count;
+        measure_last_oe = oe_cycles;
         measure_updates++;
       end
     end
@@ -413,6 +425,7 @@ module ipe_tb;
   // egress monitor
 
   always @(posedge oe_clk) begin
+    oe_cycles++;
     if (checks_on && out_valid !== 1'b0 && out_valid !== 1'b1) begin
       fail("out_valid unknown");
     end
@@ -550,6 +563,7 @@ module ipe_tb;
         real latency;
         latency = ($realtime - accept_time[entry.update]) / clk_period;
         latency_count++;
+        latency_sum += latency;
         if (verbose) begin
           $display("%0.3f ns: update %0d lead quote after %0.2f cycles, %0d quotes expected before it",
                    $realtime, entry.update, latency, found);
@@ -566,6 +580,14 @@ module ipe_tb;
         end
       end
     end
+  endfunction
+
+  function automatic void clear_lead_timing();
+    worst_latency = 0.0;
+    latency_sum = 0.0;
+    latency_count = 0;
+    late_leads = 0;
+    late_updates = 0;
   endfunction
 
   function automatic int required_count();
@@ -1407,6 +1429,103 @@ module ipe_tb;
     end
   endtask
 
+  // the source reaches 72 targets of its own, so every path of every update
+  // improves its target and makes a quote, far more than the egress moves.
+  // The model queues all quotes of an update at acceptance, so the backlog
+  // then holds that update, the words behind the credits (8 x LANES), the
+  // last issue cycle of the update before, the FIFO and the output register.
+  localparam int LOAD_SOURCE = 1;
+  localparam int LOAD_LEG = 10;
+  localparam int LOAD_TARGET = 16;
+  localparam int LOAD_QUOTES = 72;
+  localparam int LOAD_UPDATES = 60;
+  localparam int LOAD_WARMUP = 10;
+  localparam int LOAD_BACKLOG = LOAD_QUOTES + 9 * LANES + 9;
+
+  task automatic test_egress_load();
+    int quotes_before;
+    int transfers_before;
+    int overtakes_before;
+    int backlog;
+    int worst_backlog;
+    int window_quotes;
+    real interval;
+
+    for (int slot = 0; slot < 8; slot++) begin
+      send_edge_fields(LOAD_SOURCE, slot, LOAD_SOURCE + 1 + slot, LOAD_LEG, 1'b0, 1'b0, 1, 1);
+      for (int next = 0; next < 8; next++) begin
+        send_edge_fields(LOAD_SOURCE + 1 + slot, next, LOAD_TARGET + 8 * slot + next, LOAD_LEG + 1, next[0],
+                         next[1], 1 + next % 2, 1);
+      end
+    end
+    send_book(LOAD_LEG, random_book(300, 5, 100, 300, 0));
+    send_book(LOAD_LEG + 1, random_book(200, 5, 100, 300, 0));
+    drain(4000);
+    settle();
+
+    // updates back to back with out_ready high
+    ready_mode = READY_HIGH;
+    clear_lead_timing();
+    timing_leads = 1'b1;
+    longest_stall = 0;
+    measure_updates = 0;
+    worst_backlog = 0;
+    quotes_before = quote_sum;
+    transfers_before = transfer_count;
+    overtakes_before = overtakes;
+    for (int i = 0; i < LOAD_UPDATES; i++) begin
+      if (i == LOAD_WARMUP) begin
+        measure_on = 1'b1;
+      end
+      send_book(LOAD_SOURCE, random_book(1000, 10, 2, 300, 0));
+      if (model.quote_count != LOAD_QUOTES) begin
+        fail($sformatf("loaded update makes %0d quotes, not %0d", model.quote_count, LOAD_QUOTES));
+      end
+      backlog = required_count();
+      if (backlog > worst_backlog) begin
+        worst_backlog = backlog;
+      end
+    end
+    measure_on = 1'b0;
+    drain(20000);
+    cycles(100);
+
+    // figures of the window after the warm-up
+    if (measure_updates < 2 || latency_count == 0) begin
+      fail("too few loaded updates measured");
+      return;
+    end
+    interval = real'(measure_last - measure_first) / (measure_updates - 1);
+    window_quotes = measure_last_transfers - measure_first_transfers;
+    $display("FIGURE egress_load_update_interval_cycles %0.2f", interval);
+    $display("FIGURE egress_load_quotes_per_cycle %0.3f", real'(window_quotes) / (measure_last - measure_first));
+    $display("FIGURE egress_load_quotes_per_oe_cycle %0.3f",
+             real'(window_quotes) / (measure_last_oe - measure_first_oe));
+    $display("FIGURE egress_load_lead_latency_cycles %0.2f", worst_latency);
+    $display("%0d quotes left in %0d cycles (%0d oe_clk cycles) of %0d update intervals, %0d made in them",
+             window_quotes, measure_last - measure_first, measure_last_oe - measure_first_oe, measure_updates - 1,
+             LOAD_QUOTES * (measure_updates - 1));
+    $display("lead quote after %0.2f cycles on average and at most %0.2f, over %0d updates",
+             latency_sum / latency_count, worst_latency, latency_count);
+    $display("%0d lead quotes overtook, longest in_ready low %0d cycles, worst backlog %0d quotes (bound %0d)",
+             overtakes - overtakes_before, longest_stall, worst_backlog, LOAD_BACKLOG);
+
+    // the egress sets the pace, nothing is lost or sent twice, and leads overtake
+    if (interval <= INTERVAL_LIMIT) begin
+      fail($sformatf("update interval %0.2f cycles under load, so the egress was never the limit", interval));
+    end
+    if (transfer_count - transfers_before != quote_sum - quotes_before) begin
+      fail($sformatf("%0d quotes transferred for %0d made", transfer_count - transfers_before,
+                     quote_sum - quotes_before));
+    end
+    if (worst_backlog > LOAD_BACKLOG) begin
+      fail($sformatf("%0d quotes held in the block, bound %0d", worst_backlog, LOAD_BACKLOG));
+    end
+    if (overtakes - overtakes_before < LOAD_UPDATES / 2) begin
+      fail($sformatf("only %0d lead quotes overtook the quotes of earlier updates", overtakes - overtakes_before));
+    end
+  endtask
+
   // a few edges and legs that make quotes at hop one and hop two
   task automatic configure_small(int u);
     configure_small_edges(u);
@@ -1724,6 +1843,54 @@ module ipe_tb;
 
   // run
 
+  // the sign-off command takes at most twelve runs, so one run can chain
+  // tests as +test=first+second, each with random numbers of its own
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    test_list.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == "+") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic int unsigned seed_random(string name);
+    int unsigned hash;
+    hash = 2166136261;
+    for (int i = 0; i < name.len(); i++) begin
+      hash = (hash ^ int'(name[i])) * 16777619;
+    end
+    random_state = hash ^ (seed * 2654435761);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    return hash;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "dense": test_dense();
+      "config": test_config();
+      "algebra": test_algebra();
+      "prune": test_prune();
+      "ranking": test_ranking();
+      "egress": test_egress();
+      "heavy": test_heavy();
+      "egress_load": test_egress_load();
+      "reset_core": test_reset_core();
+      "reset_oe": test_reset_oe();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", name));
+      end
+    endcase
+  endtask
+
   initial begin
     int unsigned hash;
     real limit_ns;
@@ -1738,11 +1905,8 @@ module ipe_tb;
 
     error_count = 0;
     expected.delete();
-    worst_latency = 0.0;
-    latency_count = 0;
+    clear_lead_timing();
     timing_leads = 1'b0;
-    late_leads = 0;
-    late_updates = 0;
     accept_count = 0;
     update_count = 0;
     quote_sum = 0;
@@ -1750,7 +1914,12 @@ module ipe_tb;
     measure_updates = 0;
     measure_first = 0;
     measure_last = 0;
+    measure_first_transfers = 0;
+    measure_last_transfers = 0;
+    measure_first_oe = 0;
+    measure_last_oe = 0;
     clk_cycles = 0;
+    oe_cycles = 0;
     last_accept_time = 0.0;
     last_accept_cycle = 0;
     oe_window_accepts = 0;
@@ -1803,14 +1972,8 @@ module ipe_tb;
     if ($value$plusargs("rounds=%d", random_rounds)) begin
     end
     verbose = $test$plusargs("verbose");
-    hash = 2166136261;
-    for (int i = 0; i < test_name.len(); i++) begin
-      hash = (hash ^ int'(test_name[i])) * 16777619;
-    end
-    random_state = hash ^ (seed * 2654435761);
-    if (random_state == 0) begin
-      random_state = 1;
-    end
+    split_tests(test_name);
+    hash = seed_random(test_list[0]);
     oe_phase = ((hash + seed * 7919) % 997) / 997.0 * 1.5515;
     model = new(LANES);
 
@@ -1835,23 +1998,12 @@ module ipe_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "dense": test_dense();
-      "config": test_config();
-      "algebra": test_algebra();
-      "prune": test_prune();
-      "ranking": test_ranking();
-      "egress": test_egress();
-      "heavy": test_heavy();
-      "reset_core": test_reset_core();
-      "reset_oe": test_reset_oe();
-      "reset_both": test_reset_both();
-      "random": test_random();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        hash = seed_random(test_list[i]);
       end
-    endcase
+      run_test(test_list[i]);
+    end
 
     // quiet tail, where nothing more may leave
     ready_mode = READY_HIGH;
