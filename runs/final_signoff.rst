@@ -31,9 +31,10 @@ The figures of this run are in ``runs/signoff.csv``.
      - 262 ps, 32.6 ps, 23.9 ps, 41.2 ps
    * - placed cells, cell area, utilization
      - 55,076, 8,834.6 um2, 53.6%
-   * - power at the workload, of which SRAMs
-     - 48.0 mW, 44.0 mW
-   * - static IR drop, worst rail (VSS)
+   * - power at the workload (estimate): standard cells, SRAMs by their
+       typical-only Liberty, SRAMs at the specification's 5 mW each
+     - 48.0 mW: 4.0, 14.0 and 30.0 mW
+   * - static IR drop, worst rail (VSS), 16 um pads
      - 1.95% (13.6 mV)
    * - router violations, DRC beyond stock markers, LVS
      - 0, 0, pass
