@@ -6,6 +6,8 @@ import fnmatch
 import re
 import sys
 
+from lef_reader import read_lef
+
 UTILIZATION = 0.50
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_RATIO = 1.5
@@ -41,36 +43,6 @@ def read_settings(path):
             if len(words) == 3 and words[0] == "set":
                 settings[words[1]] = words[2]
     return settings
-
-
-def read_lef(paths):
-    cells = {}
-    layers = {}
-    for path in paths:
-        name = None
-        layer = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    cells[name] = {"class": "", "width": 0.0, "height": 0.0}
-                elif words[0] == "LAYER" and name is None and len(words) == 2:
-                    layer = words[1]
-                    layers.setdefault(layer, {})
-                elif words[0] == "END" and len(words) > 1 and words[1] in (name, layer):
-                    name = None if words[1] == name else name
-                    layer = None if words[1] == layer else layer
-                elif name and words[0] == "CLASS":
-                    cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif name and words[0] == "SIZE":
-                    cells[name]["width"] = float(words[1])
-                    cells[name]["height"] = float(words[3])
-                elif layer and words[0] in ("WIDTH", "SPACING") and words[0].lower() not in layers[layer]:
-                    layers[layer][words[0].lower()] = float(words[1])
-    return cells, layers
 
 
 def sections(path):

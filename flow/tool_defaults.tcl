@@ -15,6 +15,10 @@ proc tool_route_options {} {
   return {}
 }
 
+proc tool_eco_hold_options {} {
+  return {}
+}
+
 proc tool_check_wiring {} {
 }
 
@@ -24,6 +28,10 @@ proc tool_check_drc {report} {
 
 proc tool_tns {corner delay} {
   return [total_negative_slack -$delay]
+}
+
+proc tool_abstract_options {} {
+  return {}
 }
 
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {

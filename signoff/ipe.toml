@@ -121,3 +121,28 @@ reason = "within its own domain a reset synchronizer's output asserts at once an
 what = "constant_output"
 names = ["out_data[94]", "out_data[95]"]
 reason = "quotes (kind 1) and acknowledgements (kind 2) both leave bits 95 and 94 at zero"
+
+# hand-off views, built by make views and committed by make views-update
+[[rebuilt]]
+committed = "views/ipe.lef"
+built = "build/views/ipe.lef"
+
+[[rebuilt]]
+committed = "views/ipe_SS.lib"
+built = "build/views/ipe_SS.lib"
+
+[[rebuilt]]
+committed = "views/ipe_FF.lib"
+built = "build/views/ipe_FF.lib"
+
+[[rebuilt]]
+committed = "views/ipe_func.sdc"
+built = "build/views/ipe_func.sdc"
+
+[[rebuilt]]
+committed = "views/ipe_shift.sdc"
+built = "build/views/ipe_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ipe_scan_chains.txt"
+built = "build/views/ipe_scan_chains.txt"
