@@ -139,6 +139,10 @@ def check_macros(placed, cells, core, lanes):
     covered = sum(1 for west, east in channels
                   if any(box[0] <= west and box[2] >= east and box[1] <= macro_top + 0.5 and box[3] > macro_top for box in blockages))
     report("channel mouths", covered == len(channels), f"{covered} of {len(channels)} mouths under a placement blockage")
+    kept = sum(1 for west, east in channels
+               if any(box[0] <= west and box[2] >= east and box[1] <= core[1] + 0.5 and box[3] >= macro_top - 0.5
+                      for box in blockages))
+    report("channel keep-outs", kept == len(channels), f"{kept} of {len(channels)} channels under a placement blockage")
 
 
 def check_pins(placed):

@@ -139,6 +139,8 @@ foreach net [$block getNets] {
 }
 puts "trunk nets under clock_trunk: $trunk_count"
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -147,9 +149,10 @@ estimate_parasitics -placement
 report_stage "clock tree, before repair"
 
 # repair at both corners
+# slew first, because its faster drivers shorten paths that hold repair must see
+repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_design_with_scan
 detailed_placement
 check_placement -verbose
 global_connect

@@ -99,9 +99,11 @@ foreach inst $row_order {
 set macro_top [expr {$core_y0 + $macro_height}]
 
 # keep-outs
-# a halo around each macro, and a soft blockage over each channel mouth so that
-# the lane logic above leaves room for the macro pins to escape north; a partial
-# blockage would cover the fixed taps there, which fails check_placement
+# A halo goes around each macro, and soft blockages over each channel and its
+# mouth keep logic out of the room that the facing pin edges need to escape
+# north. Logic placed in a channel took the M4 pin access of both edges, and
+# global routing overflowed there. A partial blockage would cover the fixed
+# taps, which fails check_placement.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $row_order {
   odb::dbBox_create $inst $halo $halo $halo $halo
@@ -109,10 +111,24 @@ foreach inst $row_order {
 for {set index 0} {$index + 1 < [llength $row_order]} {incr index 2} {
   set west_box [[lindex $row_order $index] getBBox]
   set east_box [[lindex $row_order $index+1] getBBox]
+  set channel [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $channel setSoft
   set mouth_x0 [expr {[$west_box xMax] - round($channel_width / 2 * $dbu)}]
   set mouth_x1 [expr {[$east_box xMin] + round($channel_width / 2 * $dbu)}]
   set mouth_y0 [$west_box yMax]
   set blockage [odb::dbBlockage_create $block $mouth_x0 $mouth_y0 $mouth_x1 [expr {$mouth_y0 + round($mouth_depth * $dbu)}]]
+  $blockage setSoft
+}
+
+# adjacency corners
+# Wires from the logic beside the adjacency pair to the logic above it turn
+# over the pair's outer top corners, where the M6 tracks over the macros
+# meet the rows. Soft blockages keep those corners free of cells.
+set corner [expr {round($corner_depth * $dbu)}]
+set west_box [[lindex $adjacency 0] getBBox]
+set east_box [[lindex $adjacency end] getBBox]
+foreach {x0 x1} [list [expr {[$west_box xMin] - $corner}] [$west_box xMin] [$east_box xMax] [expr {[$east_box xMax] + $corner}]] {
+  set blockage [odb::dbBlockage_create $block $x0 [expr {[$west_box yMax] - 2 * $corner}] $x1 [expr {[$west_box yMax] + $corner}]]
   $blockage setSoft
 }
 

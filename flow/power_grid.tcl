@@ -24,7 +24,27 @@ add_pdn_stripe -grid memory -layer M5 -width $m5_width -spacing $m5_spacing -pit
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
 
+# crossing corridor
+# Over the macros only M6 runs east to west. The top of the adjacency pair,
+# where the address and upper write-data pins of every macro sit, is crossed
+# by the price tables' write bus and by the frontier's wires to the logic
+# above, so the M6 straps leave that band free. The pair keeps its M6 feed
+# below it. The grid generator cuts its straps around an obstruction, which
+# is removed again once the grid stands.
+set tech [ord::get_db_tech]
+set corridor [expr {round($m6_corridor * $dbu)}]
+set corridor_obstructions {}
+foreach inst $adjacency {
+  set box [$inst getBBox]
+  lappend corridor_obstructions [odb::dbObstruction_create $block [$tech findLayer M6] \
+    [$box xMin] [expr {[$box yMax] - $corridor}] [$box xMax] [$box yMax]]
+}
+
 pdngen
+
+foreach obstruction $corridor_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # strap share of the M6 and M7 tracks
 # a track is taken when a wire of minimum width on it would sit closer to a strap than the minimum spacing

@@ -2,6 +2,7 @@
 # each chain holds the flops of one clock domain in one horizontal band of the core,
 # taken west to east, from its scan_in bit to its scan_out bit
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 proc clock_source {net} {
   while {$net ne "NULL"} {
@@ -29,28 +30,6 @@ proc clock_source {net} {
     }
   }
   return ""
-}
-
-# a net left without loads takes its tie cell or buffer along
-proc remove_dangling {block net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        return
-      }
-      set driver [$iterm getInst]
-    }
-    set source "NULL"
-    if {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      set source [[$driver findITerm A] getNet]
-    }
-    if {$driver ne ""} {
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    set net $source
-  }
 }
 
 # flops by clock domain

@@ -16,6 +16,7 @@ set macro_master fakeram_256x128
 set channel_width 12.0
 set macro_halo 1.0
 set mouth_depth 10.0
+set corner_depth 8.0
 
 # routing
 set signal_layers M2-M7
@@ -31,6 +32,7 @@ set m6_pitch 4.32
 set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 10.8
+set m6_corridor 24.0
 set strap_share_limit 0.25
 
 # placement
