@@ -38,7 +38,7 @@ endef
 
 .PHONY: help
 help:
-	@echo "targets: tech synth floorplan place cts route eco final gds views equiv early ci signoff"
+	@echo "targets: tech synth floorplan place cts route eco final gds views views-update equiv early ci signoff release"
 
 # continuous integration: the function checks, the flow through global
 # placement, its constraints before routing, the floorplan targets, and the
@@ -86,15 +86,22 @@ SIGNOFF_OWN := clock-report check-targets check-floorplan sim-x scan-shift
 
 .PHONY: signoff
 signoff: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
-	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff step failed: sign-off command"; fi; \
+	@passed=0; failed=0; mkdir -p $(BUILD)/signoff; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/ipe.log; \
+	if tail -1 $(BUILD)/signoff/ipe.log | grep -q '^SIGNOFF PASS'; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff step failed: sign-off command, verdict not PASS"; fi; \
 	for step in $(SIGNOFF_OWN); do \
 	  if $(MAKE) --no-print-directory $$step NETLIST=$(LAYOUT_DIR)/ipe_final.v; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the release bars of the sign-off command, on the build that make signoff left
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_CFG) --release --out $(BUILD)/signoff/release -j $(SIGNOFF_J) | tee $(BUILD)/signoff/ipe_release.log; \
+	tail -1 $(BUILD)/signoff/ipe_release.log | grep -q '^SIGNOFF PASS'
 
 # the small picture of the routed block
 runs/ipe_final.png: $(LAYOUT_DIR)/ipe_final.png

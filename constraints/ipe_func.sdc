@@ -48,7 +48,9 @@ set_input_delay {*}$order_entry -min 0 [get_ports out_ready]
 
 # scan ports
 # The last chain holds the order-entry registers and every other chain the
-# core registers. Idle in this mode, they keep the budgets of their side.
+# core registers. Idle in this mode, every scan input gets the input budget
+# of the book builder's link and every scan output the output budget of
+# order entry's link, each on the clock of its chain.
 set chains [llength [get_ports {scan_in[*]}]]
 set core_scan_in {}
 set core_scan_out {}

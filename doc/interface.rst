@@ -6,8 +6,9 @@ writes arrive from the book builder on the west side, on ``clk``. Implied
 quotes and edge write acknowledgements leave for order entry on the east
 side, on ``oe_clk``. The two clocks are asynchronous and the crossing
 between them lies inside the block. Each clock domain has its own active
-low reset. Figures that depend on ``LANES`` are given for the planned six
-lanes unless a table lists them by lane count.
+low reset. The block is built with four lanes. Where a figure depends on
+``LANES``, the text gives it for six lanes, the count of the plan, unless a
+table lists it by lane count.
 
 Ports
 -----
@@ -95,13 +96,13 @@ Ports
      - scan shift enable and clock gate test enable
    * - ``scan_in[25:0]``
      - in
-     - 40
+     - 26
      - ``clk`` or ``oe_clk``
      - west
      - scan chain inputs
    * - ``scan_out[25:0]``
      - out
-     - 40
+     - 26
      - ``clk`` or ``oe_clk``
      - east
      - scan chain outputs
@@ -109,8 +110,10 @@ Ports
 Port timing
 -----------
 
-The budgets below apply in the functional mode and are measured from the
-rising edge of the clock at the port.
+The budgets below apply in the functional mode. They are counted from the
+mean arrival of the clock at the block's registers, so that the book
+builder's and order entry's trees can be balanced to it (see the
+integration notes, Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +143,9 @@ rising edge of the clock at the port.
      - none
      - static within each mode
    * - ``scan_in``, ``scan_out``
-     - ``clk`` or ``oe_clk``
-     - timed in the shift mode only, with both clocks at 10 ns
+     - ``clk`` or ``oe_clk``, the clock of the chain
+     - input delay 500 ps and output delay 700 ps; in the shift mode 3 ns
+       each, with both clocks at 10 ns
 
 Handshake
 ---------

@@ -27,55 +27,61 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# sinks of clk
-# every register and memory clock pin; clock gates are part of the tree
-set sinks {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend sinks $pin
-  }
-}
-
-# late rising arrival at each sink, with the derates of the constraints
+# sinks of each clock
+# every register and memory clock pin; clock gates are part of the tree.
+# The limits hold for clk, and oe_clk is reported for the chip's balancing.
 set failed 0
 set lines {}
-foreach corner {slow fast} {
-  set latencies {}
-  foreach pin $sinks {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-      lappend latencies [list $late [get_full_name $pin]]
+foreach clock {clk oe_clk} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
     }
   }
-  if {[llength $latencies] != [llength $sinks]} {
-    puts "error: $corner corner has arrivals at [llength $latencies] of [llength $sinks] sinks"
-    set failed 1
-    continue
-  }
-  set latencies [lsort -real -index 0 $latencies]
-  set earliest [lindex $latencies 0]
-  set latest [lindex $latencies end]
-  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  set insertion [lindex $latest 0]
-  set verdict pass
-  if {$insertion > $clock_insertion_limit || $skew > $clock_skew_limit} {
-    set verdict FAIL
-    set failed 1
-  }
-  lappend lines [format "%-6s %6d %9.1f %9.1f %9.1f   %s" $corner [llength $latencies] [lindex $earliest 0] $insertion $skew $verdict]
-  puts "$corner earliest: [lrange $latencies 0 2]"
-  puts "$corner latest: [lrange $latencies end-2 end]"
-  foreach entry $latencies {
-    if {[string match *u_macro/clk [lindex $entry 1]]} {
-      puts [format "$corner memory %-40s %.1f" [lindex $entry 1] [lindex $entry 0]]
+
+  # late rising arrival at each sink, with the derates of the constraints
+  foreach corner {slow fast} {
+    set latencies {}
+    foreach pin $sinks {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+        lappend latencies [list $late [get_full_name $pin]]
+      }
+    }
+    if {![llength $sinks] || [llength $latencies] != [llength $sinks]} {
+      puts "error: $clock at the $corner corner has arrivals at [llength $latencies] of [llength $sinks] sinks"
+      set failed 1
+      continue
+    }
+    set latencies [lsort -real -index 0 $latencies]
+    set earliest [lindex $latencies 0]
+    set latest [lindex $latencies end]
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set insertion [lindex $latest 0]
+    set verdict "no limit"
+    if {$clock eq "clk"} {
+      set verdict pass
+      if {$insertion > $clock_insertion_limit || $skew > $clock_skew_limit} {
+        set verdict FAIL
+        set failed 1
+      }
+    }
+    lappend lines [format "%-7s %-6s %6d %9.1f %9.1f %9.1f   %s" $clock $corner [llength $latencies] [lindex $earliest 0] $insertion $skew $verdict]
+    puts "$clock $corner earliest: [lrange $latencies 0 2]"
+    puts "$clock $corner latest: [lrange $latencies end-2 end]"
+    foreach entry $latencies {
+      if {[string match *u_macro/clk [lindex $entry 1]]} {
+        puts [format "$corner memory %-40s %.1f" [lindex $entry 1] [lindex $entry 0]]
+      }
     }
   }
 }
 
 puts ""
-puts "clk at register and memory clock pins, late arrival in ps"
-puts "limits: insertion $clock_insertion_limit, skew $clock_skew_limit"
-puts [format "%-6s %6s %9s %9s %9s   %s" corner sinks earliest insertion skew result]
+puts "clock arrivals at register and memory clock pins, late, in ps"
+puts "limits for clk: insertion $clock_insertion_limit, skew $clock_skew_limit"
+puts [format "%-7s %-6s %6s %9s %9s %9s   %s" clock corner sinks earliest insertion skew result]
 foreach line $lines {
   puts $line
 }
