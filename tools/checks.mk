@@ -1,5 +1,5 @@
-# own target checks: scan shift and reset from an unknown state in Poppy, IR feed
-# points, and the layout targets
+# own target checks: the bench, scan shift and reset from an unknown state in
+# Poppy, IR feed points, and the layout targets
 
 CHECKS_DIR       := $(BUILD)/checks
 CHECKS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
@@ -17,7 +17,29 @@ TARGET_DEF       := $(or $(DEF),$(LAYOUT_DIR)/ipe_final.def)
 TARGET_GDS       := $(or $(GDS),$(LAYOUT_DIR)/ipe_final.gds)
 TARGET_FLOORPLAN := $(or $(FLOORPLAN),$(LAYOUT_DIR)/ipe_floorplan.def)
 
-.PHONY: scan-shift sim-x power-sources check-targets
+.PHONY: bench scan-shift sim-x power-sources check-targets
+
+# every run of the design's JSON; a run passes on exit 0 with BENCH PASS as
+# its last line, as in the sign-off command
+bench:
+	mkdir -p $(BENCH_DIR)
+	rm -f $(BENCH_DIR)/*.log
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  timeout 600 poppy sim -f tb/ipe_tb.f --top ipe_tb --timescale 1ns/1ps --threads $(THREADS) $$plusargs \
+	    > "$(BENCH_DIR)/$$name.log" 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 "$(BENCH_DIR)/$$name.log")" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/$$name.log"; then \
+	    passed=$$((passed + 1)); echo "pass  $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name (exit $$status): $$(tail -n 1 "$(BENCH_DIR)/$$name.log")"; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	grep "^FIGURE" $(BENCH_DIR)/*.log; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
 
 # the kit models only its RVT cells; the other flavors have the same functions,
 # so a copy of the netlist takes the RVT names
@@ -40,7 +62,7 @@ scan-shift:
 
 sim-x:
 	mkdir -p $(CHECKS_DIR)/sim_x
-	timeout 900 poppy sim --top reset_x_tb -G LANES=$(LANES) --threads $(THREADS) \
+	timeout 900 poppy sim --top reset_x_tb -G LANES=$(LANES) --threads $(THREADS) +incdir+$(RTL_INCLUDE) \
 	  tb/reset_x/reset_x_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECKS_DIR)/sim_x/rtl.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/sim_x/rtl.log; exit $$status
 ifneq ($(NETLIST),)

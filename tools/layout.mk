@@ -23,7 +23,7 @@ $(LAYOUT_DIR)/floorplan.stamp: $(SYNTH_DIR)/ipe.v $(SDC_FUNC) $(LAYOUT_TECH) $(L
 $(LAYOUT_DIR)/ipe_floorplan.def: $(LAYOUT_DIR)/floorplan.stamp
 	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
 	$(content_stamp)
 
 $(LAYOUT_DIR)/ipe_place.def: $(LAYOUT_DIR)/place.stamp $(LAYOUT_DIR)/ipe_floorplan.def

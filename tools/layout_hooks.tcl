@@ -23,6 +23,11 @@ proc tool_route_options {} {
   return [list -droute_time_limit $route_time_limit]
 }
 
+# pads only the ends under the margin, not those that meet it narrowly
+proc tool_eco_hold_options {} {
+  return {-hold_missed_only}
+}
+
 proc tool_check_wiring {} {
   check_wiring
 }
@@ -33,4 +38,9 @@ proc tool_check_drc {report} {
 
 proc tool_tns {corner delay} {
   return [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]
+}
+
+proc tool_abstract_options {} {
+  global abstract_edge_detail
+  return [list -edge_detail $abstract_edge_detail]
 }

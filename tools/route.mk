@@ -20,7 +20,7 @@ gds: $(LAYOUT_DIR)/ipe_final.gds
 
 final-picture: $(LAYOUT_DIR)/ipe_final.png
 
-$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp $(ROUTE_COMMON) flow/cts.tcl
+$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp $(ROUTE_COMMON) flow/cts.tcl flow/scan_restitch.tcl
 	$(content_stamp)
 
 $(LAYOUT_DIR)/ipe_cts.def: $(LAYOUT_DIR)/cts.stamp $(LAYOUT_DIR)/ipe_place.def
@@ -58,4 +58,4 @@ $(LAYOUT_DIR)/ipe_final.png: $(LAYOUT_DIR)/ipe_final.def flow/final_picture.tcl
 clock-report: $(LAYOUT_DIR)/ipe_final.def
 	$(ROUTE_ENV) CLOCK_REPORT_DB=$(LAYOUT_DIR)/ipe_final.odb CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(ROUTE_PNR) -log $(LAYOUT_DIR)/clock_report.log flow/clock_report.tcl > /dev/null; \
-	status=$$?; sed -n '/^clk at register/,$$p' $(LAYOUT_DIR)/clock_report.log; exit $$status
+	status=$$?; sed -n '/^clock arrivals/,$$p' $(LAYOUT_DIR)/clock_report.log; exit $$status

@@ -12,12 +12,12 @@ $(SYNTH_DIR)/parameters.txt: synth-parameters
 	@echo "LANES=$(LANES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/asap7_tech_m7.lef $(TECH_DIR)/setRC.tcl $(SYNTH_DIR)/parameters.txt
+$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/asap7_tech_m7.lef $(TECH_DIR)/setRC.tcl $(SYNTH_DIR)/parameters.txt
 	$(content_stamp)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages
-	RTL_FILES="$(RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDE=$(RTL_INCLUDE) LANES=$(LANES) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
 	TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(SYNTH_DIR) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

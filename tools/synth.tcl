@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl, with RTL_FILES, LANES, THREADS, SDC_FUNC, TECH_DIR
+# gatesyn tools/synth.tcl, with RTL_FILES, RTL_INCLUDE, LANES, THREADS, SDC_FUNC, TECH_DIR
 # and SYNTH_DIR in the environment
 
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -45,7 +45,7 @@ set_clock_gating -off
 # units stay as modules for the cell count and for the floorplan's
 # regions, with logic optimized across their borders
 set_keep_hierarchy -all -across
-read_rtl -top ipe -parameter LANES=$env(LANES) {*}$env(RTL_FILES)
+read_rtl -top ipe -include $env(RTL_INCLUDE) -parameter LANES=$env(LANES) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
 # the clock gate cells; an always-enabled one would otherwise be removed

@@ -1,30 +1,107 @@
-# hand-off views of the final layout: timing models and abstract with laypnr
+# hand-off views of the final layout: timing models, abstract and constraints
+# with laypnr, one session a corner and a mode
 
-VIEWS_DIR   := $(BUILD)/views
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,ipe.gds ipe.lef ipe_SS.lib ipe_FF.lib ipe.v ipe.spef ipe.sdc)
-VIEWS_ENV   := $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR)
-VIEWS_PNR   := timeout 1800 laypnr -threads $(THREADS) -exit
+VIEWS_DIR     := $(BUILD)/views
+VIEWS_WORK    := $(VIEWS_DIR)/work
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+VIEWS_PNR     := timeout 1800 laypnr -threads $(THREADS) -exit
+VIEWS_ENV     := $(ROUTE_ENV)
+VIEWS_LAYERS  := $(LAYOUT_PLATFORM)/KLayout/asap7.lyp
+# laypnr's version stamp and the library list of its write_sdc
+VIEWS_STAMP   := 'generated-by:|^\#\s*libraries:'
+# the kit's extraction rules hold a single RC corner
+VIEWS_RC      := nominal
+VIEWS_TEXT    := ipe.lef ipe_SS.lib ipe_FF.lib ipe_func.sdc ipe_shift.sdc ipe_scan_chains.txt
+VIEWS_FILES   := $(addprefix $(VIEWS_DIR)/,ipe.gds ipe.v ipe_$(VIEWS_RC).spef $(VIEWS_TEXT) model_check.txt)
+VIEWS_LAYOUT  := $(addprefix $(LAYOUT_DIR)/ipe_final.,odb spef)
 
-.PHONY: views
+# a session writes its log, whose end is shown when it fails
+views_session = $(VIEWS_PNR) -log $(VIEWS_WORK)/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_WORK)/$(1).log; exit 1; }
+
+.PHONY: views views-update
+.PRECIOUS: $(VIEWS_WORK)/ipe_%.lib $(VIEWS_WORK)/ipe_%.sdc
 
 views: $(VIEWS_FILES)
 
+# the committed text views, from the last build
+views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_TEXT))
+	mkdir -p views
+	cp $^ views/
+
 $(LAYOUT_DIR)/ipe_final.odb $(LAYOUT_DIR)/ipe_final.v $(LAYOUT_DIR)/ipe_final.spef: $(LAYOUT_DIR)/ipe_final.def ;
 
-# copies
-$(VIEWS_DIR)/copy_%.stamp: $(LAYOUT_DIR)/ipe_final.%
+$(VIEWS_DIR)/inputs.stamp: flow/settings.tcl flow/corners.tcl flow/tool_defaults.tcl tools/layout_hooks.tcl \
+                           flow/views_libraries.tcl flow/views_layout.tcl flow/views.tcl flow/views_abstract.tcl \
+                           flow/views_sdc.tcl flow/views_compare.tcl flow/views.py flow/lef_reader.py \
+                           flow/check_targets.py flow/power_sources.py flow/scan_shift/scan_chains.py
 	$(content_stamp)
 
-$(addprefix $(VIEWS_DIR)/ipe.,gds v spef): $(VIEWS_DIR)/ipe.%: $(VIEWS_DIR)/copy_%.stamp
-	cp $(LAYOUT_DIR)/ipe_final.$* $@
+# GDS, netlist and SPEF
+$(VIEWS_DIR)/ipe.gds: $(LAYOUT_DIR)/ipe_final.gds $(VIEWS_DIR)/inputs.stamp
+	@mkdir -p $(@D)
+	$(VIEWS_PYTHON) flow/views.py gds $< $@ --layer-map $(VIEWS_LAYERS)
 
-# timing models, abstract and constraints
-$(VIEWS_DIR)/timing.stamp: $(LAYOUT_DIR)/ipe_final.odb $(LAYOUT_DIR)/ipe_final.spef $(SDC_FUNC) \
-                           flow/settings.tcl flow/views.tcl
-	$(content_stamp)
+$(VIEWS_DIR)/ipe.v: $(LAYOUT_DIR)/ipe_final.v
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(VIEWS_DIR)/ipe_SS.lib $(VIEWS_DIR)/ipe.lef $(VIEWS_DIR)/ipe.sdc &: $(VIEWS_DIR)/timing.stamp
-	$(VIEWS_ENV) VIEWS_CORNER=SS VIEWS_ABSTRACT=1 $(VIEWS_PNR) -log $(VIEWS_DIR)/views_SS.log flow/views.tcl
+$(VIEWS_DIR)/ipe_$(VIEWS_RC).spef: $(LAYOUT_DIR)/ipe_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(VIEWS_DIR)/ipe_FF.lib: $(VIEWS_DIR)/timing.stamp
-	$(VIEWS_ENV) VIEWS_CORNER=FF $(VIEWS_PNR) -log $(VIEWS_DIR)/views_FF.log flow/views.tcl
+# scan chains traced in the netlist
+$(VIEWS_DIR)/ipe_scan_chains.txt: $(VIEWS_DIR)/ipe.v $(VIEWS_DIR)/inputs.stamp
+	@mkdir -p $(VIEWS_WORK)
+	python3 flow/scan_shift/scan_chains.py $< $(addprefix --lef ,$(LAYOUT_LEFS)) --describe $@ > $(VIEWS_WORK)/scan_chains.log \
+	  || { cat $(VIEWS_WORK)/scan_chains.log; exit 1; }
+
+# timing models, each corner in a session of its own
+$(VIEWS_WORK)/model_constraints.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell\s' $< > $@
+
+$(VIEWS_WORK)/ipe_%.lib: $(VIEWS_LAYOUT) $(VIEWS_WORK)/model_constraints.sdc $(VIEWS_DIR)/inputs.stamp
+	$(VIEWS_ENV) VIEWS_CORNER=$* SDC_FILE=$(VIEWS_WORK)/model_constraints.sdc VIEWS_MODEL=$@ \
+	  $(call views_session,model_$*,flow/views.tcl)
+
+$(VIEWS_DIR)/ipe_%.lib: $(VIEWS_WORK)/ipe_%.lib
+	$(VIEWS_PYTHON) flow/views.py text $< $@ --drop $(VIEWS_STAMP)
+
+# constraints of each mode with the port budgets resolved
+$(VIEWS_WORK)/ipe_%.sdc: constraints/ipe_%.sdc $(VIEWS_LAYOUT) $(VIEWS_DIR)/inputs.stamp
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) SDC_FILE=$< VIEWS_SDC=$@ $(call views_session,sdc_$*,flow/views_sdc.tcl)
+
+$(VIEWS_DIR)/ipe_%.sdc: $(VIEWS_WORK)/ipe_%.sdc
+	$(VIEWS_PYTHON) flow/views.py text $< $@ --drop $(VIEWS_STAMP)
+
+# abstract
+$(VIEWS_WORK)/ipe_abstract.lef: $(LAYOUT_DIR)/ipe_final.odb $(VIEWS_DIR)/inputs.stamp
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) VIEWS_ABSTRACT=$@ $(call views_session,abstract,flow/views_abstract.tcl)
+
+$(VIEWS_DIR)/ipe.lef: $(VIEWS_WORK)/ipe_abstract.lef $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds \
+                      $(TECH_DIR)/asap7_tech_m7.lef
+	$(VIEWS_PYTHON) flow/views.py lef $< $@ --def $(LAYOUT_DIR)/ipe_final.def --gds $(LAYOUT_DIR)/ipe_final.gds \
+	  --tech-lef $(TECH_DIR)/asap7_tech_m7.lef --layer-map $(VIEWS_LAYERS) --drop $(VIEWS_STAMP) \
+	  > $(VIEWS_WORK)/abstract_check.txt; \
+	  status=$$?; cat $(VIEWS_WORK)/abstract_check.txt; exit $$status
+
+# each model read back at the chip level against flat timing of the same corner
+$(VIEWS_WORK)/wrapper.v: $(VIEWS_DIR)/ipe.v $(VIEWS_DIR)/inputs.stamp
+	$(VIEWS_PYTHON) flow/views.py wrapper $< $@
+
+$(VIEWS_WORK)/arcs_%_flat.txt: $(VIEWS_DIR)/ipe.v $(VIEWS_DIR)/ipe_$(VIEWS_RC).spef $(VIEWS_WORK)/model_constraints.sdc \
+                              $(VIEWS_DIR)/inputs.stamp
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SIDE=flat SDC_FILE=$(VIEWS_WORK)/model_constraints.sdc VIEWS_ARCS=$@ \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/ipe.v VIEWS_SPEF=$(VIEWS_DIR)/ipe_$(VIEWS_RC).spef \
+	  $(call views_session,arcs_$*_flat,flow/views_compare.tcl)
+
+$(VIEWS_WORK)/arcs_%_model.txt: $(VIEWS_DIR)/ipe_%.lib $(VIEWS_DIR)/ipe.lef $(VIEWS_WORK)/wrapper.v
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SIDE=model SDC_FILE=$(VIEWS_WORK)/model_constraints.sdc VIEWS_ARCS=$@ \
+	  VIEWS_MODEL=$< VIEWS_ABSTRACT=$(VIEWS_DIR)/ipe.lef VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v \
+	  $(call views_session,arcs_$*_model,flow/views_compare.tcl)
+
+$(VIEWS_DIR)/model_check.txt: $(foreach corner,SS FF,$(VIEWS_WORK)/arcs_$(corner)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_model.txt)
+	$(VIEWS_PYTHON) flow/views.py compare $@ $(foreach corner,SS FF,\
+	  --pair $(corner) $(VIEWS_WORK)/arcs_$(corner)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_model.txt)
