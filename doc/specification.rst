@@ -356,7 +356,10 @@ async-clear pairs of the four reset synchronizers can be a scan flop. In
 through. Chains hold one clock domain each, at most 480 flops, and none
 ends on a synchronizer's first stage. The RTL has the ports
 ``scan_in`` and ``scan_out``, with ``scan_out`` tied low until the chains
-are stitched after the first global placement.
+are stitched by location after the first global placement. Once the clock
+tree is built, each chain keeps its flops and its two ends and takes the
+others grouped by leaf clock net, so that most scan links join flops of
+one leaf and need no hold buffer.
 
 Units
 -----
@@ -536,7 +539,10 @@ The macros stand in one row along the south edge, flush with the core's
 edge so that no short row beside them lacks taps, in the order P0 P1 A0 A1
 P2 P3 (Pk is lane k's price table, A0 and A1 the adjacency tables). They
 are placed R0 or MY so that each pair's pin edges face a shared channel of
-12 um, and each mouth of a channel is under a soft placement blockage.
+12 um. Each channel and its mouth are under soft placement blockages, which
+keep logic out of the pin access of both edges, and so are the outer top
+corners of the adjacency pair, where wires from the gaps beside the pair
+turn toward the logic above it.
 The frontier and ranking sit above the adjacency pair, the ingress at the
 west edge and the FIFO's read side and output register at the east edge.
 Input pins and ``clk`` (at the middle) are on the west edge, the order-entry
@@ -545,7 +551,10 @@ pins and ``oe_clk`` on the east edge.
 Routing uses M2 to M7. The power grid has M1 and M2 rails, M5 straps of
 0.12 um at a pitch of 2.16 um over the core and the macros (reaching the
 macros' M4 supply pins), M6 straps of 0.288 um at 4.32 um and M7 straps of
-0.544 um at 10.8 um, with the block's supply pins on M7. The straps take
+0.544 um at 10.8 um, with the block's supply pins on M7. The M6 straps
+leave out the top 24 um of the adjacency pair, where the address and upper
+write-data pins of every macro lie and the price tables' write bus and the
+frontier's wires cross the pair. The pair keeps its M6 feed below that band. The straps take
 17.7% of the M6 tracks and 11.9% of the M7 tracks, against a limit of 25%.
 The power bumps stand every 40 um for each rail, the VSS array half a pitch
 off the VDD array in both directions, and each bump's 16 um landing pad

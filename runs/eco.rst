@@ -4,8 +4,9 @@ ECO rounds
 The ECO stage reads the routed database, extracts it with the sign-off
 rules and repairs it only where an end misses setup, or hold by the
 floor of 5 ps, at either corner. A forced round (``ECO_ROUND=1``) on a
-copy of the routed database of commit b63de9d ended at -10.1 ps of hold
-at the fast corner, where the routed database had +13.1 ps.
+copy of the routed database made by the flow of commit 6f4da78 ended at
+-10.1 ps of hold at the fast corner, where the routed database had
++13.1 ps.
 
 Cause
 -----
@@ -186,4 +187,19 @@ Not checked
 * No round missed setup or left router violations, so those exits were
   not seen. An error of the router, such as a pin without an access
   point, stops the stage without a retry.
-* The route stage still repairs slew after hold.
+* The route and clock tree stages repaired slew after hold too. Commit
+  6bc2c53 puts slew first there as well.
+
+Final layout
+------------
+
+The forced round was run once more on the routed database of commit
+6bc2c53 (the layout of the closing sign-off), with the committed stage:
+
+::
+
+   routed: setup slow 67.3 fast 374.8 ps, hold slow 41.4 fast 13.8 ps, 0 limit violations
+   eco round 1: 17 cells added, 1 resized, 0 removed, 0 moved, 34 nets changed; setup slow 67.3 fast 374.8 ps, hold slow 41.4 fast 15.2 ps; 0 limit violations; 0 router violations; 7 s
+
+The unforced stage made no edit on that database (``eco: no edit
+needed``).

@@ -109,6 +109,66 @@ the stage, macros excluded unless noted.
      - 0
      - 8,835
      - final_signoff.rst
+   * - bench, egress under a quote load
+     - working tree on b63de9d
+     - RTL simulation
+     - 0.533 quotes a cycle, interval 135 cycles
+     -
+     -
+     -
+     -
+     -
+     - egress_load.rst
+   * - forced ECO rounds on a routed copy
+     - 6f4da78 layout, working tree on b63de9d
+     - ECO, sign-off slack
+     - +68.9 (sign-off)
+     - 0
+     - -10.1 one round as before, +15.1 now
+     - none
+     - 0
+     - not reported
+     - eco.rst
+   * - IR drop, point feed and pads
+     - b63de9d layout of feb0f06
+     - power and IR only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_drop.rst
+   * - global route and hold trials
+     - 6bc2c53 and working trees before it
+     - global route
+     - +67.3 (layout tool, routed)
+     - 0
+     - +13.8 (layout tool, routed)
+     - 12 / 9 before, 0 / 0 after
+     - 0
+     - not reported
+     - routing_closure.rst
+   * - whole sign-off, clean checkout
+     - 78a0d69
+     - sign-off, views, own checks
+     - +70.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 8,517
+     - closing_signoff.rst
+   * - views of the final layout
+     - 78a0d69
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - views.rst
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of

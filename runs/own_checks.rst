@@ -47,6 +47,26 @@ kept.
    * - equivalence (``make equiv``)
      - netlist with one gate changed
      - not equivalent, exit 1
+   * - global route overflow (route stage)
+     - the committed flow at six threads, and at four threads without
+       the M6 corridor
+     - ``global route: 1 gcell edges over capacity``, make stops
+   * - channel keep-outs (``make check-floorplan``)
+     - placed DEF with the blockage over the adjacency channel removed
+     - ``FAIL channel keep-outs: 2 of 3 channels under a placement
+       blockage``
+   * - ECO rounds (ECO stage)
+     - routed copy with scan-input hold buffers removed and two of the
+       nets set dont_touch
+     - the stage names both ends with their slack and exits 1 (ECO record)
+   * - views (``make views``)
+     - a GDS with an M8 box, a pin off the edge, VSS as a signal, a model
+       without the ``out_valid`` arcs, a broken scan chain
+     - each view's check fails and leaves no file
+   * - bench runs in the simulator (``make bench``)
+     - three simulator stand-ins: a failing exit, a bad last line,
+       ``BENCH FAIL`` before ``BENCH PASS``
+     - each run counted as failed
 
 The testbench was also run against altered copies of the RTL: a copy that
 keeps the credits of killed paths fails ``test=prune`` with "word offered

@@ -1,12 +1,13 @@
 Hand-off views
 ==============
 
-The views were built by ``make views THREADS=2`` from the final layout in
-``build/layout``, which was made before commit feb0f06 halved the M6 strap
-pitch, so the committed views must be built again from the current
-layout. The build took about a minute and 1.0 GB. A second build in another build
-folder gave the six text views byte for byte, and ``signoff run
-signoff/ipe.toml --only rebuilt`` passed 6 of 6 items against both builds.
+The views were first built by ``make views THREADS=2`` from an older
+layout, to check the scripts. A second build in another build folder gave
+the six text views byte for byte, and ``signoff run signoff/ipe.toml
+--only rebuilt`` passed 6 of 6 items against both builds. The figures
+below are those of the final layout of commit 78a0d69, built by ``make
+signoff`` from a clean clone, where the rebuilt check passed 6 of 6 items
+against the committed views.
 
 .. list-table::
    :header-rows: 1
@@ -17,31 +18,31 @@ signoff/ipe.toml --only rebuilt`` passed 6 of 6 items against both builds.
      - committed
    * - GDS, no shape above M7
      - ``ipe.gds``
-     - 97.6 MB
+     - 97.9 MB
      - no
    * - abstract
      - ``ipe.lef``
-     - 387 kB
+     - 423 kB
      - yes
    * - timing models, functional mode
      - ``ipe_SS.lib``, ``ipe_FF.lib``
-     - 688 and 704 kB
+     - 711 and 707 kB
      - yes
    * - scan netlist
      - ``ipe.v``
-     - 13.8 MB
+     - 13.5 MB
      - no
    * - scan chains
      - ``ipe_scan_chains.txt``
-     - 4.8 kB
+     - 4.7 kB
      - yes
    * - parasitics of the kit's one RC corner
      - ``ipe_nominal.spef``
-     - 75.2 MB
+     - 76.4 MB
      - no
    * - constraints
      - ``ipe_func.sdc``, ``ipe_shift.sdc``
-     - 116 kB each
+     - 114 kB each
      - yes
 
 Timing models against flat timing
@@ -64,10 +65,10 @@ The worst differences (model arc less flat arc, ``model_check.txt``) were:
      - SS, no derates
      - FF, no derates
    * - input setup (126 ports)
-     - -230.5 ps (``rst_n``)
-     - -142.4 ps (``rst_n``)
-     - -230.5 ps
-     - -142.4 ps
+     - -219.6 ps (``rst_n``)
+     - -131.5 ps (``rst_n``)
+     - -219.6 ps
+     - -131.5 ps
    * - input setup, reset ports left out
      - 0.0 ps
      - 0.0 ps
@@ -79,23 +80,23 @@ The worst differences (model arc less flat arc, ``model_check.txt``) were:
      - 0.0 ps
      - 0.0 ps
    * - clock to output, late (122 ports)
-     - +0.6 ps
+     - +0.7 ps
      - +0.4 ps
-     - -27.8 ps
-     - -16.1 ps
+     - -28.5 ps
+     - -16.2 ps
    * - clock to output, early (122 ports)
-     - -0.8 ps
+     - -0.6 ps
      - -0.4 ps
-     - +23.3 ps
-     - +13.5 ps
+     - +24.1 ps
+     - +13.6 ps
    * - reset port to ``in_ready`` and ``out_valid``
      - +0.3 ps
      - +0.2 ps
-     - -14.0 ps
-     - -8.6 ps
+     - -13.1 ps
+     - -7.8 ps
 
-Apart from the reset ports, every arc is within 0.83 ps of flat timing at
-SS and 0.44 ps at FF, provided that the chip applies the constraints'
+Apart from the reset ports, every arc is within 0.7 ps of flat timing at
+SS and 0.45 ps at FF, provided that the chip applies the constraints'
 derates. The same SS comparison run entirely in OpenROAD, its model side
 and its flat side, gave the same figures for the model and up to 6.4 ps
 less delay on the flat side (``in_ready``), on which the model is
@@ -119,9 +120,10 @@ The reset ports are bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` from the port, which a model cannot express,
 because its setup arcs are counted from the clock pin and include the
 capture latency. Against flat timing the setup arc of ``rst_n`` is
-optimistic by the latency (230.5 ps at SS, 142.4 at FF) and that of
-``oe_rst_n`` pessimistic by up to 168.3 ps. Flat timing of ``rst_n`` has
-431.6 ps of slack at SS with no input delay, so the reset inputs must be
+optimistic by the latency (219.6 ps at SS, 131.5 at FF). In the first
+build, on the older layout, that of ``oe_rst_n`` was pessimistic by up to
+168.3 ps and flat timing of ``rst_n`` had 431.6 ps of slack at SS with no
+input delay, so the reset inputs must be
 held to the block's own bound (one period of their clock from the port)
 rather than to the model.
 
@@ -136,11 +138,10 @@ where their shapes are kept, because those layers carry the rails and
 straps, and the layout tool's default abstract, whose shapes are grown
 until they merge, blocks 56 to 93% of the die on them. M7 holds the layout's own shapes, less
 the straps, with every gap that cannot take a wire closed, so that the
-chip can route over the block between the straps. That gives 7,120
-shapes, 3,519 of them on M7. The chip can route nothing over the core on
-M1 to M6. On M7 the obstructions cover 3.3% of the die, 1,120 of the
-3,515 M7 tracks are free from edge to edge, and 77.5% of the track
-length is free.
+chip can route over the block between the straps. The chip can route nothing over the core on M1 to M6 (the obstructions
+cover 91 to 96% of the die on each). On M7 they cover 3.9% of the die,
+1,056 of the 3,515 M7 tracks are free from edge to edge, and 76.1% of the
+track length is free.
 
 Constraints
 -----------
@@ -157,6 +158,5 @@ Not checked
 
 The abstract was read back in the layout tool and in OpenROAD but not
 used in a chip-level route or DRC run. The models were read in OpenROAD
-and OpenSTA only at SS. The GDS holds three boxes on layer 26/0, which is
-outside the kit's layer map, at the channel mouths above the macros where
-the placement blockages stand, and the check passes them.
+and OpenSTA only at SS. The GDS holds the placement blockages as boxes on layer 26/0, which is
+outside the kit's layer map, and the check passes them.
