@@ -70,7 +70,10 @@ The RTL is frozen as of commit 78ec708, the last change to ``rtl/``, with
 the outline given under Floorplan: a die of 224.964 by 151.470 um
 (34,075.3 um2). The first whole sign-off called for no change of the RTL.
 From the freeze on, an RTL change needs a reason from a report, a review
-or a failing test, and the reason is recorded with the change.
+or a failing test, and the reason is recorded with the change. One change
+followed, in commit 6d1a80d: the lane count moved into ``rtl/ipe_lanes.vh``,
+which the bench includes too, so that the bench cannot run another count
+than the design. The synthesized netlist stayed byte for byte the same.
 
 Prices, quantities and edges
 ----------------------------

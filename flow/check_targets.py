@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+from lef_reader import read_lef
 from power_sources import special_wires
 
 SLVT_SHARE = 0.28
@@ -27,45 +28,13 @@ def report(name, passed, detail):
         failures.append(name)
 
 
-def read_lef(paths):
-    cells = {}
-    layers = {}
-    for path in paths:
-        cell = None
-        layer = None
-        spacing_table = False
-        with open(path) as handle:
-            for line in handle:
-                words = line.replace(";", " ; ").split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    cell = words[1]
-                    cells[cell] = {"class": "", "area": 0.0}
-                elif words[0] == "LAYER" and cell is None and len(words) == 2:
-                    layer = words[1]
-                    layers[layer] = {"spacing": [], "direction": ""}
-                elif words[0] == "END" and len(words) > 1 and words[1] in (cell, layer):
-                    if words[1] == cell:
-                        cell = None
-                    else:
-                        layer = None
-                    spacing_table = False
-                elif cell and words[0] == "CLASS":
-                    cells[cell]["class"] = " ".join(word for word in words[1:] if word != ";")
-                elif cell and words[0] == "SIZE":
-                    cells[cell]["area"] = float(words[1]) * float(words[3])
-                elif layer and words[0] == "DIRECTION":
-                    layers[layer]["direction"] = words[1]
-                elif layer and words[0] == "WIDTH" and not spacing_table and "width" not in layers[layer]:
-                    layers[layer]["width"] = float(words[1])
-                elif layer and words[0] == "SPACING" and len(words) == 3 and not layers[layer]["spacing"]:
-                    layers[layer]["spacing"] = [(0.0, float(words[1]))]
-                elif layer and words[0] == "SPACINGTABLE":
-                    spacing_table = True
-                    layers[layer]["spacing"] = []
-                elif layer and spacing_table and words[0] == "WIDTH":
-                    layers[layer]["spacing"].append((float(words[1]), float(words[2])))
+def read_cells_and_layers(paths):
+    cells, layers = read_lef(paths)
+    for cell in cells.values():
+        cell["area"] = cell["width"] * cell["height"]
+    for layer in layers.values():
+        layer["spacing"] = layer["spacing_by_width"]
+        layer.setdefault("direction", "")
     return cells, layers
 
 
@@ -223,7 +192,7 @@ def main():
     if missing:
         report("inputs", False, f"missing {' '.join(missing)}")
         return 1
-    cells, layers = read_lef(arguments.lef)
+    cells, layers = read_cells_and_layers(arguments.lef)
     layout = read_def(arguments.def_file)
     floorplan = read_def(arguments.floorplan)
 
