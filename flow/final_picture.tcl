@@ -8,8 +8,6 @@ read_lef $::env(PLATFORM_DIR)/lef/${macro_master}.lef
 read_def $::env(PICTURE_DEF)
 
 # clock nets over the M6 and M7 grid, without signal wires, rails and M5 straps
-select -type Net -name {clk|oe_clk|clknet.*|clock_memory.*} -highlight 0
-
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \

@@ -169,6 +169,16 @@ the stage, macros excluded unless noted.
      -
      -
      - views.rst
+   * - release 1.0, clean checkout and release bars
+     - 6697fa9
+     - sign-off, views, own checks, release bars
+     - +70.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 8,517
+     - release.rst
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of
