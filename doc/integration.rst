@@ -29,7 +29,11 @@ layout. The text views are also kept in ``views/``.
    * - layout
      - ``build/views/ipe.gds``
      - the routed block with the standard cells merged from the kit's
-       layouts, nothing above M7
+       layouts, nothing above M7. The six SRAMs are cells
+       ``fakeram_256x128`` without layout, which the chip merges. The
+       block's DRC ran the kit's deck on the GDS and its LVS traced the
+       GDS's metal and vias to the cells' pins, both with the SRAMs taken
+       as their LEF pins.
    * - abstract
      - ``views/ipe.lef``
      - outline, signal pins on M4, supply pins on the M7 straps,
