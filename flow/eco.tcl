@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
+
+# the ECO's own tool options, kept apart so that a change to them restarts
+# from the routed database
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+}
 
 read_db $::env(LAYOUT_DIR)/ipe_route.odb
 set ::clock_tree_built 1

@@ -203,3 +203,34 @@ The forced round was run once more on the routed database of commit
 
 The unforced stage made no edit on that database (``eco: no edit
 needed``).
+
+Restart from the routed database
+--------------------------------
+
+The ECO settings (``eco_hold_floor``, ``eco_round_limit``) stood among
+the routing settings, and the layout tool's hold option for the ECO among
+the hooks of every stage, so that a change to either changed the clock
+tree stage's stamp and make redid the clock tree and routing. The ECO
+settings now have a file of their own (``flow/eco_settings.tcl``), the
+ECO's tool option a hook file of its own (see ``tools/``), and the ECO
+stage's stamp is made from the content of the routed database, the
+scripts that every routed stage reads, and the ECO's own script, settings
+and hooks. Neither new file is an input of an earlier stage.
+
+Checked on the build of the current layout, with ``make THREADS=4
+final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - stages run
+   * - the split itself (routing settings and hooks changed)
+     - clock tree, routing, ECO, final; the routed database came out
+       byte-identical (same SHA-256)
+   * - none
+     - none
+   * - ``eco_round_limit`` 4 to 3
+     - ECO, final
+   * - ``eco_round_limit`` back to 4
+     - ECO, final, with the same final DEF as before (same SHA-256)
