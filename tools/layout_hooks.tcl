@@ -23,11 +23,6 @@ proc tool_route_options {} {
   return [list -droute_time_limit $route_time_limit]
 }
 
-# pads only the ends under the margin, not those that meet it narrowly
-proc tool_eco_hold_options {} {
-  return {-hold_missed_only}
-}
-
 proc tool_check_wiring {} {
   check_wiring
 }

@@ -32,11 +32,18 @@ $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp flow/route.tcl
 $(LAYOUT_DIR)/ipe_route.def: $(LAYOUT_DIR)/route.stamp $(LAYOUT_DIR)/ipe_cts.def
 	$(ROUTE_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 
-$(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/route.stamp flow/eco.tcl
+# the ECO stage restarts from the routed database: it depends on that
+# database's content and on its own script, settings and hooks, not on the
+# inputs of the stages before it
+ECO_INPUTS := $(LAYOUT_DIR)/ipe_route.odb $(ROUTE_COMMON) flow/eco.tcl flow/eco_settings.tcl tools/eco_hooks.tcl
+
+$(LAYOUT_DIR)/ipe_route.odb: $(LAYOUT_DIR)/ipe_route.def ;
+
+$(LAYOUT_DIR)/eco.stamp: $(ECO_INPUTS)
 	$(content_stamp)
 
-$(LAYOUT_DIR)/ipe_eco.def: $(LAYOUT_DIR)/eco.stamp $(LAYOUT_DIR)/ipe_route.def
-	$(ROUTE_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco.log flow/eco.tcl
+$(LAYOUT_DIR)/ipe_eco.def: $(LAYOUT_DIR)/eco.stamp
+	$(ROUTE_ENV) ECO_HOOKS=tools/eco_hooks.tcl $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco.log flow/eco.tcl
 
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/eco.stamp flow/final.tcl
 	$(content_stamp)
