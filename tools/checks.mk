@@ -62,7 +62,7 @@ scan-shift:
 
 sim-x:
 	mkdir -p $(CHECKS_DIR)/sim_x
-	timeout 900 poppy sim --top reset_x_tb -G LANES=$(LANES) --threads $(THREADS) +incdir+$(RTL_INCLUDE) \
+	timeout 900 poppy sim --top reset_x_tb --threads $(THREADS) +incdir+$(RTL_INCLUDE) \
 	  tb/reset_x/reset_x_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECKS_DIR)/sim_x/rtl.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/sim_x/rtl.log; exit $$status
 ifneq ($(NETLIST),)
