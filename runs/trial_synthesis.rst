@@ -3,7 +3,11 @@ Trial synthesis and the lane count
 
 The full RTL was synthesized at six and at four lanes at commit bb07c56
 (RTL as of 78ec708), at the slow corner with LVT and RVT cells, with every
-register kept, by ``make BUILD=build/trialN LANES=N synth``. Cells are
+register kept, by ``make BUILD=build/trialN LANES=N synth``, which that
+commit allowed. The lane count is now set only by ``IPE_LANES`` in
+``rtl/ipe_lanes.vh``, which the RTL, the bench and the Makefile read, and
+make refuses a ``LANES`` that differs from it, so such a trial now edits
+that file in a copy of the checkout. Cells are
 counted by instance-name prefix, so logic that synthesis shared between
 units is counted under ``top``.
 

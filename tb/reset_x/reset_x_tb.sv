@@ -2,8 +2,6 @@
 
 module reset_x_tb;
 
-    parameter int LANES = 4;
-
     localparam real CLK_PERIOD = 1.2412;
     localparam real OE_CLK_PERIOD = 1.5515;
 
@@ -21,11 +19,8 @@ module reset_x_tb;
 
     // the data input stays unknown and order entry takes nothing, so that no input
     // can hide a register that keeps an unknown value
-`ifdef NETLIST
+    // the RTL takes its lane count from its own include file
     ipe dut (
-`else
-    ipe #(.LANES(LANES)) dut (
-`endif
         .clk       (clk),
         .rst_n     (rst_n),
         .in_valid  (1'b0),
