@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 6697fa9, tagged ``v1.0``. It holds the design and
+Release 1.0 is commit 6697fa9. Releases are named by commit, since a
+clone of the repository holds no tags. It holds the design and
 flow of the closing sign-off (commit 78a0d69) with the records, the
 integration notes and the shared LEF reader of the target check added.
 
