@@ -29,11 +29,11 @@ layout. The text views are also kept in ``views/``.
    * - layout
      - ``build/views/ipe.gds``
      - the routed block with the standard cells merged from the kit's
-       layouts, nothing above M7. The six SRAMs are cells
-       ``fakeram_256x128`` without layout, which the chip merges. The
-       block's DRC ran the kit's deck on the GDS and its LVS traced the
-       GDS's metal and vias to the cells' pins, both with the SRAMs taken
-       as their LEF pins.
+       layouts, nothing above M7, and only layers of the kit's layer map.
+       The six SRAMs are cells ``fakeram_256x128`` without layout, which
+       the chip merges. The block's DRC ran the kit's deck on the GDS and
+       its LVS traced the GDS's metal and vias to the cells' pins, both
+       with the SRAMs taken as their LEF pins.
    * - abstract
      - ``views/ipe.lef``
      - outline, signal pins on M4, supply pins on the M7 straps,
@@ -585,17 +585,26 @@ The check arcs leave out the clock uncertainty, which the chip adds as
 for its own registers. The block must be timed with propagated clocks,
 because with ideal clocks the timer takes its insertion delay off the
 clock-to-output arcs. Read back this way against flat timing of the
-netlist and SPEF, every port arc but those of the reset ports agreed
-within 0.7 ps at SS and 0.45 ps at FF (run record Hand-off views).
+netlist and SPEF, every port arc of both models, each clock of a port
+on its own, agreed within 0.7 ps at SS and 0.45 ps at FF or was
+pessimistic, and none gave more than 0.22 ps of slack above flat timing
+(run record Hand-off views).
 
 The reset ports are bounded in ``views/ipe_func.sdc`` by a maximum delay
-of one period of their clock from the port, which a model cannot hold.
-The setup arc of ``rst_n`` in the models is 219.6 ps optimistic at SS and
-131.5 ps at FF, so the chip holds ``rst_n`` and ``oe_rst_n`` to the
-constraint of the SDC view rather than to the models. No port arc passes
-through an SRAM, because ``in_data`` is registered before any table read
-and ``out_data`` leaves from the output register, but the ``clk`` arcs
-carry the tree that ends on the SRAM clock pins.
+of one period of their clock from the port to each register, without the
+clock latency. A model's setup arc counts from the clock pin and takes the
+capture latency off, so the setup arcs of ``rst_n`` and ``oe_rst_n`` are
+written from flat timing of the block instead. Each is the worst delay
+from the pin to a register of its clock plus that register's setup or
+recovery time, and does not change with the clock's slew at the pin.
+With the bound of the SDC view applied at the chip, the models give each
+reset the slack of flat timing, so the chip can time its reset nets into
+the block from the models alone. Without the bound, a chip that times a
+reset as an ordinary input of its clock checks the same arcs against the
+clock edge at the block's pin, with the setup uncertainty. No port arc
+passes through an SRAM, because ``in_data`` is registered before any
+table read and ``out_data`` leaves from the output register, but the
+``clk`` arcs carry the tree that ends on the SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -690,9 +699,10 @@ Estimates, checks not run and open items
    * - parasitics
      - One extraction serves every corner.
    * - timing models
-     - The reset ports' bound cannot be held by the models (Timing
-       models). The models were read back at SS and FF in the timing
-       tool, but the abstract was not used in a chip-level route or DRC.
+     - The reset arcs are written from flat timing of the block, and the
+       chip-level read-back compared them only at zero slew. The models
+       were read back at SS and FF in the timing tool, but the abstract
+       was not used in a chip-level route or DRC.
    * - scan
      - Capture is not constrained and no test patterns or fault coverage
        were made. The shift check runs without cell delays and with the

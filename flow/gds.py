@@ -21,6 +21,10 @@ technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+# The placement blockages and regions of the DEF are left out. They are no
+# mask layers, and the kit's layer map has no number for them.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()

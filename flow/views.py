@@ -8,7 +8,7 @@ import re
 import shutil
 import sys
 
-from check_targets import check_gds, failures, read_layer_map
+from check_targets import check_gds, failures, read_layer_map, report
 from lef_reader import read_lef, routing_layers
 from power_sources import special_wires
 
@@ -18,6 +18,9 @@ KINDS = {("input", "arc", "max"): "setup", ("input", "arc", "min"): "hold",
          ("input", "through", "max"): "through max", ("input", "through", "min"): "through min"}
 ARCS = ("setup", "hold", "output max", "output min", "through max", "through min")
 LABELS = ("derated", "bare")
+# the chip applies the derates; the tolerance covers interpolation in the model's tables
+JUDGED = "derated"
+TOLERANCE = 0.5
 
 
 def number(value):
@@ -49,10 +52,64 @@ def finish_text(arguments):
     return 0
 
 
+def read_kit_layers(paths):
+    """{(layer, datatype): name} of the layer properties (.lyp) and of the DEF layer map of a technology (.lyt)."""
+    names = {}
+    for path in paths:
+        text = open(path).read()
+        if path.endswith(".lyp"):
+            found = re.findall(r"<name>\s*(\d+)\s*/\s*(\d+)\s+([^<]*?)\s*</name>", text)
+        else:
+            found = [(layer, datatype, name) for name, layer, datatype in
+                     re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", text)]
+        if not found:
+            raise ValueError(f"{path}: no layers")
+        for layer, datatype, name in found:
+            names.setdefault((int(layer), int(datatype)), name)
+    return names
+
+
+def gds_layers(layout):
+    """{(layer, datatype): shapes} under the top cells, and the names of the cells without any shape."""
+    shapes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        count = 0
+        for top in layout.top_cells():
+            found = top.begin_shapes_rec(index)
+            while not found.at_end():
+                count += 1
+                found.next()
+        if count:
+            shapes[(info.layer, info.datatype)] = count
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.bbox().empty())
+    return shapes, empty
+
+
 def copy_gds(arguments):
+    import klayout.db as db
+
     if os.path.exists(arguments.output):
         os.remove(arguments.output)
-    check_gds(arguments.gds, arguments.layer_map)
+    check_gds(arguments.gds, arguments.layer_map[0])
+
+    # every layer in the kit's map, and no cell empty but the black boxes
+    kit = read_kit_layers(arguments.layer_map)
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    shapes, empty = gds_layers(layout)
+    lines = [f"{layer}/{datatype}  {kit.get((layer, datatype), '(not in the map)')}  {count}"
+             for (layer, datatype), count in sorted(shapes.items())]
+    with open(arguments.layers, "w") as handle:
+        handle.write("# layer/datatype, name in the kit's map, shapes\n" + "\n".join(lines) + "\n")
+    outside = [f"{layer}/{datatype} ({count} {'shape' if count == 1 else 'shapes'})" for (layer, datatype), count in sorted(shapes.items())
+               if (layer, datatype) not in kit]
+    report("kit layers (GDS)", not outside,
+           f"{len(shapes) - len(outside)} of {len(shapes)} layers in the map"
+           + (f", outside it: {', '.join(outside)}" if outside else ""))
+    stray = [name for name in empty if not re.fullmatch(arguments.black_boxes, name)]
+    report("black boxes (GDS)", not stray,
+           f"cells without layout: {' '.join(empty) or 'none'}" + (f", not black boxes: {' '.join(stray)}" if stray else ""))
     if failures:
         return 1
     shutil.copyfile(arguments.gds, arguments.output)
@@ -300,17 +357,18 @@ def finish_abstract(arguments):
 
 
 def read_slacks(path):
-    """{label: {(port, kind, edge): slack}} from a table of the comparison session."""
+    """{label: {(port, clock, kind, edge): slack}} from a table of the comparison session."""
     tables = {}
     for line in open(path):
-        label, port, direction, kind, delay, edge, slack = line.split()
-        tables.setdefault(label, {})[(port, KINDS[(direction, kind, delay)], edge)] = float(slack)
+        label, port, direction, kind, delay, edge, clock, slack = line.split()
+        tables.setdefault(label, {})[(port, clock, KINDS[(direction, kind, delay)], edge)] = float(slack)
     return tables
 
 
 def compare_models(arguments):
     rows = []
     missing = []
+    optimistic = []
     for corner, flat_path, model_path in arguments.pair:
         flat = read_slacks(flat_path).get("derated", {})
         model_tables = read_slacks(model_path)
@@ -321,14 +379,17 @@ def compare_models(arguments):
                 continue
             worst = {}
             for key in sorted(set(flat) | set(model)):
-                port, kind, edge = key
+                port, clock, kind, edge = key
                 if key not in flat or key not in model:
-                    missing.append(f"{corner} {label} {kind} {port} {edge}: flat {flat.get(key)}, model {model.get(key)}")
+                    missing.append(f"{corner} {label} {kind} {port} {clock} {edge}: "
+                                   f"flat {flat.get(key)}, model {model.get(key)}")
                     continue
                 # model arc less flat arc; on the early side a longer arc gives more slack
                 early = kind in ("output min", "through min")
                 difference = model[key] - flat[key] if early else flat[key] - model[key]
                 optimism = model[key] - flat[key]
+                if label == JUDGED and optimism > TOLERANCE:
+                    optimistic.append(f"{corner} {kind} {port} {clock} {edge}: {optimism:+.2f}")
                 entry = worst.setdefault(kind, {"ports": set(), "difference": (0.0, port), "optimism": (optimism, port)})
                 entry["ports"].add(port)
                 if abs(difference) > abs(entry["difference"][0]):
@@ -348,13 +409,15 @@ def compare_models(arguments):
     widths = [max(len(row[index]) for row in [columns] + rows) for index in range(len(columns))]
     lines = ["# each timing model at the chip level against flat timing of the final netlist and SPEF, in ps",
              "# worst: model arc less flat arc, largest in size; optimism: model slack less flat slack, largest",
-             "# derates: chip applies the constraints' derates, bare leaves them off; through: port to port"]
+             "# derates: chip applies the constraints' derates, bare leaves them off; through: port to port",
+             f"# an arc of the derated rows may be at most {TOLERANCE} ps optimistic; the bare rows are not judged"]
     lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in [columns] + rows]
     lines += [f"missing: {entry}" for entry in missing]
+    lines += [f"optimistic: {entry}" for entry in optimistic]
     print("\n".join(lines))
     if os.path.exists(arguments.output):
         os.remove(arguments.output)
-    if missing:
+    if missing or optimistic:
         return 1
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -375,8 +438,11 @@ def main():
     command = step("text", finish_text, "a Liberty or SDC view with its header", "raw")
     command.add_argument("--drop", help="pattern of the lines to leave out")
 
-    command = step("gds", copy_gds, "the GDS view, refused with any shape above the top layer", "gds")
-    command.add_argument("--layer-map", required=True)
+    command = step("gds", copy_gds, "the GDS view, refused with any shape above the top layer or outside the kit's map",
+                   "gds")
+    command.add_argument("--layer-map", action="append", required=True, help="the .lyp first, then any .lyt")
+    command.add_argument("--layers", required=True, help="the list of the layers found")
+    command.add_argument("--black-boxes", required=True, help="pattern of the cell names that may have no layout")
 
     command = step("wrapper", write_wrapper, "a chip-level netlist that holds the block as one cell", "netlist")
     command.add_argument("--top", default="ipe_chip")

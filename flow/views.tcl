@@ -5,3 +5,9 @@ source [file join [file dirname [info script]] views_libraries.tcl]
 source [file join [file dirname [info script]] views_layout.tcl]
 
 write_timing_model -library_name ipe_$corner $::env(VIEWS_MODEL)
+
+# A reset port's bound counts from the port to each register without the
+# capture latency, which the model's setup arcs take off. Its setup tables
+# are written again from flat timing, as the worst delay to a register of
+# the related clock plus that register's setup or recovery time.
+source [file join [file dirname [info script]] views_reset_arcs.tcl]

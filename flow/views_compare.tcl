@@ -24,9 +24,12 @@ if {$side eq "model"} {
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# worst slack of each port's arcs by edge at the port; a path between two
-# ports is listed with its input, as passing through
+# worst slack of each port's arcs by edge at the port and clock at the
+# register; a path between two ports is listed with its input, as passing
+# through
 proc write_arc_slacks {file label clock_ports} {
+  # the model's pin is one endpoint for the checks of every clock
+  set per_end [expr {2 * [llength [all_clocks]]}]
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -34,12 +37,13 @@ proc write_arc_slacks {file label clock_ports} {
       continue
     }
     set found {}
+    set dead 0
     foreach delay {max min} {
       foreach edge {rise fall} {
         if {$direction eq "input"} {
-          set ends [find_timing_paths -${edge}_from $port -path_delay $delay -endpoint_path_count 1 -group_path_count 1000000]
+          set ends [find_timing_paths -${edge}_from $port -path_delay $delay -endpoint_path_count $per_end -group_path_count 1000000]
         } else {
-          set ends [find_timing_paths -${edge}_to $port -path_delay $delay -endpoint_path_count 1 -group_path_count 1000000]
+          set ends [find_timing_paths -${edge}_to $port -path_delay $delay -endpoint_path_count $per_end -group_path_count 1000000]
         }
         foreach end $ends {
           set far [get_property $end [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
@@ -47,7 +51,15 @@ proc write_arc_slacks {file label clock_ports} {
           if {$through && $direction ne "input"} {
             continue
           }
-          set key "[expr {$through ? "through" : "arc"}] $delay $edge"
+          set clock [$end [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
+          # A bounded path that stops at a gate input which the case
+          # analysis blocks has no clock and is no arc of the block.
+          if {$clock eq "NULL" && !$through} {
+            incr dead
+            continue
+          }
+          set clock [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
+          set key "[expr {$through ? "through" : "arc"}] $delay $edge $clock"
           set slack [get_property $end slack]
           if {![dict exists $found $key] || $slack < [dict get $found $key]} {
             dict set found $key $slack
@@ -57,6 +69,9 @@ proc write_arc_slacks {file label clock_ports} {
     }
     dict for {key slack} $found {
       puts $file "$label $name $direction $key $slack"
+    }
+    if {$dead} {
+      puts "$label $name: $dead paths end at gate inputs that the case analysis blocks"
     }
   }
 }
