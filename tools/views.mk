@@ -7,6 +7,8 @@ VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEWS_PNR     := timeout 1800 laypnr -threads $(THREADS) -exit
 VIEWS_ENV     := $(ROUTE_ENV)
 VIEWS_LAYERS  := $(LAYOUT_PLATFORM)/KLayout/asap7.lyp
+# the layer names of the properties file and the DEF layer map of the technology
+VIEWS_KIT_MAP := $(VIEWS_LAYERS) $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
 # laypnr's version stamp and the library list of its write_sdc
 VIEWS_STAMP   := 'generated-by:|^\#\s*libraries:'
 # the kit's extraction rules hold a single RC corner
@@ -31,15 +33,16 @@ views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_TEXT))
 $(LAYOUT_DIR)/ipe_final.odb $(LAYOUT_DIR)/ipe_final.v $(LAYOUT_DIR)/ipe_final.spef: $(LAYOUT_DIR)/ipe_final.def ;
 
 $(VIEWS_DIR)/inputs.stamp: flow/settings.tcl flow/corners.tcl flow/tool_defaults.tcl tools/layout_hooks.tcl \
-                           flow/views_libraries.tcl flow/views_layout.tcl flow/views.tcl flow/views_abstract.tcl \
-                           flow/views_sdc.tcl flow/views_compare.tcl flow/views.py flow/lef_reader.py \
+                           flow/views_libraries.tcl flow/views_layout.tcl flow/views.tcl flow/views_reset_arcs.tcl \
+                           flow/views_abstract.tcl flow/views_sdc.tcl flow/views_compare.tcl flow/views.py flow/lef_reader.py \
                            flow/check_targets.py flow/power_sources.py flow/scan_shift/scan_chains.py
 	$(content_stamp)
 
 # GDS, netlist and SPEF
 $(VIEWS_DIR)/ipe.gds: $(LAYOUT_DIR)/ipe_final.gds $(VIEWS_DIR)/inputs.stamp
 	@mkdir -p $(@D)
-	$(VIEWS_PYTHON) flow/views.py gds $< $@ --layer-map $(VIEWS_LAYERS)
+	$(VIEWS_PYTHON) flow/views.py gds $< $@ $(addprefix --layer-map ,$(VIEWS_KIT_MAP)) \
+	  --layers $(VIEWS_DIR)/gds_layers.txt --black-boxes 'fakeram_.*'
 
 $(VIEWS_DIR)/ipe.v: $(LAYOUT_DIR)/ipe_final.v
 	@mkdir -p $(@D)
