@@ -9,7 +9,7 @@ below are those of the final layout of commit 78a0d69, built by ``make
 signoff`` from a clean clone, where the rebuilt check passed 6 of 6 items
 against the committed views. The sections GDS layers and Timing models
 against flat timing give the views of the same layout built again by
-``make views THREADS=4`` on the working tree on 46d833b, after the changes
+``make views THREADS=4`` at commit ce82c32, after the changes
 they describe. ``make views-update`` then copied the text views, and
 ``signoff run signoff/ipe.toml --only rebuilt --out build/signoff/rebuilt
 -j 4`` passed 6 of 6 items against them.
