@@ -502,16 +502,21 @@ macros.
 The block is fed by power bumps that land on its M7 straps, because the
 chip has no layer above M7. The IR analysis took the bump pattern below,
 which the chip must therefore provide. Each rail has its own array at a
-pitch of 40 um in x and y, and the ``VSS`` array is offset from the
-``VDD`` array by half a pitch in both directions. Each bump has a square
+pitch of 40 um in x and y. The ``VSS`` array stands in the columns of the
+``VDD`` array and is offset from it by half a pitch in y, so a ``VDD`` and
+a ``VSS`` bump stand 20 um apart in each column. Each bump has a square
 landing pad of 16 um that connects to the M7 straps of its own net
 wherever they run under it, and to none of the other net. The arrays are
 centred on the straps, so the pads of the southern ``VDD`` row and of the
 northern ``VSS`` row reach 2.27 um beyond the outline. The pad size, the
 pitch and the offset are requirements on the chip. With each bump fed at
-one point of its strap the drop stays within the limit, with little
-margin on ``VSS``. A chip whose bumps land elsewhere must repeat the
-analysis with its own feed points.
+one point of its strap the drop stays within the limit, by about 1% on
+``VSS``. The chip's bump rules must allow a ``VDD`` and a ``VSS`` pad
+4 um apart along a whole edge, which was not checked. With the former
+pattern, ``VSS`` offset by half a pitch in x as well, the same grid drops
+2.84% on ``VSS`` with one feed point a bump, which leaves 0.16% of margin
+(IR drop record, VSS against VDD). A chip whose bumps land elsewhere must
+repeat the analysis with its own feed points.
 
 .. list-table::
    :header-rows: 1
@@ -527,10 +532,10 @@ analysis with its own feed points.
      - 24
      - 204
    * - ``VSS``
-     - 32.48 + 40 i, i = 0 to 4
+     - 12.48 + 40 i, i = 0 to 5
      - 25.735 + 40 j, j = 0 to 3
-     - 20
-     - 165
+     - 24
+     - 198
 
 The power figure is taken at the typical corner over the bench workload.
 The SRAM has a typical view only, and the specification adds 5 mW to each
@@ -553,16 +558,17 @@ therefore rests on an estimate. The static drop is analysed at that power.
      - 4.1 mW
      - sign-off, 78a0d69
    * - static drop, 16 um landing pads, ``VSS``
-     - 1.94% (13.6 mV), worst at the lane 0 price table (10.52, 44.06)
-     - sign-off, 78a0d69
+     - 0.93% (6.5 mV), worst at a clock buffer of the frontier
+       (116.53, 41.04)
+     - IR drop record, VSS against VDD
    * - static drop, 16 um landing pads, ``VDD``
      - 0.88% (6.1 mV), worst at a clock buffer of the frontier
        (116.53, 41.31)
      - sign-off, 78a0d69
    * - static drop, each bump fed at one point
-     - 2.84% (19.9 mV) on ``VSS``, 1.31% (9.2 mV) on ``VDD``, worst at the
-       same places
-     - IR drop record, on the grid of feb0f06
+     - 1.96% (13.8 mV) on ``VSS``, 1.57% (11.0 mV) on ``VDD``, worst at
+       the same clock buffer
+     - IR drop record, VSS against VDD
 
 The specification limits the static drop to 3% of the supply on each
 rail.
@@ -695,7 +701,7 @@ Estimates, checks not run and open items
    * - IR drop
      - Static only, with the bump pattern and pad size of Power. Dynamic
        drop and current density were not analysed. With one feed point a
-       bump, ``VSS`` keeps 0.16% of margin.
+       bump, ``VSS`` keeps 1.04% of margin.
    * - parasitics
      - One extraction serves every corner.
    * - timing models

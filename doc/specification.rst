@@ -559,12 +559,12 @@ leave out the top 24 um of the adjacency pair, where the address and upper
 write-data pins of every macro lie and the price tables' write bus and the
 frontier's wires cross the pair. The pair keeps its M6 feed below that band. The straps take
 17.7% of the M6 tracks and 11.9% of the M7 tracks, against a limit of 25%.
-The power bumps stand every 40 um for each rail, the VSS array half a pitch
-off the VDD array in both directions, and each bump's 16 um landing pad
+The power bumps stand every 40 um for each rail, the VSS array in the VDD
+array's columns and half a pitch off it in y, and each bump's 16 um landing pad
 feeds the M7 strap of its net under it. Those landings are the feed points
 of the IR-drop analysis, with 5 mW taken for each SRAM. The M6 pitch was
 halved from 8.64 um after the first analysis read 4.4% of drop on VSS at
-the westmost price table, which lies 27 um from its nearest VSS bump.
+the westmost price table, which then lay 27 um from its nearest VSS bump.
 
 The ``clk`` tree is built from LVT buffers, with its root at the middle of
 the west edge and its trunk nets on M6 and M7 at double spacing. The

@@ -179,6 +179,16 @@ the stage, macros excluded unless noted.
      - 0
      - 8,517
      - release.rst
+   * - IR drop, VSS bumps in the VDD columns
+     - layout of 78a0d69, feed points of commit 8e0e0e0
+     - power, IR, grid, slack and electrical only
+     - +70.2
+     - 0
+     - +12.7
+     -
+     -
+     -
+     - ir_drop.rst
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of

@@ -32,6 +32,11 @@ kept.
    * - IR feed points (``make power-sources``)
      - DEF without M7 special wires
      - ``FAIL power sources: no M7 wires on VDD VSS``, exit 2
+   * - IR feed points (``flow/power_sources.py`` with ``--pad 0``)
+     - floorplan DEF without the ``VSS`` M7 straps east of x = 100 um
+     - ``FAIL VSS bump at 132.160 25.735: nearest M7 point (91.2, 25.735)
+       40.960 um away`` for each of the 12 eastern ``VSS`` bumps, exit 1,
+       and no file left
    * - SLVT share (``make check-targets``)
      - a third of the cells renamed to SLVT
      - ``FAIL SLVT share (DEF): 18034 of 47815 standard cells, 37.7%``
