@@ -180,7 +180,7 @@ the stage, macros excluded unless noted.
      - 8,517
      - release.rst
    * - IR drop, VSS bumps in the VDD columns
-     - layout of 78a0d69, feed points of commit 8e0e0e0
+     - layout of 78a0d69, feed points of commit f6c67a1
      - power, IR, grid, slack and electrical only
      - +70.2
      - 0
