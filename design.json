@@ -37,12 +37,12 @@
       "+test=config",
       "+test=algebra",
       "+test=prune",
-      "+test=ranking",
-      "+test=egress",
-      "+test=heavy+egress_load",
-      "+test=reset_core",
-      "+test=reset_oe",
-      "+test=reset_both",
+      "+test=ranking+fresh_start",
+      "+test=egress+egress@200+egress@-200",
+      "+test=heavy+egress_load+egress_load@200+egress_load@-200",
+      "+test=reset_core+reset_core@200+reset_core@-200",
+      "+test=reset_oe+reset_oe@200+reset_oe@-200",
+      "+test=reset_both+reset_both@200+reset_both@-200",
       "+test=random +seed=7"
     ]
   },

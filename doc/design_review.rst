@@ -154,4 +154,4 @@ records give the results.
      - The acknowledgement of the one outstanding edge write is kept in a
        core register until the order-entry side reports its transfer, and
        is sent again after an order-entry reset.
-     - ``test=reset_oe``
+     - ``test=reset_oe``, ``test=reset_oe@200``, ``test=reset_oe@-200``

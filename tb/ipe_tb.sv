@@ -14,6 +14,14 @@ module ipe_tb;
   // shortest resets allowed, in periods of their own clocks
   localparam int CORE_RESET_CYCLES = 8;
   localparam int OE_RESET_CYCLES = 8;
+  localparam int RESEND_ROUNDS = 12;
+
+  // oe_clk is nominal unless a test of the chain names an offset. At 200 ppm
+  // its edges move by 0.31 ps a period against clk, so a test of a few
+  // microseconds meets every 1 ps step of phase.
+  localparam real OE_PERIOD_NS = 1.5515;
+  localparam int PHASE_SLOTS = 2048;
+  localparam int PHASE_GAP_LIMIT_PS = 10;
 
   localparam int MAX_ERRORS = 4;
   localparam int READY_HIGH = 0;
@@ -69,8 +77,16 @@ module ipe_tb;
   int       seed;
   int unsigned random_state;
   real      clk_period;
+  real      clk_start;
+  real      last_clk_rise;
   real      oe_period;
   real      oe_phase;
+  real      oe_period_next;
+  real      oe_pause;
+  bit       oe_switch;
+  bit       oe_variant;
+  string    figure_suffix;
+  bit       phase_seen [PHASE_SLOTS];
   int       gap_cycles;
   int       random_rounds;
   bit       verbose;
@@ -132,7 +148,17 @@ module ipe_tb;
   event     core_reset_go;
   event     oe_reset_go;
 
+  // per test of a chain
+  int       test_updates;
+  longint   test_first_update;
+  longint   test_last_update;
+  longint   test_first_cycle;
+  int       test_first_quotes;
+
   // acknowledgement repeat
+  real      oe_reset_time;
+  real      ack_first_edge;
+  bit       ack_edge_pending;
   logic [95:0] last_ack_word;
   real      last_ack_time;
   bit       last_ack_valid;
@@ -148,6 +174,7 @@ module ipe_tb;
   bit       hold_pending;
   logic [95:0] hold_word;
   int       transfer_count;
+  int       quote_transfers;
   int       overtakes;
   int       dropped;
 
@@ -207,6 +234,7 @@ module ipe_tb;
     end
     #0.001;
     start = $realtime;
+    clk_start = start;
     half_periods = 0;
     forever begin
       half_periods++;
@@ -215,12 +243,13 @@ module ipe_tb;
     end
   end
 
-  // oe_clk starts at a phase that depends on the run, so runs see different alignments
+  // oe_clk starts at a phase that depends on the run, so runs see different
+  // alignments. A new period takes effect at a falling edge, after a pause
+  // that moves the phase, and its edges count from there.
   initial begin
     real start;
     longint half_periods;
     oe_clk = 1'b0;
-    oe_period = 1.5515;
     #0.001;
     #(oe_phase);
     start = $realtime;
@@ -229,8 +258,69 @@ module ipe_tb;
       half_periods++;
       #(start + half_periods * oe_period * 0.5 - $realtime);
       oe_clk = ~oe_clk;
+      if (!oe_clk && oe_switch) begin
+        oe_period = oe_period_next;
+        #(oe_pause);
+        start = $realtime;
+        half_periods = 0;
+        oe_switch = 1'b0;
+      end
     end
   end
+
+  // the first clk edge after a time, from the generator's own schedule
+  function automatic real next_clk_rise(real after);
+    real edge_time;
+    edge_time = clk_start + ($floor((after - clk_start) / clk_period - 0.5) + 1.5) * clk_period;
+    if (edge_time < after + 0.0005) begin
+      edge_time += clk_period;
+    end
+    return edge_time;
+  endfunction
+
+  // phase of each oe_clk edge after the last clk edge, in ps
+  always @(posedge oe_clk) begin
+    int offset;
+    int period_ps;
+    period_ps = int'(clk_period * 1000.0);
+    offset = int'(($realtime - last_clk_rise) * 1000.0) % period_ps;
+    if (offset >= 0 && offset < PHASE_SLOTS) begin
+      phase_seen[offset] = 1'b1;
+    end
+  end
+
+  function automatic void clear_phases();
+    foreach (phase_seen[i]) begin
+      phase_seen[i] = 1'b0;
+    end
+  endfunction
+
+  // distinct offsets seen, and the largest gap between two of them around the clk period
+  function automatic void phase_span(output int offsets, output int gap);
+    int period_ps;
+    int first;
+    int last;
+    period_ps = int'(clk_period * 1000.0);
+    offsets = 0;
+    gap = 0;
+    first = -1;
+    last = -1;
+    for (int i = 0; i < period_ps && i < PHASE_SLOTS; i++) begin
+      if (phase_seen[i]) begin
+        if (last >= 0 && i - last > gap) begin
+          gap = i - last;
+        end
+        if (first < 0) begin
+          first = i;
+        end
+        last = i;
+        offsets++;
+      end
+    end
+    if (offsets > 0 && first + period_ps - last > gap) begin
+      gap = first + period_ps - last;
+    end
+  endfunction
 
   // resets
 
@@ -270,6 +360,7 @@ module ipe_tb;
   function automatic void assert_oe_reset();
     oe_rst_n = 1'b0;
     oe_resets++;
+    oe_reset_time = $realtime;
     oe_window = 1'b1;
     oe_window_end = 1.0e12;
     for (int i = 0; i < expected.size(); i++) begin
@@ -319,6 +410,11 @@ module ipe_tb;
 
   always @(posedge clk) begin
     clk_cycles++;
+    last_clk_rise = $realtime;
+    if (ack_edge_pending && $realtime > last_ack_time) begin
+      ack_edge_pending = 1'b0;
+      ack_first_edge = $realtime;
+    end
     if (checks_on) begin
       if (in_ready !== 1'b0 && in_ready !== 1'b1) begin
         fail("in_ready unknown");
@@ -396,6 +492,11 @@ module ipe_tb;
       end
       update_count++;
       quote_sum += model.quote_count;
+      if (test_updates == 0) begin
+        test_first_update = clk_cycles;
+      end
+      test_last_update = clk_cycles;
+      test_updates++;
       if (measure_on) begin
         if (measure_updates == 0) begin
           measure_first = clk_cycles;
@@ -456,6 +557,9 @@ module ipe_tb;
 
     if (out_valid === 1'b1 && out_ready === 1'b1) begin
       transfer_count++;
+      if (out_data[95:92] == 4'h1) begin
+        quote_transfers++;
+      end
       observe(out_data);
     end
     hold_pending = out_valid === 1'b1 && out_ready !== 1'b1;
@@ -531,6 +635,18 @@ module ipe_tb;
     if (blocked) begin
       overtakes++;
     end
+
+    // after oe_rst_n the outstanding acknowledgement is the first word
+    // queued, so only a lead quote can leave ahead of it or of its repeat
+    if (!entry.is_ack && !entry.lead) begin
+      repeat_ack_allowed = 1'b0;
+      for (int i = 0; i < found; i++) begin
+        if (expected[i].is_ack && expected[i].floating && !expected[i].droppable) begin
+          fail($sformatf("%s left ahead of %s, which oe_rst_n left outstanding", describe(word),
+                         describe(expected[i].word)));
+        end
+      end
+    end
     if (!entry.lead && !entry.floating) begin
       for (int i = found - 1; i >= 0; i--) begin
         if (expected[i].droppable) begin
@@ -553,6 +669,7 @@ module ipe_tb;
       last_ack_word = word;
       last_ack_time = $realtime;
       last_ack_valid = 1'b1;
+      ack_edge_pending = 1'b1;
       if (word != repeat_ack_word) begin
         repeat_ack_allowed = 1'b0;
       end
@@ -1328,6 +1445,78 @@ module ipe_tb;
     end
   endtask
 
+  // Ranking slots 21, 62 and 66 are first reached by hop-two paths of
+  // neighbours 1, 6 and 7, in lanes 1, 2 and 2. After a high update, three
+  // updates of the source make their candidates there worse than the last
+  // update kept, its own or that of the other source, whose paths take the
+  // same slots to other targets. They are quoted only if each update starts
+  // afresh.
+  localparam int FRESH_SOURCE = 60;
+  localparam int FRESH_OTHER = 50;
+  localparam int FRESH_LEG = 70;
+  localparam int FRESH_TARGET = 90;
+
+  task automatic fresh_paths(int source, int target, bit later_candidates);
+    for (int k = 0; k < 8; k++) begin
+      send_edge_fields(source, k, source + 1 + k, FRESH_LEG, 1'b0, 1'b0, 1, 1);
+    end
+    send_edge_fields(source + 2, 5, target, FRESH_LEG + 1, 1'b0, 1'b0, 1, 1);
+    send_edge_fields(source + 7, 6, target + 1, FRESH_LEG + 1, 1'b0, 1'b0, 1, 1);
+    send_edge_fields(source + 8, 2, target + 2, FRESH_LEG + 1, 1'b0, 1'b0, 1, 1);
+    if (later_candidates) begin
+      send_edge_fields(source + 3, 5, target, FRESH_LEG + 2, 1'b0, 1'b0, 1, 1);
+      send_edge_fields(source + 8, 6, target + 1, FRESH_LEG + 2, 1'b0, 1'b0, 1, 1);
+      send_edge_fields(source + 8, 7, target + 2, FRESH_LEG + 2, 1'b0, 1'b0, 1, 1);
+    end
+  endtask
+
+  // the first candidate of each target must make a quote in the issue cycle of its slot
+  task automatic send_fresh(int bid_price, int ask_price);
+    int slots [3] = '{21, 62, 66};
+    bit quoted;
+    send_book(FRESH_SOURCE, make_book(bid_price, random_range(1, 50), ask_price, random_range(1, 50)));
+    foreach (slots[k]) begin
+      quoted = 1'b0;
+      foreach (model.items[i]) begin
+        if (!model.items[i].is_ack && model.items[i].word[91:84] == FRESH_TARGET + k &&
+            model.items[i].issue_cycle == slots[k] / LANES + 2) begin
+          quoted = 1'b1;
+        end
+      end
+      if (!quoted) begin
+        fail($sformatf("fresh start update makes no quote for target %0d from ranking slot %0d", FRESH_TARGET + k,
+                       slots[k]));
+      end
+    end
+  endtask
+
+  task automatic test_fresh_start();
+    fresh_paths(FRESH_SOURCE, FRESH_TARGET, 1'b1);
+    fresh_paths(FRESH_OTHER, FRESH_TARGET + 3, 1'b0);
+    for (int round = 0; round < 8; round++) begin
+      int base;
+      base = random_range(-2000, 2000);
+      for (int leg = FRESH_LEG; leg < FRESH_LEG + 3; leg++) begin
+        send_book(leg, box_book(90, 110, 5, 60, 120, 140, 5, 60));
+      end
+
+      // worse on both sides than the update before
+      send_book(FRESH_SOURCE, make_book(base + 300, 40, base + 310, 40));
+      send_fresh(base + random_range(0, 200), base + 510 + random_range(0, 200));
+
+      // worse than what the other source left in the same slots
+      send_book(FRESH_OTHER, make_book(base + 5000, 40, base - 5000, 40));
+      send_fresh(base + 100, base + 400);
+
+      // the first candidates have an empty side, where the later ones are
+      // worse than the update before kept
+      send_book(FRESH_LEG + 1, round % 2 == 0 ? box_book(90, 110, 0, 0, 120, 140, 5, 60)
+                                              : box_book(90, 110, 5, 60, 120, 140, 0, 0));
+      send_fresh(base, base + 610);
+    end
+    drain(2000);
+  endtask
+
   // eight improving hop-one paths and their neighbours against an empty table
   task automatic configure_fan(int u);
     for (int slot = 0; slot < 8; slot++) begin
@@ -1497,11 +1686,12 @@ module ipe_tb;
     end
     interval = real'(measure_last - measure_first) / (measure_updates - 1);
     window_quotes = measure_last_transfers - measure_first_transfers;
-    $display("FIGURE egress_load_update_interval_cycles %0.2f", interval);
-    $display("FIGURE egress_load_quotes_per_cycle %0.3f", real'(window_quotes) / (measure_last - measure_first));
-    $display("FIGURE egress_load_quotes_per_oe_cycle %0.3f",
+    $display("FIGURE egress_load_update_interval_cycles%s %0.2f", figure_suffix, interval);
+    $display("FIGURE egress_load_quotes_per_cycle%s %0.3f", figure_suffix,
+             real'(window_quotes) / (measure_last - measure_first));
+    $display("FIGURE egress_load_quotes_per_oe_cycle%s %0.3f", figure_suffix,
              real'(window_quotes) / (measure_last_oe - measure_first_oe));
-    $display("FIGURE egress_load_lead_latency_cycles %0.2f", worst_latency);
+    $display("FIGURE egress_load_lead_latency_cycles%s %0.2f", figure_suffix, worst_latency);
     $display("%0d quotes left in %0d cycles (%0d oe_clk cycles) of %0d update intervals, %0d made in them",
              window_quotes, measure_last - measure_first, measure_last_oe - measure_first_oe, measure_updates - 1,
              LOAD_QUOTES * (measure_updates - 1));
@@ -1546,7 +1736,11 @@ module ipe_tb;
 
   task automatic test_reset_core();
     int u;
+    int clears_before;
+    int words_before;
     u = 200;
+    clears_before = clear_checks;
+    words_before = first_cycle_words;
     ready_mode = READY_HIGH;
     for (int round = 0; round < 48; round++) begin
       real offset;
@@ -1581,18 +1775,29 @@ module ipe_tb;
       ready_mode = READY_HIGH;
       drain(500);
     end
-    if (clear_checks < 48) begin
-      fail($sformatf("only %0d table clears seen", clear_checks));
+    if (clear_checks - clears_before < 48) begin
+      fail($sformatf("only %0d table clears seen", clear_checks - clears_before));
     end
-    if (first_cycle_words != clear_checks) begin
-      fail($sformatf("a word offered at only %0d of %0d returns of in_ready", first_cycle_words, clear_checks));
+    if (first_cycle_words - words_before != clear_checks - clears_before) begin
+      fail($sformatf("a word offered at only %0d of %0d returns of in_ready", first_cycle_words - words_before,
+                     clear_checks - clears_before));
     end
   endtask
 
   task automatic test_reset_oe();
     int u;
     longint offered;
+    int early_rounds;
+    int early_repeats;
+    int late_rounds;
+    int late_repeats;
+    int resets_before;
+    int accepts_before;
+    int reads_before;
     u = 210;
+    resets_before = oe_resets;
+    accepts_before = oe_window_accepts;
+    reads_before = first_cycle_reads;
     configure_small(u);
     drain(500);
     for (int round = 0; round < 24; round++) begin
@@ -1631,21 +1836,58 @@ module ipe_tb;
       drain(800);
     end
 
-    // oe_rst_n just after an acknowledgement left, while its report is
-    // still crossing back, so the acknowledgement may be sent twice
-    for (int round = 0; round < 8; round++) begin
+    // oe_rst_n just after an acknowledgement left, while its transfer report
+    // is still crossing back. Falling before the next clk edge, the reset
+    // reaches the core no later than the report, so the acknowledgement is
+    // sent again. The update and the held edge write behind it check that
+    // the repeat still leaves first.
+    early_rounds = 0;
+    early_repeats = 0;
+    late_rounds = 0;
+    late_repeats = 0;
+    ready_mode = READY_HIGH;
+    for (int round = 0; round < RESEND_ROUNDS; round++) begin
       int acks;
       int resets;
+      int repeats;
+      int gap_ps;
+      int delay_ps;
+      bit early;
+      real transfer;
       acks = ack_count;
       resets = oe_resets;
+      repeats = ack_repeats;
       send_edge_fields(u + 1, 1, u + 7 + round % 2, u + 5, 1'b0, 1'b0, 1, 1);
-      while (ack_count == acks) begin
-        @(posedge oe_clk);
+      wait (ack_count != acks);
+      transfer = $realtime;
+      gap_ps = int'((next_clk_rise(transfer) - transfer) * 1000.0);
+      if (round < 8) begin
+        delay_ps = gap_ps * (round % 4 + 1) / 5;
+      end else begin
+        delay_ps = gap_ps + int'(clk_period * 1000.0) * (2 * (round - 8) + 1) / 4;
       end
-      start_oe_reset(0.05 + round * 0.4, OE_RESET_CYCLES * oe_period);
+      if (delay_ps < 1) begin
+        delay_ps = 1;
+      end
+      start_oe_reset(delay_ps / 1000.0, OE_RESET_CYCLES * oe_period);
       wait_oe_reset(resets + 1);
+      early = oe_reset_time < ack_first_edge;
+      send_book(u, random_book(1000, 10, 1, 50, 0));
+      send_edge_fields(u + 1, 2, u + 8, u + 6, 1'b1, 1'b0, 1, 1);
       send_book(u, random_book(1000, 10, 1, 50, 0));
       drain(800);
+      if (early) begin
+        early_rounds++;
+        early_repeats += ack_repeats - repeats;
+      end else begin
+        late_rounds++;
+        late_repeats += ack_repeats - repeats;
+      end
+    end
+    $display("acknowledgement sent again in %0d of %0d rounds with oe_rst_n before the next clk edge, %0d of %0d later",
+             early_repeats, early_rounds, late_repeats, late_rounds);
+    if (early_repeats == 0) begin
+      fail($sformatf("no acknowledgement sent again in %0d rounds with oe_rst_n ahead of its report", early_rounds));
     end
 
     // the core leaves the order-entry reset at the fourth clk edge after
@@ -1710,17 +1952,26 @@ module ipe_tb;
       fail("book updates not taken during oe_rst_n");
     end
     drain(800);
-    if (oe_window_accepts < 4) begin
-      fail($sformatf("only %0d words taken during oe_rst_n", oe_window_accepts));
+    if (oe_window_accepts - accepts_before < 4) begin
+      fail($sformatf("only %0d words taken during oe_rst_n", oe_window_accepts - accepts_before));
     end
-    if (first_cycle_reads < oe_resets / 2) begin
-      fail($sformatf("out_ready high at only %0d of %0d oe_rst_n releases", first_cycle_reads, oe_resets));
+    if (first_cycle_reads - reads_before < (oe_resets - resets_before) / 2) begin
+      fail($sformatf("out_ready high at only %0d of %0d oe_rst_n releases", first_cycle_reads - reads_before,
+                     oe_resets - resets_before));
     end
   endtask
 
   task automatic test_reset_both();
     int u;
+    int clears_before;
+    int words_before;
+    int resets_before;
+    int reads_before;
     u = 220;
+    clears_before = clear_checks;
+    words_before = first_cycle_words;
+    resets_before = oe_resets;
+    reads_before = first_cycle_reads;
     for (int round = 0; round < 16; round++) begin
       real lead;
       int resets;
@@ -1773,11 +2024,13 @@ module ipe_tb;
       send_book(u, random_book(1000, 10, 1, 50, 0));
     end
     drain(1000);
-    if (first_cycle_words != clear_checks) begin
-      fail($sformatf("a word offered at only %0d of %0d returns of in_ready", first_cycle_words, clear_checks));
+    if (first_cycle_words - words_before != clear_checks - clears_before) begin
+      fail($sformatf("a word offered at only %0d of %0d returns of in_ready", first_cycle_words - words_before,
+                     clear_checks - clears_before));
     end
-    if (first_cycle_reads < oe_resets / 2) begin
-      fail($sformatf("out_ready high at only %0d of %0d oe_rst_n releases", first_cycle_reads, oe_resets));
+    if (first_cycle_reads - reads_before < (oe_resets - resets_before) / 2) begin
+      fail($sformatf("out_ready high at only %0d of %0d oe_rst_n releases", first_cycle_reads - reads_before,
+                     oe_resets - resets_before));
     end
   endtask
 
@@ -1844,7 +2097,8 @@ module ipe_tb;
   // run
 
   // the sign-off command takes at most twelve runs, so one run can chain
-  // tests as +test=first+second, each with random numbers of its own
+  // tests as +test=first+second, each with random numbers of its own, and
+  // a test named as name@200 runs with oe_clk's period 200 ppm long
   function automatic void split_tests(string text);
     int start;
     start = 0;
@@ -1870,6 +2124,80 @@ module ipe_tb;
     return hash;
   endfunction
 
+  function automatic void parse_test(string element, output string name, output int ppm, output bit variant);
+    name = element;
+    ppm = 0;
+    variant = 1'b0;
+    for (int i = 0; i < element.len(); i++) begin
+      if (element.getc(i) == "@") begin
+        name = element.substr(0, i - 1);
+        if (element.getc(i + 1) == "-") begin
+          ppm = -element.substr(i + 2, element.len() - 1).atoi();
+        end else begin
+          ppm = element.substr(i + 1, element.len() - 1).atoi();
+        end
+        variant = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void name_oe_clock(int ppm, bit variant);
+    oe_variant = variant;
+    if (!variant) begin
+      figure_suffix = "";
+    end else if (ppm < 0) begin
+      figure_suffix = $sformatf("_oe_minus_%0dppm", -ppm);
+    end else begin
+      figure_suffix = $sformatf("_oe_plus_%0dppm", ppm);
+    end
+  endfunction
+
+  // a variant starts at a random oe_clk phase
+  task automatic set_oe_clock(int ppm, bit variant);
+    name_oe_clock(ppm, variant);
+    oe_period_next = OE_PERIOD_NS * (1.0 + ppm * 1.0e-6);
+    if (oe_period_next != oe_period || variant) begin
+      oe_pause = random_range(0, 999) / 1000.0 * oe_period_next;
+      oe_switch = 1'b1;
+      wait (!oe_switch);
+      cycles(2);
+    end
+  endtask
+
+  task automatic begin_test();
+    test_updates = 0;
+    test_first_update = 0;
+    test_last_update = 0;
+    test_first_cycle = clk_cycles;
+    test_first_quotes = quote_transfers;
+    clear_phases();
+  endtask
+
+  // the update interval and quote rate of a variant are figures, and its
+  // oe_clk edges must have met clk at every phase
+  task automatic end_test(string name);
+    real interval;
+    real rate;
+    int offsets;
+    int gap;
+    interval = test_updates > 1 ? real'(test_last_update - test_first_update) / (test_updates - 1) : 0.0;
+    rate = real'(quote_transfers - test_first_quotes) / (clk_cycles - test_first_cycle);
+    phase_span(offsets, gap);
+    $display("%s, oe_clk %0.7f ns: update interval %0.2f cycles, %0.3f quotes a cycle", name, oe_period, interval,
+             rate);
+    $display("%s: oe_clk edges at %0d offsets from clk, largest gap %0d ps", name, offsets, gap);
+    if (oe_variant) begin
+      if (name != "egress_load") begin
+        $display("FIGURE %s_update_interval_cycles%s %0.2f", name, figure_suffix, interval);
+        $display("FIGURE %s_quotes_per_cycle%s %0.3f", name, figure_suffix, rate);
+      end
+      if (gap > PHASE_GAP_LIMIT_PS) begin
+        fail($sformatf("%s: oe_clk phase not swept, largest gap %0d ps between %0d offsets, limit %0d ps", name, gap,
+                       offsets, PHASE_GAP_LIMIT_PS));
+      end
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1878,6 +2206,7 @@ module ipe_tb;
       "algebra": test_algebra();
       "prune": test_prune();
       "ranking": test_ranking();
+      "fresh_start": test_fresh_start();
       "egress": test_egress();
       "heavy": test_heavy();
       "egress_load": test_egress_load();
@@ -1894,6 +2223,9 @@ module ipe_tb;
   initial begin
     int unsigned hash;
     real limit_ns;
+    string name;
+    int ppm;
+    bit variant;
 
     rst_n = 1'b0;
     oe_rst_n = 1'b0;
@@ -1941,6 +2273,12 @@ module ipe_tb;
     first_cycle_words = 0;
     oe_release_edges = 0;
     first_cycle_reads = 0;
+    oe_reset_time = 0.0;
+    ack_first_edge = 0.0;
+    ack_edge_pending = 1'b0;
+    oe_switch = 1'b0;
+    oe_pause = 0.0;
+    last_clk_rise = 0.0;
     last_ack_word = '0;
     last_ack_time = 0.0;
     last_ack_valid = 1'b0;
@@ -1954,6 +2292,7 @@ module ipe_tb;
     hold_pending = 1'b0;
     hold_word = '0;
     transfer_count = 0;
+    quote_transfers = 0;
     overtakes = 0;
     dropped = 0;
     tag_counter = 0;
@@ -1974,7 +2313,9 @@ module ipe_tb;
     verbose = $test$plusargs("verbose");
     split_tests(test_name);
     hash = seed_random(test_list[0]);
-    oe_phase = ((hash + seed * 7919) % 997) / 997.0 * 1.5515;
+    parse_test(test_list[0], name, ppm, variant);
+    oe_period = OE_PERIOD_NS * (1.0 + ppm * 1.0e-6);
+    oe_phase = ((hash + seed * 7919) % 997) / 997.0 * oe_period;
     model = new(LANES);
 
     // power-up with both resets together
@@ -1999,10 +2340,16 @@ module ipe_tb;
     join_none
 
     foreach (test_list[i]) begin
+      parse_test(test_list[i], name, ppm, variant);
       if (i > 0) begin
         hash = seed_random(test_list[i]);
+        set_oe_clock(ppm, variant);
+      end else begin
+        name_oe_clock(ppm, variant);
       end
-      run_test(test_list[i]);
+      begin_test();
+      run_test(name);
+      end_test(name);
     end
 
     // quiet tail, where nothing more may leave
