@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -25,6 +26,7 @@ PLAIN_FLOP = re.compile(r"^DFF[HL]QN?x\d+_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 UNSCANNED_FLOP = re.compile(r"^(DFFASR|ASYNC_)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+LANES_HEADER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ipe_lanes.vh")
 
 failures = []
 
@@ -279,14 +281,24 @@ def check_scan(placed):
     report("chain ends", not ends, "no chain ends on a synchronizer's first stage" if not ends else f"ending on a first stage: {ends[:5]}")
 
 
+def design_lanes(path):
+    with open(path) as handle:
+        match = re.search(r"^`define IPE_LANES\s+(\d+)\s*$", handle.read(), re.M)
+    if not match:
+        sys.exit(f"no lane count in {path}")
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--lanes", type=int, default=6)
+    parser.add_argument("--lanes", type=int, help=f"lane count, by default the design's own from {LANES_HEADER}")
     arguments = parser.parse_args()
+    if arguments.lanes is None:
+        arguments.lanes = design_lanes(LANES_HEADER)
 
     settings = read_settings(arguments.settings)
     cells, layers = read_lef(arguments.lef)

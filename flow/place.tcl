@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tool_defaults.tcl]
 
 read_db $::env(LAYOUT_DIR)/ipe_floorplan.odb
 source [file join [file dirname [info script]] timing.tcl]
 set_routing_layers -signal $signal_layers
 set start [clock seconds]
 
-global_placement -timing_driven -density $place_density
+puts "placement seed: [expr {$place_seed eq "" ? "the placer's own" : $place_seed}]"
+global_placement -timing_driven -density $place_density {*}[tool_placement_options $place_seed]
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

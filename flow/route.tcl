@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] route_margin.tcl]
 
 read_db $::env(LAYOUT_DIR)/ipe_cts.odb
 set ::clock_tree_built 1
@@ -13,24 +14,12 @@ set start [clock seconds]
 # global route
 set_routing_layers -signal $signal_layers -clock [string map {: -} $clock_trunk_layers]
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
-# Detailed routing starts only from a global route without overflow. The
-# router writes its report of the edges over capacity only when there are
-# any, so the file is removed ahead of each call.
+# Detailed routing starts only from a global route without overflow.
 set congestion_report $::env(LAYOUT_DIR)/ipe_route_congestion.rpt
-proc check_overflow {stage} {
-  global congestion_report
-  if {![file exists $congestion_report]} {
-    puts "$stage: no gcell edge over capacity"
-    return
-  }
-  set report [open $congestion_report]
-  set edges [regexp -all -line {^violation type} [read $report]]
-  close $report
-  error "$stage: $edges gcell edges over capacity, listed in $congestion_report"
-}
+set segment_file $::env(LAYOUT_DIR)/ipe_route_segments.txt
 file delete $congestion_report
 global_route -verbose -congestion_report_file $congestion_report
-check_overflow "global route"
+check_global_route "global route" $segment_file $congestion_report
 estimate_parasitics -global_routing
 report_stage "global route"
 puts "global route: [expr {[clock seconds] - $start}] s"
@@ -43,7 +32,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-check_overflow "global route, repaired"
+check_global_route "global route, repaired" $segment_file $congestion_report
 estimate_parasitics -global_routing
 report_stage "global route, repaired"
 puts "repair: [expr {[clock seconds] - $start}] s"

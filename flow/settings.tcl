@@ -36,7 +36,9 @@ set m6_corridor 24.0
 set strap_share_limit 0.25
 
 # placement
+# PLACE_SEED draws another placement, and without it the placer's own draw stands
 set place_density 0.62
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : ""}]
 
 # scan
 set chain_length_limit 480

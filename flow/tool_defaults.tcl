@@ -7,6 +7,14 @@ proc tool_stage_settings {} {
 proc tool_extraction_rules {rules} {
 }
 
+# OpenROAD's placer has no seed, so only its one placement can be asked for
+proc tool_placement_options {seed} {
+  if {$seed ne ""} {
+    error "the placer takes no seed, so PLACE_SEED $seed cannot be drawn"
+  }
+  return {}
+}
+
 proc tool_cts_options {} {
   return {}
 }
