@@ -8,7 +8,7 @@ LAYOUT_ENV      := PLATFORM_DIR=$(LAYOUT_PLATFORM) TECH_LEF=$(TECH_DIR)/asap7_te
                    NETLIST=$(SYNTH_DIR)/ipe.v SDC_FILE=$(SDC_FUNC) LAYOUT_DIR=$(LAYOUT_DIR)
 LAYOUT_PNR      := timeout 3600 laypnr -threads $(THREADS) -exit
 
-.PHONY: floorplan place picture check-floorplan
+.PHONY: floorplan place place-parameters picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/ipe_floorplan.def
 
@@ -23,11 +23,18 @@ $(LAYOUT_DIR)/floorplan.stamp: $(SYNTH_DIR)/ipe.v $(SDC_FUNC) $(LAYOUT_TECH) $(L
 $(LAYOUT_DIR)/ipe_floorplan.def: $(LAYOUT_DIR)/floorplan.stamp
 	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
+# PLACE_SEED draws another placement, so it is one of the stage's inputs
+$(LAYOUT_DIR)/place_parameters.txt: place-parameters
+	@mkdir -p $(dir $@)
+	@echo "PLACE_SEED=$(PLACE_SEED)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl \
+                           flow/tool_defaults.tcl tools/layout_hooks.tcl $(LAYOUT_DIR)/place_parameters.txt
 	$(content_stamp)
 
 $(LAYOUT_DIR)/ipe_place.def: $(LAYOUT_DIR)/place.stamp $(LAYOUT_DIR)/ipe_floorplan.def
-	$(LAYOUT_ENV) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
+	$(LAYOUT_ENV) LAYOUT_HOOKS=tools/layout_hooks.tcl PLACE_SEED=$(PLACE_SEED) $(LAYOUT_PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 
 $(LAYOUT_DIR)/ipe_place.png: $(LAYOUT_DIR)/ipe_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1200 \

@@ -9,6 +9,13 @@ proc tool_stage_settings {} {
   set_opt_config -keep_port_buffers 1
 }
 
+proc tool_placement_options {seed} {
+  if {$seed eq ""} {
+    return {}
+  }
+  return [list -random_seed $seed]
+}
+
 proc tool_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }

@@ -26,7 +26,7 @@ $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp $(ROUTE_COMMON) flow/cts.tcl 
 $(LAYOUT_DIR)/ipe_cts.def: $(LAYOUT_DIR)/cts.stamp $(LAYOUT_DIR)/ipe_place.def
 	$(ROUTE_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp flow/route.tcl
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp flow/route.tcl flow/route_margin.tcl
 	$(content_stamp)
 
 $(LAYOUT_DIR)/ipe_route.def: $(LAYOUT_DIR)/route.stamp $(LAYOUT_DIR)/ipe_cts.def
