@@ -546,6 +546,80 @@ are placed R0 or MY so that each pair's pin edges face a shared channel of
 keep logic out of the pin access of both edges, and so are the outer top
 corners of the adjacency pair, where wires from the gaps beside the pair
 turn toward the logic above it.
+
+The keep-outs were checked against track supply and net demand, counted
+on the global routes of the committed flow at the default placement draw
+and at draws 2 and 3 (working tree of commit 46d833b, ``make
+BUILD=DIR THREADS=4 PLACE_SEED=N route``). Over the macros only M6 runs
+east to west. The route's reserve of 25% is taken from each 0.57 um gcell
+and rounded down, so it leaves 6 of the 9 M6 tracks there, and the
+pair's top 24 um, which has no straps, offers 230 to 252 tracks at a cut.
+A 12 um band under the straps offers about 100. Every macro's address and
+upper write-data pins lie in that top band. The price tables' write bus
+has 80 live bits (the lower 48 are tied low at each table), each one net
+to all four tables, and every one of them must cross the pair. With the
+addresses of lanes whose multiplexers sit on the far side and the
+enables, about 100 nets cross the top band by the netlist alone, and
+the lanes', ranking's, frontier's and clock nets bring the count at the
+pair's west edge to between 180 and 203.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - layers
+     - tracks after straps and reserve
+     - wires (three draws)
+     - use
+   * - pair's top 24 um, cut at its west edge
+     - M6
+     - 230 to 252
+     - 180 to 203
+     - 77 to 86%
+   * - pair's bottom 12 um, cut at its west edge
+     - M6
+     - 97 to 99
+     - 72 to 93
+     - 73 to 94%
+   * - pair's middle, 14 to 50 um, cut over each table
+     - M6
+     - 310 to 314
+     - 55 to 192
+     - 18 to 62%
+   * - adjacency channel at the macro top
+     - M3, M5, M7
+     - 462 to 464
+     - 50 to 65
+     - 11 to 14%
+   * - top of the adjacency mouth
+     - M3, M5, M7
+     - 914 to 922
+     - 127 to 191
+     - 14 to 21%
+   * - adjacency mouth, cut at the channel's middle
+     - M2, M4, M6
+     - 368 to 380
+     - 120 to 155
+     - 32 to 41%
+   * - west and east corners
+     - M2, M4, M6
+     - 855 to 951
+     - 193 to 265
+     - 22 to 29%
+
+The channel carries at most 65 wires up past the macro top against 464
+vertical tracks, so its 12 um are set by the pin access of both facing
+edges and the buffers that repair puts there, not by the escape. The
+mouth turns at most 191 wires onto about 37 horizontal tracks for each um
+of its depth, which 10 um keeps at about half. The corners stay under a
+third. The tightest places of the floorplan are the pair's M6 bands at
+its west edge, the top one crossed by the write bus and the logic, the
+bottom one by the read data of the low words, which leaves the channel
+sideways toward the logic in the gaps. The pair stays in the middle of
+the row because the frontier, which feeds all four lanes, is then
+nearest to each of them. With the pair at either end, or off the middle,
+more placement draws ended over capacity, and setup on the global routes lost
+up to 40 ps (Global route margin, Trials).
 The frontier and ranking sit above the adjacency pair, the ingress at the
 west edge and the FIFO's read side and output register at the east edge.
 Input pins and ``clk`` (at the middle) are on the west edge, the order-entry
