@@ -681,8 +681,9 @@ Estimates, checks not run and open items
    * - item
      - state
    * - sign-off
-     - The block is signed off: the whole sign-off of 78a0d69 passed, with
-       every own check, and nothing stands in ``signoff/pending``.
+     - The block is signed off: the whole sign-off of release 1.1
+       (6f36756) passed, with every own check, and nothing stands in
+       ``signoff/pending``.
    * - SRAM view
      - Timing through the SRAMs, their clock pin load, 43.9 mW of the
        block's power and the static drop rest on a typical-only view.
@@ -701,7 +702,9 @@ Estimates, checks not run and open items
    * - IR drop
      - Static only, with the bump pattern and pad size of Power. Dynamic
        drop and current density were not analysed. With one feed point a
-       bump, ``VSS`` keeps 1.04% of margin.
+       bump, ``VSS`` keeps 1.04% of margin. The pattern puts a ``VDD`` and
+       a ``VSS`` bump 20 um apart, which was not checked against a bump
+       rule.
    * - parasitics
      - One extraction serves every corner.
    * - timing models
@@ -721,13 +724,18 @@ Estimates, checks not run and open items
        and M7. The trunk has double spacing at minimum width, and part of
        it is tapered (run record Clock tree and routing).
    * - routing
-     - Both global routes end with no edge over capacity at the flow's
-       four threads, with a thin margin: another thread count or seed can
-       leave an edge and stop the route stage (run record Global route
-       overflow and hold repair volume).
+     - Both global routes end with no edge over capacity at four and at
+       eight threads with the placer's own draw, but 1 and 16 edges stay
+       over capacity at placement seeds 2 and 3, which stops the route
+       stage. The adjacency pair's M6 bands are the tightest places (the
+       specification, Floorplan, and run record Global route margin).
    * - pins
      - The pin placer sets every pin but ``clk``, and a redone layout can
        move them.
+   * - mutants
+     - Three mutants of the ranking's first-flag merge survive. Under the
+       ranking rule their lanes never carry a first candidate, so no port
+       shows them (run record Testbench gaps).
 
 The findings of the design review are each covered by a bench test or a
 flow step (see Design review), and none of them is open.

@@ -189,6 +189,66 @@ the stage, macros excluded unless noted.
      -
      -
      - ir_drop.rst
+   * - ECO stage restart from the routed database
+     - 06009e2
+     - ECO, final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco.rst
+   * - lead quote under egress load, traced
+     - 42e10b2
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lead_quote_latency.rst
+   * - views: GDS layers and reset arcs
+     - ce82c32
+     - views, drc, lvs, rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - views.rst
+   * - bench: ranking rule, re-sent acknowledgement, oe_clk at +-200 ppm
+     - 4504b54
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_gaps.rst
+   * - global route margin, four and eight threads, seeds 2 and 3
+     - 6f36756
+     - route (global route)
+     - 
+     - 
+     - 
+     - 0, 0, 1, 16
+     - 
+     - 
+     - routing_margin.rst
+   * - release 1.1, clean checkout and release bars
+     - 6f36756
+     - sign-off, views, own checks, release bars
+     - +70.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 8,517
+     - release.rst
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of

@@ -1,9 +1,33 @@
 name,figure,value
 ipe,bench_egress_load_lead_latency_cycles,23.35
+ipe,bench_egress_load_lead_latency_cycles_oe_minus_200ppm,23.7
+ipe,bench_egress_load_lead_latency_cycles_oe_plus_200ppm,23.74
 ipe,bench_egress_load_quotes_per_cycle,0.533
+ipe,bench_egress_load_quotes_per_cycle_oe_minus_200ppm,0.533
+ipe,bench_egress_load_quotes_per_cycle_oe_plus_200ppm,0.533
 ipe,bench_egress_load_quotes_per_oe_cycle,0.667
+ipe,bench_egress_load_quotes_per_oe_cycle_oe_minus_200ppm,0.667
+ipe,bench_egress_load_quotes_per_oe_cycle_oe_plus_200ppm,0.667
 ipe,bench_egress_load_update_interval_cycles,135
+ipe,bench_egress_load_update_interval_cycles_oe_minus_200ppm,135
+ipe,bench_egress_load_update_interval_cycles_oe_plus_200ppm,135.04
+ipe,bench_egress_quotes_per_cycle_oe_minus_200ppm,0.321
+ipe,bench_egress_quotes_per_cycle_oe_plus_200ppm,0.316
+ipe,bench_egress_update_interval_cycles_oe_minus_200ppm,103.21
+ipe,bench_egress_update_interval_cycles_oe_plus_200ppm,101.51
 ipe,bench_one_hop_latency_cycles,10.91
+ipe,bench_reset_both_quotes_per_cycle_oe_minus_200ppm,0.015
+ipe,bench_reset_both_quotes_per_cycle_oe_plus_200ppm,0.015
+ipe,bench_reset_both_update_interval_cycles_oe_minus_200ppm,89.34
+ipe,bench_reset_both_update_interval_cycles_oe_plus_200ppm,89.89
+ipe,bench_reset_core_quotes_per_cycle_oe_minus_200ppm,0.004
+ipe,bench_reset_core_quotes_per_cycle_oe_plus_200ppm,0.004
+ipe,bench_reset_core_update_interval_cycles_oe_minus_200ppm,94.13
+ipe,bench_reset_core_update_interval_cycles_oe_plus_200ppm,94.14
+ipe,bench_reset_oe_quotes_per_cycle_oe_minus_200ppm,0.116
+ipe,bench_reset_oe_quotes_per_cycle_oe_plus_200ppm,0.117
+ipe,bench_reset_oe_update_interval_cycles_oe_minus_200ppm,30.82
+ipe,bench_reset_oe_update_interval_cycles_oe_plus_200ppm,30.62
 ipe,bench_update_interval_cycles,21
 ipe,cell_area_um2,8516.69
 ipe,core_area_um2,32467.8
