@@ -1,5 +1,100 @@
+Releases
+========
+
+Releases are named by commit, since a clone of the repository holds no
+tags.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6f36756, the design of release 1.0 with the
+hand-off corrections, the bench additions and the flow changes listed
+below. ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of
+6f36756 with ``build/`` a link to an empty folder, at the default four
+threads and four sign-off jobs, and ``make release`` then ran the release
+bars on the same build:
+
+::
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   6 passed, 0 failed
+   SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars include the record check, which held the run's main
+figures within 2% of ``signoff.csv`` as recorded by the sign-off run. The
+final DEF is byte for byte that of release 1.0 (SHA-256 25effa4b...),
+so timing, size, clocks, routing, DRC and LVS repeat the figures of the
+closing sign-off of 1.0 (``closing_signoff.rst``). The GDS lost its
+eight placement-blockage shapes on layer 26/0 and nothing else. What
+changed in the figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - static IR drop, 16 um pads, ``VSS`` / ``VDD``
+     - 1.94% / 0.88%
+     - 0.93% (6.54 mV) / 0.88% (6.12 mV), both at
+       ``clkbuf_0_u_frontier__00759_``
+   * - static IR drop, one feed point a bump, ``VSS`` / ``VDD``
+     - 2.84% / 1.31% (grid of feb0f06)
+     - 1.96% / 1.57% (``ir_drop.rst``)
+   * - reset arcs of the timing models against flat timing
+     - up to 239.7 ps optimistic
+     - none optimistic (``views.rst``)
+   * - bench runs, tests
+     - 12 runs
+     - 12 runs, with ``fresh_start`` and the ``oe_clk`` variants at
+       +200 and -200 ppm of egress, egress load and the three reset tests
+   * - re-sent acknowledgements after ``oe_rst_n``
+     - 0
+     - 24 in the ``reset_oe`` run
+   * - lead quote under egress load, nominal / +200 / -200 ppm
+     - 23.35 cycles, nominal only
+     - 23.35 / 23.74 / 23.70 cycles
+   * - mutants caught
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20, the same three survivors
+
+Changes from 1.0:
+
+* The GDS merge leaves out the DEF's placement blockages, and the view
+  script fails on any layer outside the kit's layer map.
+* The setup tables of ``rst_n`` and ``oe_rst_n`` in both timing models
+  are written from flat timing, and the model comparison fails on any
+  optimistic arc.
+* The ``VSS`` bumps stand in the ``VDD`` columns, half a pitch off in y.
+  This is a changed requirement on the chip (integration notes, Power).
+* The bench checks the ranking rule at slots 21, 62 and 66, reaches the
+  re-sent acknowledgement with ordering checks after an order-entry
+  reset, and runs the crossing tests with ``oe_clk`` off its period.
+* The lead quote's latency under egress load is broken down
+  (``lead_quote_latency.rst``).
+* The ECO stage restarts from the routed database (``eco.rst``).
+* The route stage reports its tightest gcell edge, and the placement can
+  be drawn again with ``PLACE_SEED`` (``routing_margin.rst``).
+* The lane count of the reset-from-unknown bench and of the floorplan
+  check comes from ``rtl/ipe_lanes.vh``.
+
+Still open in 1.1:
+
+* The three mutants of ranking's first-flag merge survive. They cannot be
+  seen at the ports (``bench_gaps.rst``), and the command's proof gives
+  up on them.
+* The global route has no edge over capacity at four and at eight
+  threads with the placer's own draw, but 1 and 16 at placement seeds 2
+  and 3 (and edges over capacity at five of seven draws). The
+  specification's Floorplan section now counts track supply and net
+  demand: the keep-outs are not the limit, the adjacency pair's M6 bands
+  are, and no floorplan change tried made more draws clean
+  (``routing_margin.rst``).
+* The 20 um spacing between ``VDD`` and ``VSS`` bumps that the new
+  pattern needs was not checked against any bump rule.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 6697fa9. Releases are named by commit, since a
 clone of the repository holds no tags. It holds the design and
@@ -26,7 +121,7 @@ the record check among them (21 of 21 figures within 2% of
 ``signoff.csv``).
 
 Views
------
+~~~~~
 
 ``make signoff`` builds the views through ``make views``. Those of the
 release build were:
