@@ -6,13 +6,13 @@ ROUTE_ENV    := $(LAYOUT_ENV) TECH_RULES=$(TECH_DIR)/rcx_patterns.rules LAYOUT_H
 ROUTE_PNR    := timeout 7200 laypnr -threads $(THREADS) -exit
 ROUTE_GDS    := $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: cts route eco final gds clock-report final-picture
+.PHONY: cts route timing-eco final gds clock-report final-picture
 
 cts: $(LAYOUT_DIR)/ipe_cts.def
 
 route: $(LAYOUT_DIR)/ipe_route.def
 
-eco: $(LAYOUT_DIR)/ipe_eco.def
+timing-eco: $(LAYOUT_DIR)/ipe_eco.def
 
 final: $(LAYOUT_DIR)/ipe_final.def
 
