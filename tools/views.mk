@@ -2,10 +2,13 @@
 # with laypnr, one session a corner and a mode
 
 VIEWS_DIR     := $(BUILD)/views
+# the final files of the layout and the folder of its committed views
+VIEWS_FINAL   := $(LAYOUT_DIR)/ipe_final
+VIEWS_COMMITTED := views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEWS_PNR     := timeout 1800 laypnr -threads $(THREADS) -exit
-VIEWS_ENV     := $(ROUTE_ENV)
+VIEWS_ENV     := $(ROUTE_ENV) VIEWS_FINAL=$(VIEWS_FINAL)
 VIEWS_LAYERS  := $(LAYOUT_PLATFORM)/KLayout/asap7.lyp
 # the layer names of the properties file and the DEF layer map of the technology
 VIEWS_KIT_MAP := $(VIEWS_LAYERS) $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
@@ -15,7 +18,7 @@ VIEWS_STAMP   := 'generated-by:|^\#\s*libraries:'
 VIEWS_RC      := nominal
 VIEWS_TEXT    := ipe.lef ipe_SS.lib ipe_FF.lib ipe_func.sdc ipe_shift.sdc ipe_scan_chains.txt
 VIEWS_FILES   := $(addprefix $(VIEWS_DIR)/,ipe.gds ipe.v ipe_$(VIEWS_RC).spef $(VIEWS_TEXT) model_check.txt)
-VIEWS_LAYOUT  := $(addprefix $(LAYOUT_DIR)/ipe_final.,odb spef)
+VIEWS_LAYOUT  := $(addprefix $(VIEWS_FINAL).,odb spef)
 
 # a session writes its log, whose end is shown when it fails
 views_session = $(VIEWS_PNR) -log $(VIEWS_WORK)/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_WORK)/$(1).log; exit 1; }
@@ -27,8 +30,8 @@ views: $(VIEWS_FILES)
 
 # the committed text views, from the last build
 views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_TEXT))
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
 
 $(LAYOUT_DIR)/ipe_final.odb $(LAYOUT_DIR)/ipe_final.v $(LAYOUT_DIR)/ipe_final.spef: $(LAYOUT_DIR)/ipe_final.def ;
 
@@ -39,16 +42,16 @@ $(VIEWS_DIR)/inputs.stamp: flow/settings.tcl flow/corners.tcl flow/tool_defaults
 	$(content_stamp)
 
 # GDS, netlist and SPEF
-$(VIEWS_DIR)/ipe.gds: $(LAYOUT_DIR)/ipe_final.gds $(VIEWS_DIR)/inputs.stamp
+$(VIEWS_DIR)/ipe.gds: $(VIEWS_FINAL).gds $(VIEWS_DIR)/inputs.stamp
 	@mkdir -p $(@D)
 	$(VIEWS_PYTHON) flow/views.py gds $< $@ $(addprefix --layer-map ,$(VIEWS_KIT_MAP)) \
 	  --layers $(VIEWS_DIR)/gds_layers.txt --black-boxes 'fakeram_.*'
 
-$(VIEWS_DIR)/ipe.v: $(LAYOUT_DIR)/ipe_final.v
+$(VIEWS_DIR)/ipe.v: $(VIEWS_FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/ipe_$(VIEWS_RC).spef: $(LAYOUT_DIR)/ipe_final.spef
+$(VIEWS_DIR)/ipe_$(VIEWS_RC).spef: $(VIEWS_FINAL).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -79,13 +82,13 @@ $(VIEWS_DIR)/ipe_%.sdc: $(VIEWS_WORK)/ipe_%.sdc
 	$(VIEWS_PYTHON) flow/views.py text $< $@ --drop $(VIEWS_STAMP)
 
 # abstract
-$(VIEWS_WORK)/ipe_abstract.lef: $(LAYOUT_DIR)/ipe_final.odb $(VIEWS_DIR)/inputs.stamp
+$(VIEWS_WORK)/ipe_abstract.lef: $(VIEWS_FINAL).odb $(VIEWS_DIR)/inputs.stamp
 	@mkdir -p $(@D)
 	$(VIEWS_ENV) VIEWS_ABSTRACT=$@ $(call views_session,abstract,flow/views_abstract.tcl)
 
-$(VIEWS_DIR)/ipe.lef: $(VIEWS_WORK)/ipe_abstract.lef $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds \
+$(VIEWS_DIR)/ipe.lef: $(VIEWS_WORK)/ipe_abstract.lef $(VIEWS_FINAL).def $(VIEWS_FINAL).gds \
                       $(TECH_DIR)/asap7_tech_m7.lef
-	$(VIEWS_PYTHON) flow/views.py lef $< $@ --def $(LAYOUT_DIR)/ipe_final.def --gds $(LAYOUT_DIR)/ipe_final.gds \
+	$(VIEWS_PYTHON) flow/views.py lef $< $@ --def $(VIEWS_FINAL).def --gds $(VIEWS_FINAL).gds \
 	  --tech-lef $(TECH_DIR)/asap7_tech_m7.lef --layer-map $(VIEWS_LAYERS) --drop $(VIEWS_STAMP) \
 	  > $(VIEWS_WORK)/abstract_check.txt; \
 	  status=$$?; cat $(VIEWS_WORK)/abstract_check.txt; exit $$status
