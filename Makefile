@@ -38,7 +38,7 @@ endef
 
 .PHONY: help
 help:
-	@echo "targets: tech synth floorplan place cts route eco final gds views views-update equiv early ci signoff release"
+	@echo "targets: tech synth floorplan place cts route timing-eco final gds views views-update equiv early ci signoff release eco"
 
 # continuous integration: the function checks, the flow through global
 # placement, its constraints before routing, the floorplan targets, and the

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] tool_defaults.tcl]
 
-read_db $::env(LAYOUT_DIR)/ipe_final.odb
+read_db $::env(VIEWS_FINAL).odb
 
 # Shapes may be kept in detail only this near the edges, where the signal
 # pins are, and closed over the rest. The top layer's obstructions are

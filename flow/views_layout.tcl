@@ -1,5 +1,5 @@
-read_db $::env(LAYOUT_DIR)/ipe_final.odb
-read_spef $::env(LAYOUT_DIR)/ipe_final.spef
+read_db $::env(VIEWS_FINAL).odb
+read_spef $::env(VIEWS_FINAL).spef
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
