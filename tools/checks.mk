@@ -2,6 +2,10 @@
 # Poppy, IR feed points, and the layout targets
 
 CHECKS_DIR       := $(BUILD)/checks
+# the RTL and placed layout that the checks read, release 1.1's unless make is given others
+CHECKS_RTL       := $(RTL_FILES)
+CHECKS_INCLUDE   := $(RTL_INCLUDE)
+CHECKS_PLACED    := $(LAYOUT_DIR)/ipe_place.def
 CHECKS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 CHECKS_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 CHECKS_CELL_LEFS := $(foreach flavor,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -62,8 +66,8 @@ scan-shift:
 
 sim-x:
 	mkdir -p $(CHECKS_DIR)/sim_x
-	timeout 900 poppy sim --top reset_x_tb --threads $(THREADS) +incdir+$(RTL_INCLUDE) \
-	  tb/reset_x/reset_x_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECKS_DIR)/sim_x/rtl.log 2>&1; \
+	timeout 900 poppy sim --top reset_x_tb --threads $(THREADS) +incdir+$(CHECKS_INCLUDE) \
+	  tb/reset_x/reset_x_tb.sv $(CHECKS_RTL) $(SIM_MODELS) > $(CHECKS_DIR)/sim_x/rtl.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/sim_x/rtl.log; exit $$status
 ifneq ($(NETLIST),)
 	$(call gate_netlist,$(CHECKS_DIR)/sim_x,$(NETLIST))

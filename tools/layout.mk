@@ -40,6 +40,6 @@ $(LAYOUT_DIR)/ipe_place.png: $(LAYOUT_DIR)/ipe_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
 	  timeout 600 openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-check-floorplan: $(LAYOUT_DIR)/ipe_place.def
+check-floorplan: $(CHECKS_PLACED)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(LAYOUT_DIR)/ipe_place.def --lanes $(LANES)
+	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(CHECKS_PLACED) --lanes $(LANES)

@@ -62,7 +62,10 @@ $(LAYOUT_DIR)/ipe_final.png: $(LAYOUT_DIR)/ipe_final.def flow/final_picture.tcl
 	  timeout 600 openroad -no_init -exit flow/final_picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
 
 # limits can be tightened for a trial, e.g. make clock-report CLOCK_SKEW_LIMIT=20
-clock-report: $(LAYOUT_DIR)/ipe_final.def
-	$(ROUTE_ENV) CLOCK_REPORT_DB=$(LAYOUT_DIR)/ipe_final.odb CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
-	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(ROUTE_PNR) -log $(LAYOUT_DIR)/clock_report.log flow/clock_report.tcl > /dev/null; \
-	status=$$?; sed -n '/^clock arrivals/,$$p' $(LAYOUT_DIR)/clock_report.log; exit $$status
+# CLOCK_FINAL names another final layout
+CLOCK_FINAL := $(LAYOUT_DIR)/ipe_final
+
+clock-report: $(CLOCK_FINAL).def
+	$(ROUTE_ENV) CLOCK_REPORT_DB=$(CLOCK_FINAL).odb CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(ROUTE_PNR) -log $(CLOCK_FINAL)_clock_report.log flow/clock_report.tcl > /dev/null; \
+	status=$$?; sed -n '/^clock arrivals/,$$p' $(CLOCK_FINAL)_clock_report.log; exit $$status
