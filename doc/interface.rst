@@ -540,8 +540,8 @@ depends on the clocks and ``FIFO_CAP`` and not on ``LANES``. Even with
 ``oe_clk`` cycles of three.
 
 When updates make quotes faster than this, the quote queue fills and the
-frontier pauses the issue schedule of the update in hand until ``LANES``
-credits are free again. The following is then seen at the ports:
+frontier pauses the ordinary issue cycles of the update in hand until
+enough credits are free again. The following is then seen at the ports:
 
 * The paused update keeps the price tables, and the ingress takes the next
   word only when that update has reached its second-last issue cycle.
@@ -555,12 +555,14 @@ credits are free again. The following is then seen at the ports:
   link order, except that the lead quote of each update enters the FIFO
   ahead of the queue and leaves before the queued quotes of earlier
   updates.
-* The first issue cycle of an update also waits for credits, so the last
-  condition under Latency does not hold and the 15-cycle bound does not
-  apply to the lead quote.
+* The last issue cycle of an update and the hop-one issue cycles of the
+  next draw on reserve rows of the quote queue and never wait for
+  credits, so the next update is handed off in the cycle after its
+  acceptance and its lead quote keeps the bound under Latency.
 * The quotes held in the block are limited to the paths not yet issued,
-  the 8 x ``LANES`` credits, the FIFO and the output register, so the
-  backlog does not grow with the length of the burst.
+  the (8 + R) x ``LANES`` entries of the quote queue (44 at four lanes),
+  the FIFO and the output register, so the backlog does not grow with
+  the length of the burst.
 
 The testbench measures these figures in ``test=egress_load``, where every
 path of each update reaches a target of its own and makes a quote (72
@@ -583,29 +585,60 @@ held high.
      - 0.533 per ``clk`` cycle, 0.667 per ``oe_clk`` cycle
      - 0.533 per ``clk`` cycle, 0.667 per ``oe_clk`` cycle
    * - lead quote latency, worst of a run
-     - 21.8 to 23.4 cycles
-     - 29.7 to 31.0 cycles
+     - see below
+     - 29.7 to 31.0 cycles in release 1.1, not run with the reserve
 
 Latency
 -------
 
 The first quote of an update is transferred on the east link within 15
 ``clk`` periods (18.62 ns) of the ``clk`` edge that accepted the update,
-under these conditions:
+whatever the quote load, while ``out_ready`` is high from 10 ``oe_clk``
+cycles before the acceptance until the transfer. An edge write in
+progress at the acceptance delays the hand-off until its write-back, and
+that delay adds to the bound.
 
-* ``out_ready`` is high from the acceptance until the transfer,
-* a hop-one path of the first issue cycle (slots 0 to ``LANES`` - 1)
-  makes a quote,
-* the update is admitted in the cycle after its acceptance, which the
-  ingress ensures by taking a word only when that hand-off can follow,
-  unless the previous update's issue pauses for credits in between or an
-  edge write is in progress,
-* the quote queue has room for one issue cycle, which holds unless earlier
-  updates have made more quotes than the egress could move.
+The update is handed off in the cycle after its acceptance, because the
+ingress takes a word only when that hand-off can follow and the last
+issue cycle of the update before it never waits for credits. The hop-one
+issue cycles follow in the next cycles (cycles 0 and 1 at four lanes),
+also without waiting for credits, and a path's quote is written into the
+FIFO 4 cycles after its issue, ahead of every queued quote. In the FIFO
+it waits behind at most ``FIFO_CAP`` unread words, because queued words
+enter only while the write side counts fewer than ``FIFO_CAP``. After
+``out_ready`` has been low, the FIFO can hold up to 8 words (leads enter
+until it is full), and 10 ``oe_clk`` cycles with ``out_ready`` high empty
+it to that level. Each word is seen on the ``oe_clk`` side at most two
+``oe_clk`` periods after its write, is loaded into the output register in
+the next ``oe_clk`` cycle and transferred in the one after, and words
+written just ahead of the lead quote add at most 0.25 ``clk`` cycles
+each. The table gives the bound at four lanes.
 
-Quotes of earlier updates that are still in the quote queue do not delay
-the lead quote, because it enters the FIFO ahead of them. It waits behind
-at most ``FIFO_CAP`` words in the FIFO and one in the output register.
+.. list-table::
+   :header-rows: 1
+
+   * - lead quote from
+     - hand-off
+     - issue
+     - FIFO write
+     - FIFO to transfer
+     - bound
+   * - issue cycle 0
+     - 1
+     - 1
+     - 4
+     - 5.75
+     - 11.75 cycles
+   * - issue cycle 1
+     - 1
+     - 2
+     - 4
+     - 5.75
+     - 12.75 cycles
+
+Release 1.1 had no reserve rows. Its last and first issue cycles waited
+for credits under the egress load, and its lead quotes then took up to
+23.74 cycles (run record Lead-quote latency under egress load).
 
 Conflicts
 ---------

@@ -43,8 +43,10 @@ Parameters
      - 72
      - distinct targets of one update
    * - quote queue
-     - 8 x ``LANES`` entries
-     - core-side egress buffer, also the number of credits
+     - (8 + R) x ``LANES`` entries, R = ceil(8 / ``LANES``) + 1
+     - core-side egress buffer; 8 x ``LANES`` credits for ordinary issue
+       cycles and R x ``LANES`` more for the reserve cycles (11 x
+       ``LANES`` entries at four lanes)
    * - asynchronous FIFO
      - 8 entries
      - the only data crossing
@@ -190,17 +192,40 @@ order entry can tell them apart. No other reordering happens: within one
 update quotes leave in ranking order, and an acknowledgement leaves after
 every quote that was priced with the old edge.
 
-The quote queue holds 8 x ``LANES`` entries, and the same number of
-credits guards it. A live path takes a credit at issue. Ranking returns
+The quote queue holds (8 + R) x ``LANES`` entries, where R =
+ceil(8 / ``LANES``) + 1 is the number of reserve cycles: the last issue
+cycle of an update and every issue cycle that holds hop-one slots (cycles
+0 and 1 at four lanes, so R = 3 and the queue holds 44 entries). A live
+path takes a credit at issue. Ranking returns
 the credit of every path that it ranks, killed and merged ones included,
 and the quote that a path makes takes a credit until it leaves the queue
 or the lead register. An acknowledgement takes no queue entry. The egress
 notes the queue position behind the last quote queued before it and sends
 the acknowledgement from its own register when the queue reaches that
 position, so quotes of later updates can never pass it, whatever the
-credits. The frontier issues a cycle only while at least ``LANES`` credits
-are free, and otherwise pauses the whole issue schedule of the update.
-No quote is ever dropped for lack of room, and no lane stalls.
+credits. An ordinary issue cycle issues only while at most 7 x ``LANES``
+credits are used, so at most 8 x ``LANES`` are used after it. A reserve
+cycle issues while at most (7 + R) x ``LANES`` are used. Between two
+ordinary issue cycles at most R reserve cycles issue (the last cycle of
+one update and the hop-one cycles of the next), so the used credits never
+exceed the (8 + R) x ``LANES`` entries, and after the hand-off the
+reserve cycles never wait. Otherwise the frontier pauses the whole issue
+schedule of the update. No quote is ever dropped for lack of room, and no
+lane stalls.
+
+The egress registers one allow a cycle, for the cycle that follows. The
+frontier tells it with ``reserve_next`` whether that cycle is a reserve
+cycle, and the egress compares the used credits with the matching limit.
+The frontier's ``issuing`` is the allow and its own activity, as in
+release 1.1, so the select lies ahead of the allow flop and not on the
+SRAM read enables, the frontier's clock-gate enables or the ingress.
+
+An acknowledgement is queued only while the engine is idle, when at most
+(8 + 1) x ``LANES`` entries can be used, fewer than the queue holds. Its
+queue position therefore never equals the read position of a full queue.
+Release 1.1, whose queue had no reserve rows, sent the acknowledgement
+ahead of the queued quotes when it was queued with exactly 8 x ``LANES``
+quotes waiting.
 
 Admission and configuration
 ---------------------------
@@ -515,10 +540,16 @@ ratio minus one, in edge word order).
      - egress
      - ``issue_count`` [3:0]
      - live paths issued this cycle
+   * - frontier
+     - egress
+     - ``reserve_next``
+     - the next cycle is a reserve cycle (the last issue cycle, or one
+       with hop-one slots)
    * - egress
      - frontier
      - ``issue_allow``
-     - at least ``LANES`` credits free
+     - the next cycle may issue: at least ``LANES`` credits free within
+       its limit
    * - egress
      - FIFO
      - ``fifo_write``, ``fifo_write_data`` [95:0]; back
