@@ -38,7 +38,8 @@ endef
 
 .PHONY: help
 help:
-	@echo "targets: tech synth floorplan place cts route timing-eco final gds views views-update equiv early ci signoff release eco"
+	@echo "targets: tech synth floorplan place cts route timing-eco final gds views views-update equiv early ci signoff release"
+	@echo "functional ECO: eco eco-sources eco-synth eco-patch eco-equiv eco-equiv-fault eco-layout"
 
 # continuous integration: the function checks, the flow through global
 # placement, its constraints before routing, the floorplan targets, and the
@@ -63,6 +64,30 @@ early: $(LAYOUT_DIR)/ipe_place.def $(LAYOUT_DIR)/power_sources.toml
 
 equiv-placed: $(LAYOUT_DIR)/ipe_place.def
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/ipe_place.v
+
+# sources of the first functional ECO: the released RTL, bench and model
+# with the ECO's patch applied, made anew when either changes
+ECO1_DIR     := $(BUILD)/eco1
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCH   := eco/rtl.patch
+ECO1_SOURCES := $(sort $(shell find rtl tb model -type f))
+ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(sort $(filter rtl/%.v,$(ECO1_SOURCES)) \
+                  $(shell sed -nE 's|^\+\+\+ b/(rtl/[^[:space:]]+\.v).*|\1|p' $(ECO1_PATCH))))
+ECO1_HEADERS := $(addprefix $(ECO1_SRC)/,$(filter rtl/%.vh,$(ECO1_SOURCES)))
+
+.PHONY: eco-sources
+eco-sources: $(ECO1_RTL)
+
+$(ECO1_DIR)/sources.stamp: $(ECO1_SOURCES) $(ECO1_PATCH)
+	$(content_stamp)
+
+# the patch must apply exactly, so that a revised patch on a moved RTL fails
+# here rather than landing a few lines off
+$(ECO1_RTL) $(ECO1_HEADERS) &: $(ECO1_DIR)/sources.stamp
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -i $(abspath $(ECO1_PATCH))
 
 include flow/tech.mk
 include $(sort $(wildcard tools/*.mk))

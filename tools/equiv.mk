@@ -1,6 +1,9 @@
 # equivalence of a netlist with the RTL, by eqcheck
 
 EQUIV_NETLIST ?= $(SYNTH_DIR)/ipe.v
+EQUIV_RTL     ?= $(RTL_FILES)
+EQUIV_INCLUDE ?= $(RTL_INCLUDE)
+EQUIV_SYNTH   ?= $(SYNTH_DIR)
 EQUIV_DIR     := $(BUILD)/equiv
 EQUIV_BUDGET  ?= 3600
 EQUIV_COMMA   := ,
@@ -13,7 +16,7 @@ equiv: $(EQUIV_DIR)/passed
 
 # hashed on every call, since a netlist of another folder can be older
 # than the last proof
-$(EQUIV_DIR)/inputs.stamp: $(EQUIV_NETLIST) $(SYNTH_DIR)/inputs.stamp $(RTL_FILES) $(RTL_HEADERS) flow/strip_output.tcl tools/equiv.mk equiv-inputs
+$(EQUIV_DIR)/inputs.stamp: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/inputs.stamp $(EQUIV_RTL) $(wildcard $(EQUIV_INCLUDE)/*.vh) flow/strip_output.tcl tools/equiv.mk equiv-inputs
 	@mkdir -p $(dir $@)
 	@cat $(filter-out equiv-inputs,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -25,10 +28,10 @@ $(EQUIV_DIR)/inputs.stamp: $(EQUIV_NETLIST) $(SYNTH_DIR)/inputs.stamp $(RTL_FILE
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/passed
 	mkdir -p $(EQUIV_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/in/stages
 	tclsh flow/strip_output.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-	gatesyn ref --top ipe -I $(RTL_INCLUDE) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	gatesyn ref --top ipe -I $(EQUIV_INCLUDE) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \

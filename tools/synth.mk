@@ -15,13 +15,18 @@ $(SYNTH_DIR)/parameters.txt: synth-parameters
 $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/asap7_tech_m7.lef $(TECH_DIR)/setRC.tcl $(SYNTH_DIR)/parameters.txt
 	$(content_stamp)
 
+# $(call synthesize,RTL files,include folder,output folder)
+define synthesize
+	rm -rf $(3)/stages
+	RTL_FILES="$(1)" RTL_INCLUDE=$(2) LANES=$(LANES) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
+	TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(3) \
+	gatesyn --run-record $(3)/run.json tools/synth.tcl > $(3)/synth.log 2>&1 \
+	|| { tail -20 $(3)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(3)/synth.log || true
+endef
+
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
-	rm -rf $(SYNTH_DIR)/stages
-	RTL_FILES="$(RTL_FILES)" RTL_INCLUDE=$(RTL_INCLUDE) LANES=$(LANES) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
-	TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(SYNTH_DIR) \
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+	$(call synthesize,$(RTL_FILES),$(RTL_INCLUDE),$(SYNTH_DIR))
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_NETLIST) flow/cells_by_unit.tcl
 	tclsh flow/cells_by_unit.tcl $< $(SYNTH_LEFS) > $@

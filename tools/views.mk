@@ -58,7 +58,7 @@ $(VIEWS_DIR)/ipe_$(VIEWS_RC).spef: $(VIEWS_FINAL).spef
 # scan chains traced in the netlist
 $(VIEWS_DIR)/ipe_scan_chains.txt: $(VIEWS_DIR)/ipe.v $(VIEWS_DIR)/inputs.stamp
 	@mkdir -p $(VIEWS_WORK)
-	python3 flow/scan_shift/scan_chains.py $< $(addprefix --lef ,$(LAYOUT_LEFS)) --describe $@ > $(VIEWS_WORK)/scan_chains.log \
+	python3 flow/scan_shift/scan_chains.py $< $(addprefix --lef ,$(LAYOUT_LEFS)) --limit $(SCAN_CHAIN_LIMIT) --describe $@ > $(VIEWS_WORK)/scan_chains.log \
 	  || { cat $(VIEWS_WORK)/scan_chains.log; exit 1; }
 
 # timing models, each corner in a session of its own
