@@ -43,10 +43,12 @@ help:
 
 # continuous integration: the function checks, the flow through global
 # placement, its constraints before routing, the floorplan targets, and the
-# placed netlist against the RTL
-CI_STEPS := ci-function place check-floorplan early equiv-placed
+# placed netlist against the RTL; then the function checks of the ECO's
+# configuration on the patched RTL and bench, and its constraints on the
+# patched synthesis
+CI_STEPS := ci-function place check-floorplan early equiv-placed ci-eco1 early-eco1
 
-.PHONY: ci ci-function early equiv-placed
+.PHONY: ci ci-function early equiv-placed ci-eco1 early-eco1
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -65,10 +67,17 @@ early: $(LAYOUT_DIR)/ipe_place.def $(LAYOUT_DIR)/power_sources.toml
 equiv-placed: $(LAYOUT_DIR)/ipe_place.def
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/ipe_place.v
 
+ci-eco1: tech eco-sources $(LAYOUT_DIR)/power_sources.toml
+	signoff run signoff/ipe_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco1 -j $(THREADS)
+
+early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
+	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
+
 # sources of the first functional ECO: the released RTL, bench and model
 # with the ECO's patch applied, made anew when either changes
 ECO1_DIR     := $(BUILD)/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 ECO1_PATCH   := eco/rtl.patch
 ECO1_SOURCES := $(sort $(shell find rtl tb model -type f))
 ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(sort $(filter rtl/%.v,$(ECO1_SOURCES)) \
@@ -78,7 +87,7 @@ ECO1_HEADERS := $(addprefix $(ECO1_SRC)/,$(filter rtl/%.vh,$(ECO1_SOURCES)))
 .PHONY: eco-sources
 eco-sources: $(ECO1_RTL)
 
-$(ECO1_DIR)/sources.stamp: $(ECO1_SOURCES) $(ECO1_PATCH)
+$(ECO1_DIR)/sources.stamp: $(ECO1_SOURCES) $(ECO1_PATCHES)
 	$(content_stamp)
 
 # the patch must apply exactly, so that a revised patch on a moved RTL fails
@@ -87,7 +96,18 @@ $(ECO1_RTL) $(ECO1_HEADERS) &: $(ECO1_DIR)/sources.stamp
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model $(ECO1_SRC)/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -i $(abspath $(ECO1_PATCH))
+	for patch in $(abspath $(ECO1_PATCHES)); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -i $$patch || exit 1; \
+	done
+
+# the ECO starts from the routed database of release 1.1, whose final DEF
+# must be that of the release
+$(ECO1_DIR)/released_def.checked: $(LAYOUT_DIR)/ipe_final.def eco/release_1.1.sha256
+	@mkdir -p $(@D)
+	sha256sum --check eco/release_1.1.sha256
+	touch $@
+
+$(ECO1_DIR)/cones/released.stamp: $(ECO1_DIR)/released_def.checked
 
 include flow/tech.mk
 include $(sort $(wildcard tools/*.mk))
@@ -103,30 +123,73 @@ runs/ipe_place.png: $(LAYOUT_DIR)/ipe_place.png
 $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
-# sign-off: every check of the sign-off command on the final layout, then the
-# project's own checks of the targets that the command does not measure
-SIGNOFF_J   ?= 4
-SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := clock-report check-targets check-floorplan sim-x scan-shift
+# sign-off of each level: every check of the sign-off command on its final
+# layout, then the project's own checks of the targets that the command does
+# not measure. ipe is release 1.1 and ipe_eco1 its functional ECO.
+SIGNOFF_J      ?= 4
+SIGNOFF_FLAGS  ?=
+SIGNOFF_OWN    := clock-report check-targets check-floorplan sim-x scan-shift
+SIGNOFF_LEVELS := ipe ipe_eco1
+ECO1_FINAL     := $(ECO1_DIR)/layout/ipe_eco1_final
 
-.PHONY: signoff
-signoff: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
+SIGNOFF_OWN_ipe      := NETLIST=$(LAYOUT_DIR)/ipe_final.v
+SIGNOFF_OWN_ipe_eco1 := NETLIST=$(ECO1_FINAL).v DEF=$(ECO1_FINAL).def GDS=$(ECO1_FINAL).gds \
+                        CLOCK_FINAL=$(ECO1_FINAL) CHECKS_PLACED=$(ECO1_FINAL).def CHECKS_DIR=$(ECO1_DIR)/checks \
+                        CHECKS_RTL="$(ECO1_RTL)" CHECKS_INCLUDE=$(ECO1_SRC)/rtl SCAN_CHAIN_LIMIT=500
+
+.PHONY: signoff release views-eco1 views-update-eco1 frozen-update-eco1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
+        $(addprefix release-,$(SIGNOFF_LEVELS))
+
+signoff:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || failed=$$((failed + 1)); done; \
+	echo "levels: $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-ipe: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
+signoff-ipe_eco1: eco $(LAYOUT_DIR)/power_sources.toml views-eco1 $(ECO1_DIR)/layout/frozen_except.toml
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@passed=0; failed=0; mkdir -p $(BUILD)/signoff; \
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/ipe.log; \
-	if tail -1 $(BUILD)/signoff/ipe.log | grep -q '^SIGNOFF PASS'; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff step failed: sign-off command, verdict not PASS"; fi; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/$*.log; \
+	if tail -1 $(BUILD)/signoff/$*.log | grep -q '^SIGNOFF PASS'; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff step failed: $*, sign-off command, verdict not PASS"; fi; \
 	for step in $(SIGNOFF_OWN); do \
-	  if $(MAKE) --no-print-directory $$step NETLIST=$(LAYOUT_DIR)/ipe_final.v; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_$*); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff step failed: $*, $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$*: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # the release bars of the sign-off command, on the build that make signoff left
-.PHONY: release
 release:
-	signoff run $(SIGNOFF_CFG) --release --out $(BUILD)/signoff/release -j $(SIGNOFF_J) | tee $(BUILD)/signoff/ipe_release.log; \
-	tail -1 $(BUILD)/signoff/ipe_release.log | grep -q '^SIGNOFF PASS'
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory release-$$level || failed=$$((failed + 1)); done; \
+	echo "levels: $$failed failed"; \
+	test $$failed -eq 0
+
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
+	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/release_$* -j $(SIGNOFF_J) | tee $(BUILD)/signoff/$*_release.log; \
+	tail -1 $(BUILD)/signoff/$*_release.log | grep -q '^SIGNOFF PASS'
+
+# exceptions of the ECO's frozen check, generated from its cell lists and
+# committed as signoff/ipe_eco1_frozen.toml, which the check compares
+$(ECO1_DIR)/layout/frozen_except.toml: $(ECO1_FINAL).def flow/eco1_frozen.py
+	python3 flow/eco1_frozen.py --removed $(ECO1_DIR)/layout/ipe_eco1_removed.txt \
+	  --flops $(ECO1_DIR)/layout/new_flops.txt --clock-gates $(ECO1_DIR)/layout/new_clock_gates.txt \
+	  --added $(ECO1_DIR)/layout/ipe_eco1_added.txt --output $@
+
+frozen-update-eco1: $(ECO1_DIR)/layout/frozen_except.toml
+	cp $< signoff/ipe_eco1_frozen.toml
+
+# hand-off views of the ECO's layout, committed under views/eco1
+ECO1_VIEWS := VIEWS_DIR=$(ECO1_DIR)/views VIEWS_FINAL=$(ECO1_FINAL) VIEWS_COMMITTED=views/eco1 SCAN_CHAIN_LIMIT=500
+
+views-eco1: eco
+	$(MAKE) --no-print-directory views $(ECO1_VIEWS)
+
+views-update-eco1: eco
+	$(MAKE) --no-print-directory views-update $(ECO1_VIEWS)
 
 # the small picture of the routed block
 runs/ipe_final.png: $(LAYOUT_DIR)/ipe_final.png
