@@ -140,14 +140,23 @@ SIGNOFF_OWN_ipe_eco1 := NETLIST=$(ECO1_FINAL).v DEF=$(ECO1_FINAL).def GDS=$(ECO1
 .PHONY: signoff release views-eco1 views-update-eco1 frozen-update-eco1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
         $(addprefix release-,$(SIGNOFF_LEVELS))
 
-signoff:
-	@failed=0; \
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || failed=$$((failed + 1)); done; \
+# the levels are built first and then signed off side by side, each with
+# its own log
+SIGNOFF_INPUTS_ipe      := $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
+SIGNOFF_INPUTS_ipe_eco1 := eco $(LAYOUT_DIR)/power_sources.toml views-eco1 $(ECO1_DIR)/layout/frozen_except.toml
+
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_INPUTS_$(level)))
+	@mkdir -p $(BUILD)/signoff; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level > $(BUILD)/signoff/$$level.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for level in $(SIGNOFF_LEVELS); do grep -E '^SIGNOFF|signoff step failed|passed, .* failed' $(BUILD)/signoff/$$level.out; done; \
 	echo "levels: $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-ipe: $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
-signoff-ipe_eco1: eco $(LAYOUT_DIR)/power_sources.toml views-eco1 $(ECO1_DIR)/layout/frozen_except.toml
+signoff-ipe: $(SIGNOFF_INPUTS_ipe)
+signoff-ipe_eco1: $(SIGNOFF_INPUTS_ipe_eco1)
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@passed=0; failed=0; mkdir -p $(BUILD)/signoff; \
@@ -163,8 +172,12 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 
 # the release bars of the sign-off command, on the build that make signoff left
 release:
-	@failed=0; \
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory release-$$level || failed=$$((failed + 1)); done; \
+	@mkdir -p $(BUILD)/signoff; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory release-$$level > $(BUILD)/signoff/$${level}_release.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for level in $(SIGNOFF_LEVELS); do tail -1 $(BUILD)/signoff/$${level}_release.log; done; \
 	echo "levels: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -194,3 +207,7 @@ views-update-eco1: eco
 # the small picture of the routed block
 runs/ipe_final.png: $(LAYOUT_DIR)/ipe_final.png
 	magick $< -resize 640x -colors 64 -strip $@
+
+# the small picture of the ECO's layout, its new cells marked
+runs/ipe_eco1_final.png: $(ECO1_FINAL).png
+	magick $< -resize 900x -colors 64 -strip $@
