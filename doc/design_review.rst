@@ -155,3 +155,117 @@ records give the results.
        core register until the order-entry side reports its transfer, and
        is sent again after an order-entry reset.
      - ``test=reset_oe``, ``test=reset_oe@200``, ``test=reset_oe@-200``
+
+Review of the lead-quote ECO
+----------------------------
+
+The change to release 1.1 that brings the first quote of every update
+within the one-hop bound under egress overload was reviewed twice. The
+first review read the change proposed in the lead-quote record (a reserve
+of 2 x ``LANES`` credits within the 8 x ``LANES``) against the RTL and
+gave ECO1-1 to ECO1-3. The change was then redesigned, and a second
+reviewer read the redesign with the requirements, the interface
+description and the released RTL before the patch was written. That
+reviewer built a copy of the redesign from its description and ran it in
+Verilator with the bench and four directed cases, and gave ECO1-4 to
+ECO1-10. The patch was written after both reviews, with the fixes below.
+The runs named under "covered by" are those of the ECO's bench and
+sign-off (``signoff/ipe_eco1.toml``) and the ECO record
+(``runs/eco1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO1-1
+     - Ordinary issue cycles limited to 5 x ``LANES`` used credits leave
+       room for 4 queued quotes instead of 12 during issue. Updates of 72
+       live paths and 11 quotes each, back to back, pause twice an update
+       and take 23 cycles against 22.
+     - high
+     - Ordinary issue cycles keep the released limit of 7 x ``LANES``
+       used credits. The reserve comes from new queue rows, one for the
+       last issue cycle and one for each hop-one cycle, so a run that
+       never waits in release 1.1 issues on the same cycles.
+     - ``test=workload`` and ``test=dense``, whose intervals are printed
+       before and after
+   * - ECO1-2
+     - Hop-one slots 4 to 7 issue in issue cycle 1 at four lanes, which
+       the proposal left as an ordinary cycle, so the first quote of an
+       update whose only improving one-hop paths lie there left after 24
+       to 27 cycles under the egress load.
+     - medium
+     - Every issue cycle that holds hop-one slots is a reserve cycle.
+     - ``test=egress_load`` and its ``oe_clk`` variants, figure
+       ``egress_load_cycle_1_lead_latency_cycles``
+   * - ECO1-3
+     - The proposed allow select fed ``issuing``, and through it
+       ``update_ready_soon`` and the ingress's ``accepting`` register.
+     - medium
+     - The select is folded into the allow flop (ECO1-6), so
+       ``issuing`` and ``update_ready_soon`` keep the released logic.
+     - slack of these endpoints before and after the ECO
+   * - ECO1-4
+     - Release 1.1: with the quote queue exactly full (32 entries at
+       four lanes) the acknowledgement's queue position equals the read
+       pointer, so the acknowledgement leaves ahead of all 32 queued
+       quotes of earlier updates. The reviewer's case failed on 1.1.
+     - medium
+     - An acknowledgement is queued only with the engine idle, when at
+       most 9 x ``LANES`` of the 11 x ``LANES`` entries can be in use, so
+       the case cannot arise with the reserve rows. The invariant is
+       stated in the specification.
+     - ``test=ack_full``
+   * - ECO1-5
+     - The 1,105 new ``clk`` flops do not fit the 25 ``clk`` scan chains
+       of 437 and 438 flops within 480 flops a chain, and the scan ports
+       are frozen.
+     - medium
+     - The ECO's chains may reach the specification's limit of 500 flops,
+       and the scan check of the ECO runs with that limit. The longer
+       shift is stated in the integration notes.
+     - ``make scan-shift`` on the ECO's netlist
+   * - ECO1-6
+     - A cycle decode and a select between the allow flops and
+       ``issuing`` sit in the one-cycle credit loop and ahead of the SRAM
+       read enables and the frontier's clock-gate enables.
+     - medium
+     - One allow flop, whose limit is chosen at its input by
+       ``reserve_next`` from the frontier (the next cycle is the last
+       issue cycle or a hop-one cycle).
+     - slack at SS of the allow flop and of the frontier's endpoints
+       before and after
+   * - ECO1-7
+     - At seven lanes 66 stored quotes are reachable, which wraps the
+       6-bit ``queue_count``.
+     - low
+     - ``queue_count`` takes 7 bits whenever the queue has more than 63
+       entries.
+     - not run: the block is built at four lanes only
+   * - ECO1-8
+     - The per-bank row ``bank_row`` must wrap at 11 rows as well as the
+       write, read and acknowledgement rows. A plain increment lost quotes
+       at the first wrap in the reviewer's copy.
+     - low
+     - All four row pointers wrap at the row count.
+     - ``test=egress_load``, whose queue wraps many times; mutants
+   * - ECO1-9
+     - The backlog bound, the Latency conditions and the bench's lead
+       timing of issue cycle 0 only become wrong with the reserve.
+     - low
+     - The interface description and the bench are updated.
+     - the bench's backlog check and lead figures
+   * - ECO1-10
+     - About 2,600 to 3,000 new cells and 1,104 new clock sinks in the
+       egress make the ECO a regional placement, clock and routing job,
+       not a metal-only change.
+     - medium
+     - The ECO stage places the new cells with every other cell locked,
+       builds the new gated branches, routes incrementally and runs the
+       timing rounds.
+     - ``make eco`` and the ECO's sign-off
