@@ -92,6 +92,18 @@ Still open in 1.1:
   (``routing_margin.rst``).
 * The 20 um spacing between ``VDD`` and ``VSS`` bumps that the new
   pattern needs was not checked against any bump rule.
+* Release 1.1 misses the specification's bound on the first implied
+  update of a one-hop path, 15 cycles, under egress overload with
+  ``out_ready`` high. The first quote of an update left after 23.35,
+  23.74 and 23.70 cycles (nominal ``oe_clk``, +200 and -200 ppm) in
+  ``test=egress_load``, and after 28.35, 28.58 and 28.58 cycles where the
+  update's improving one-hop paths all issue in issue cycle 1, as the
+  ECO's bench measures it on 1.1's RTL. The interface description of 1.1
+  narrowed the bound to exclude this load and to leads of issue cycle 0.
+* Release 1.1 sends an acknowledgement ahead of the queued quotes of
+  earlier updates when its edge write comes with the quote queue exactly
+  full (32 quotes). The ECO's bench test ``ack_full`` fails on 1.1's RTL
+  with ``unexpected ack``. The design review's ECO1-4 found it.
 
 Release 1.0
 -----------
