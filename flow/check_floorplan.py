@@ -220,7 +220,7 @@ def check_straps(placed, core, layers):
         report(f"strap share {layer}", share <= STRAP_SHARE, f"{taken} of {len(tracks)} tracks, {100 * share:.1f}%, limit {100 * STRAP_SHARE:.0f}%")
 
 
-def check_scan(placed):
+def check_scan(placed, chain_limit):
     masters = {words[1]: words[2] for words in placed["COMPONENTS"]}
     plain = [name for name, master in masters.items() if PLAIN_FLOP.match(master)]
     scan = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
@@ -231,7 +231,8 @@ def check_scan(placed):
     net_loads = {}
     for words in placed["NETS"]:
         net = words[1]
-        connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        # a routed layout's wiring follows the connections after a '+'
+        connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words).split(" + ")[0])
         net_loads[net] = connections
         for instance, pin in connections:
             pin_net[(instance, pin)] = net
@@ -254,16 +255,24 @@ def check_scan(placed):
         net = pin_net.get(("PIN", words[1]))
         flops = []
         visited = set()
+        # repair buffers of a routed layout can branch a flop's output, so
+        # every repeater of the net is searched for the next flop
         while net and net not in visited:
             visited.add(net)
             following = None
-            for instance, pin in net_loads.get(net, []):
-                if instance in scan and pin == "SI":
-                    flops.append(instance)
-                    following = pin_net.get((instance, "QN"))
-                    break
-                if instance != "PIN" and REPEATER.match(masters.get(instance, "")) and pin == "A":
-                    following = pin_net.get((instance, "Y"))
+            search = [net]
+            while search and following is None:
+                branch = search.pop(0)
+                for instance, pin in net_loads.get(branch, []):
+                    if instance in scan and pin == "SI":
+                        flops.append(instance)
+                        following = pin_net.get((instance, "QN"))
+                        break
+                    if instance != "PIN" and REPEATER.match(masters.get(instance, "")) and pin == "A":
+                        output = pin_net.get((instance, "Y"))
+                        if output and output not in visited:
+                            visited.add(output)
+                            search.append(output)
             net = following
         if not flops:
             continue
@@ -275,8 +284,8 @@ def check_scan(placed):
     if not chains:
         print(f"note  scan chains: not stitched yet, {len(scan)} scan flops wait for chains")
         return
-    report("scan chains", max(chains) <= CHAIN_LENGTH and sum(chains) == len(scan),
-           f"{len(chains)} chains, longest {max(chains)} (at most {CHAIN_LENGTH}), {sum(chains)} of {len(scan)} flops on a chain")
+    report("scan chains", max(chains) <= chain_limit and sum(chains) == len(scan),
+           f"{len(chains)} chains, longest {max(chains)} (at most {chain_limit}), {sum(chains)} of {len(scan)} flops on a chain")
     report("chain clocks", not mixed, "one clock domain in each chain" if not mixed else f"mixed clocks from {mixed[:5]}")
     report("chain ends", not ends, "no chain ends on a synchronizer's first stage" if not ends else f"ending on a first stage: {ends[:5]}")
 
@@ -295,6 +304,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--chain-limit", type=int, default=CHAIN_LENGTH, help="flops a scan chain")
     parser.add_argument("--lanes", type=int, help=f"lane count, by default the design's own from {LANES_HEADER}")
     arguments = parser.parse_args()
     if arguments.lanes is None:
@@ -310,7 +320,7 @@ def main():
     check_pins(placed)
     check_layers(placed, settings, layers)
     check_straps(placed, core, layers)
-    check_scan(placed)
+    check_scan(placed, arguments.chain_limit)
 
     if failures:
         print(f"floorplan check failed: {', '.join(failures)}")
