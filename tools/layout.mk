@@ -42,4 +42,4 @@ $(LAYOUT_DIR)/ipe_place.png: $(LAYOUT_DIR)/ipe_place.def flow/picture.tcl
 
 check-floorplan: $(CHECKS_PLACED)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(CHECKS_PLACED) --lanes $(LANES)
+	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(CHECKS_PLACED) --lanes $(LANES) --chain-limit $(SCAN_CHAIN_LIMIT)
