@@ -18,7 +18,13 @@ Hand-off views
 --------------
 
 ``make views`` builds every view into ``build/views`` from the final
-layout. The text views are also kept in ``views/``.
+layout of release 1.1, and ``make views-eco1`` builds those of release 1.2,
+the ECO's layout, into ``build/eco1/views``. The text views are also kept
+in ``views/`` (1.1) and ``views/eco1/`` (1.2), with the same file names.
+The chip takes the views of the release it integrates. Release 1.2 has the
+outline, pins, pin order, supply straps and clock ports of 1.1, so its
+abstract differs only in the obstructions of the layers that the ECO
+routed, and its timing models and scan description are its own.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +401,11 @@ The block has 26 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, holds flops of one clock domain only, and ends on no
 synchronizer's first stage. Every flop is on a chain except the eight
 asynchronously cleared flops of the four reset synchronizers. The
-specification limits a chain to 480 flops. The polarity is that of
+specification limits a chain to 500 flops, and release 1.1 kept 480.
+Release 1.2 adds 1,107 ``clk`` flops, which do not fit the 25 ``clk``
+chains at 480 with the ports frozen, so 24 of them hold 482 flops and one
+476 (``views/eco1/ipe_scan_chains.txt``). The chip's shift of a pattern
+is two cycles longer than for 1.1. The polarity is that of
 ``scan_out`` against the bit shifted in, and it follows the repair
 buffers of the layout, so ``views/ipe_scan_chains.txt`` is the reference
 for each layout.
