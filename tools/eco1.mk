@@ -45,8 +45,8 @@ $(ECO1_CONES_DIR)/released_places.txt: $(ECO1_CONES_DIR)/released.v ;
 
 $(ECO1_CONES_DIR)/parameters.txt: eco-parameters
 	@mkdir -p $(dir $@)
-	@echo "ECO1_CHAIN_LIMIT=$(ECO1_CHAIN_LIMIT)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "ECO1_CHAIN_LIMIT=$(ECO1_CHAIN_LIMIT)" > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO1_CONES_DIR)/cones.stamp: $(ECO1_CONES_DIR)/released.stamp $(SYNTH_DIR)/ipe.v $(ECO1_NETLIST) flow/eco1_cones.py \
                                flow/scan_shift/scan_chains.py flow/lef_reader.py flow/check_floorplan.py flow/settings.tcl \

@@ -26,8 +26,8 @@ $(LAYOUT_DIR)/ipe_floorplan.def: $(LAYOUT_DIR)/floorplan.stamp
 # PLACE_SEED draws another placement, so it is one of the stage's inputs
 $(LAYOUT_DIR)/place_parameters.txt: place-parameters
 	@mkdir -p $(dir $@)
-	@echo "PLACE_SEED=$(PLACE_SEED)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "PLACE_SEED=$(PLACE_SEED)" > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl \
                            flow/tool_defaults.tcl tools/layout_hooks.tcl $(LAYOUT_DIR)/place_parameters.txt

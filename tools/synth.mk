@@ -9,8 +9,8 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 # LANES changes the netlist, THREADS does not
 $(SYNTH_DIR)/parameters.txt: synth-parameters
 	@mkdir -p $(dir $@)
-	@echo "LANES=$(LANES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "LANES=$(LANES)" > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/asap7_tech_m7.lef $(TECH_DIR)/setRC.tcl $(SYNTH_DIR)/parameters.txt
 	$(content_stamp)
