@@ -32,8 +32,8 @@ SDC_SHIFT   := constraints/ipe_shift.sdc
 # content, so a fresh checkout or a touched file redoes nothing by itself
 define content_stamp
 	@mkdir -p $(dir $@)
-	@cat $^ | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $^ | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: help
