@@ -691,9 +691,26 @@ Estimates, checks not run and open items
    * - item
      - state
    * - sign-off
-     - The block is signed off: the whole sign-off of release 1.1
-       (6f36756) passed, with every own check, and nothing stands in
-       ``signoff/pending``.
+     - Release 1.1 (6f36756) passed the whole sign-off with every own
+       check, but misses the one-hop bound under egress overload and can
+       send an acknowledgement ahead of a full quote queue. Release 1.2,
+       its functional ECO, is signed off as the README states, and
+       nothing stands in ``signoff/pending``.
+   * - ECO cost
+     - The ECO copied the cones of 1,814 endpoints, about 1,000 more than
+       the change needs, because synthesis of the patched RTL rebuilt
+       logic that the change does not touch. 7,929 released cells were
+       removed and 11,776 added.
+   * - ECO routing
+     - The incremental global route of the changed nets ends with 32
+       gcell edges over capacity inside the router's reserve, and the
+       detailed route with none. The released route stage allows none.
+   * - reserve
+     - No bench run makes a reserve cycle wait (the used credits at a
+       reserve issue reached 39 of the limit 40), so the reserve limit's
+       compare never binds in simulation. A mutant of the frontier's
+       ``update_ready`` survives, because with the reserve no word waits
+       in the ingress while the frontier is busy.
    * - SRAM view
      - Timing through the SRAMs, their clock pin load, 43.9 mW of the
        block's power and the static drop rest on a typical-only view.

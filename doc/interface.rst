@@ -793,7 +793,8 @@ clock gate. Both clocks run at 10 ns in the shift mode. ``test_mode`` and
 ``scan_en`` are set before the clocks start in a mode and held there.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds
-flops of one clock domain only, at most 480 of them, and none ends on the
+flops of one clock domain only, at most 480 of them (482 in release 1.2),
+and none ends on the
 first stage of a synchronizer. Every flop is on a chain except the eight
 asynchronously cleared flops of the four reset synchronizers. The domain
 and length of each chain are given with the scan netlist.

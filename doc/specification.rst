@@ -32,7 +32,8 @@ Parameters
      - paths priced per cycle, one price table copy each
    * - ``SCAN_CHAINS``
      - 26
-     - scan chain ports, at most 480 flops a chain
+     - scan chain ports, at most 480 flops a chain in release 1.1 and 500
+       in release 1.2
    * - instruments
      - 256
      - table depth
@@ -381,7 +382,8 @@ qualifies have none. Registers use synchronous
 resets from the synchronizer outputs, so every flop but the eight of the
 async-clear pairs of the four reset synchronizers can be a scan flop. In
 ``test_mode`` the reset synchronizers pass their reset input straight
-through. Chains hold one clock domain each, at most 480 flops, and none
+through. Chains hold one clock domain each, at most 480 flops (500 after the
+ECO, whose 24 longest chains hold 482), and none
 ends on a synchronizer's first stage. The RTL has the ports
 ``scan_in`` and ``scan_out``, with ``scan_out`` tied low until the chains
 are stitched by location after the first global placement. Once the clock
