@@ -42,3 +42,51 @@ ipe,setup_slack_ns,0.070165
 ipe,synth_cells,43556
 ipe,timed_endpoints,46238
 ipe,wire_length_um,464754
+ipe_eco1,bench_dense_update_interval_cycles,21.07
+ipe_eco1,bench_egress_load_cycle_1_lead_latency_cycles,11.6
+ipe_eco1,bench_egress_load_cycle_1_lead_latency_cycles_oe_minus_200ppm,12.35
+ipe_eco1,bench_egress_load_cycle_1_lead_latency_cycles_oe_plus_200ppm,12.23
+ipe_eco1,bench_egress_load_lead_latency_cycles,11.1
+ipe_eco1,bench_egress_load_lead_latency_cycles_oe_minus_200ppm,11.72
+ipe_eco1,bench_egress_load_lead_latency_cycles_oe_plus_200ppm,11.73
+ipe_eco1,bench_egress_load_quotes_per_cycle,0.533
+ipe_eco1,bench_egress_load_quotes_per_cycle_oe_minus_200ppm,0.533
+ipe_eco1,bench_egress_load_quotes_per_cycle_oe_plus_200ppm,0.533
+ipe_eco1,bench_egress_load_quotes_per_oe_cycle,0.667
+ipe_eco1,bench_egress_load_quotes_per_oe_cycle_oe_minus_200ppm,0.666
+ipe_eco1,bench_egress_load_quotes_per_oe_cycle_oe_plus_200ppm,0.667
+ipe_eco1,bench_egress_load_update_interval_cycles,135
+ipe_eco1,bench_egress_load_update_interval_cycles_oe_minus_200ppm,135.06
+ipe_eco1,bench_egress_load_update_interval_cycles_oe_plus_200ppm,135.02
+ipe_eco1,bench_egress_quotes_per_cycle_oe_minus_200ppm,0.321
+ipe_eco1,bench_egress_quotes_per_cycle_oe_plus_200ppm,0.317
+ipe_eco1,bench_egress_update_interval_cycles_oe_minus_200ppm,103.16
+ipe_eco1,bench_egress_update_interval_cycles_oe_plus_200ppm,101.47
+ipe_eco1,bench_one_hop_latency_cycles,10.91
+ipe_eco1,bench_reserve_ready_lead_latency_cycles,11.61
+ipe_eco1,bench_reset_both_quotes_per_cycle_oe_minus_200ppm,0.015
+ipe_eco1,bench_reset_both_quotes_per_cycle_oe_plus_200ppm,0.015
+ipe_eco1,bench_reset_both_update_interval_cycles_oe_minus_200ppm,89.34
+ipe_eco1,bench_reset_both_update_interval_cycles_oe_plus_200ppm,89.89
+ipe_eco1,bench_reset_core_quotes_per_cycle_oe_minus_200ppm,0.004
+ipe_eco1,bench_reset_core_quotes_per_cycle_oe_plus_200ppm,0.004
+ipe_eco1,bench_reset_core_update_interval_cycles_oe_minus_200ppm,94.13
+ipe_eco1,bench_reset_core_update_interval_cycles_oe_plus_200ppm,94.14
+ipe_eco1,bench_reset_oe_quotes_per_cycle_oe_minus_200ppm,0.116
+ipe_eco1,bench_reset_oe_quotes_per_cycle_oe_plus_200ppm,0.117
+ipe_eco1,bench_reset_oe_update_interval_cycles_oe_minus_200ppm,30.82
+ipe_eco1,bench_reset_oe_update_interval_cycles_oe_plus_200ppm,30.62
+ipe_eco1,bench_update_interval_cycles,21
+ipe_eco1,cell_area_um2,9232.16
+ipe_eco1,core_area_um2,32467.8
+ipe_eco1,die_area_um2,34075.3
+ipe_eco1,excepted_endpoints,24018
+ipe_eco1,exceptions,20
+ipe_eco1,hold_slack_ns,0.009415
+ipe_eco1,max_delays_ns,12.7927
+ipe_eco1,period_ns,1.2412
+ipe_eco1,power_mw,48.4958
+ipe_eco1,setup_slack_ns,0.070442
+ipe_eco1,synth_cells,45483
+ipe_eco1,timed_endpoints,50690
+ipe_eco1,wire_length_um,538549
