@@ -249,10 +249,51 @@ the stage, macros excluded unless noted.
      - 0
      - 8,517
      - release.rst
+   * - ECO 1 design trial, bench against the draft RTL
+     - d6c7730
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco1.rst
+   * - ECO 1 stage, ``make eco`` at four and eight threads
+     - 9cf1ff1
+     - final, GDS (the same DEF at both)
+     - +46.3 (layout tool)
+     - 
+     - +10.0 (layout tool)
+     - 32 edges inside the reserve
+     - 0
+     - 
+     - eco1.rst
+   * - ECO 1 sign-off, first whole run
+     - 9cf1ff1
+     - sign-off, own checks
+     - +70.4
+     - 0
+     - +9.4
+     - 
+     - 0
+     - 9,232
+     - eco1.rst
+   * - release 1.2, clean checkout and release bars of both levels
+     - 3c8c6d9
+     - sign-off, views, own checks, release bars
+     - +70.4
+     - 0
+     - +9.4
+     - 
+     - 0
+     - 9,232
+     - release.rst
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of
-the placed and the routed block. The routing record covers the stages
+the placed and the routed block, and ``runs/ipe_eco1_final.png`` by ``make
+runs/ipe_eco1_final.png`` from the ECO's layout with its new cells marked. The routing record covers the stages
 between placement and sign-off, and ``own_checks.rst`` the project's own
 checks on bad inputs. ``signoff.csv`` holds the main figures of the last
 whole sign-off, written by its ``--record``.
