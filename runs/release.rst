@@ -4,6 +4,66 @@ Releases
 Releases are named by commit, since a clone of the repository holds no
 tags.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 3c8c6d9, the functional ECO of release 1.1 on its
+routed database (``eco1.rst``). ``make signoff SIGNOFF_FLAGS=--record``
+ran from a clean clone of 3c8c6d9 with ``build/`` a link to an empty
+folder, at four threads and three sign-off jobs for each level, and built
+and signed off both levels side by side: ``ipe``, release 1.1 with its
+final DEF equal byte for byte to the release's, and ``ipe_eco1``. ``make
+release`` then ran the release bars of both on the same build:
+
+::
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ipe: 6 passed, 0 failed
+   SIGNOFF PASS ipe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   ipe_eco1: 6 passed, 0 failed
+   levels: 0 failed
+
+::
+
+   SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ipe_eco1: 31 passed; not applicable: antenna, levels, faults
+   levels: 0 failed
+
+The release bars include the record check of each level against
+``signoff.csv`` as the sign-off run recorded it.
+
+The final DEF of ``ipe`` has release 1.1's SHA-256 (25effa4b...), and the
+ECO's final DEF (cdc4bcc7...) was the same at four threads in this run
+and at eight threads in the working build. The record check wrote 48
+figures of ``ipe_eco1`` to ``signoff.csv``, and those of ``ipe`` were
+unchanged.
+
+Changes from 1.1, in ``eco/`` and the ECO's configuration
+``signoff/ipe_eco1.toml``:
+
+* The quote queue has reserve rows for the last issue cycle and the
+  hop-one cycles, 44 entries at four lanes, and the allow flop takes the
+  reserve's limit when the frontier's next cycle is one of them. The
+  first quote of an update keeps the 15-cycle bound under egress
+  overload, and an acknowledgement can no longer pass a full queue.
+* The bench prints the lead latency of issue-cycle-1 updates under the
+  egress load, the interval of a back-to-back 72-path run, and times the
+  leads of every hop-one cycle, and has the tests ``reserve_ready``,
+  ``reserve_edge``, ``ack_full`` and the three reserve resets.
+* 1,107 new flops, 12 clock gates and 75 clock buffers, 24 scan chains of
+  482 flops, and new hand-off views in ``views/eco1``.
+
+Still open in 1.2:
+
+* The three mutants of the ranking's first-flag merge survive, as in
+  1.1, and a mutant of the frontier's ``update_ready`` (``~active``
+  stuck at 1) survives because the ECO leaves no word waiting in the
+  ingress while the frontier is busy.
+* The reserve limit never binds in any bench run.
+* The ECO's incremental global route keeps 32 gcell edges over capacity
+  inside the router's reserve. The global route margin of 1.1 at other
+  placement seeds and the unchecked bump spacing stay as in 1.1.
+
 Release 1.1
 -----------
 
