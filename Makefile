@@ -73,32 +73,51 @@ ci-eco1: tech eco-sources $(LAYOUT_DIR)/power_sources.toml
 early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
 
-# sources of the first functional ECO: the released RTL, bench and model
-# with the ECO's patch applied, made anew when either changes
+# patched sources: the released RTL, bench and model copied under a level's
+# build folder with its patches applied, made anew when any of them changes;
+# a patch must apply exactly, so that a revised patch on a moved RTL fails
+# here rather than landing a few lines off
+RELEASED_SOURCES := $(sort $(shell find rtl tb model -type f))
+patched_rtl = $(addprefix $(1)/,$(sort $(filter rtl/%.v,$(RELEASED_SOURCES)) \
+                $(shell sed -nE 's|^\+\+\+ b/(rtl/[^[:space:]]+\.v).*|\1|p' $(2))))
+
+# $(call patched_sources,build folder,source folder,patches,outputs)
+define patched_sources
+$(1)/sources.stamp: $(RELEASED_SOURCES) $(3)
+	$$(content_stamp)
+
+$(4) &: $(1)/sources.stamp
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl tb model $(2)/
+	for patch in $(abspath $(3)); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(2) -i $$$$patch || exit 1; \
+	done
+endef
+
+# sources of the first functional ECO
 ECO1_DIR     := $(BUILD)/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch
-ECO1_PATCH   := eco/rtl.patch
-ECO1_SOURCES := $(sort $(shell find rtl tb model -type f))
-ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(sort $(filter rtl/%.v,$(ECO1_SOURCES)) \
-                  $(shell sed -nE 's|^\+\+\+ b/(rtl/[^[:space:]]+\.v).*|\1|p' $(ECO1_PATCH))))
-ECO1_HEADERS := $(addprefix $(ECO1_SRC)/,$(filter rtl/%.vh,$(ECO1_SOURCES)))
+ECO1_RTL     := $(call patched_rtl,$(ECO1_SRC),eco/rtl.patch)
+ECO1_HEADERS := $(addprefix $(ECO1_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
 
-.PHONY: eco-sources
+.PHONY: eco-sources l6-sources
 eco-sources: $(ECO1_RTL)
 
-$(ECO1_DIR)/sources.stamp: $(ECO1_SOURCES) $(ECO1_PATCHES)
-	$(content_stamp)
+$(eval $(call patched_sources,$(ECO1_DIR),$(ECO1_SRC),$(ECO1_PATCHES),$(ECO1_RTL) $(ECO1_HEADERS)))
 
-# the patch must apply exactly, so that a revised patch on a moved RTL fails
-# here rather than landing a few lines off
-$(ECO1_RTL) $(ECO1_HEADERS) &: $(ECO1_DIR)/sources.stamp
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
-	for patch in $(abspath $(ECO1_PATCHES)); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -i $$patch || exit 1; \
-	done
+# sources of the six-lane derivative: release 1.2's sources with the
+# derivative's own patches
+L6_DIR     := $(BUILD)/l6
+L6_SRC     := $(L6_DIR)/src
+L6_PATCHES := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch
+L6_RTL     := $(call patched_rtl,$(L6_SRC),eco/rtl.patch l6/rtl.patch)
+L6_HEADERS := $(addprefix $(L6_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
+
+l6-sources: $(L6_RTL)
+
+$(eval $(call patched_sources,$(L6_DIR),$(L6_SRC),$(L6_PATCHES),$(L6_RTL) $(L6_HEADERS)))
 
 # the ECO starts from the routed database of release 1.1, whose final DEF
 # must be that of the release
