@@ -79,7 +79,7 @@ early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 # here rather than landing a few lines off
 RELEASED_SOURCES := $(sort $(shell find rtl tb model -type f))
 patched_rtl = $(addprefix $(1)/,$(sort $(filter rtl/%.v,$(RELEASED_SOURCES)) \
-                $(shell sed -nE 's|^\+\+\+ b/(rtl/[^[:space:]]+\.v).*|\1|p' $(2))))
+                $(shell sed -nE 's|^\+\+\+ b/(rtl/[^[:space:]]+\.v)([[:space:]].*)?$$|\1|p' $(2))))
 
 # $(call patched_sources,build folder,source folder,patches,outputs)
 define patched_sources
@@ -118,6 +118,49 @@ L6_HEADERS := $(addprefix $(L6_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
 l6-sources: $(L6_RTL)
 
 $(eval $(call patched_sources,$(L6_DIR),$(L6_SRC),$(L6_PATCHES),$(L6_RTL) $(L6_HEADERS)))
+
+# six-lane derivative
+# every stage is release 1.1's own rule, run on the derivative's sources,
+# settings and build folders
+L6_SYNTH_DIR  := $(L6_DIR)/synth
+L6_LAYOUT_DIR := $(L6_DIR)/layout
+L6_FINAL      := $(L6_LAYOUT_DIR)/ipe_final
+L6_LEVEL      := SYNTH_DIR=$(L6_SYNTH_DIR) LAYOUT_DIR=$(L6_LAYOUT_DIR) RTL_FILES="$(L6_RTL)" \
+                 RTL_INCLUDE=$(L6_SRC)/rtl LAYOUT_SETTINGS=flow/l6_settings.tcl ROUTE_SETTINGS=flow/l6_route_settings.tcl \
+                 CHECKS_DIR=$(L6_DIR)/checks
+L6_STAGES     := synth floorplan place cts route timing-eco final gds final-picture track-count
+L6_OWN        := NETLIST=$(L6_FINAL).v DEF=$(L6_FINAL).def GDS=$(L6_FINAL).gds FLOORPLAN=$(L6_LAYOUT_DIR)/ipe_floorplan.def \
+                 CLOCK_FINAL=$(L6_FINAL) CHECKS_PLACED=$(L6_FINAL).def CHECKS_RTL="$(L6_RTL)" CHECKS_INCLUDE=$(L6_SRC)/rtl
+
+.PHONY: $(addprefix l6-,$(L6_STAGES)) l6-power-sources l6-early l6-own-checks
+
+$(addprefix l6-,$(L6_STAGES)): l6-%: l6-sources
+	$(MAKE) --no-print-directory $* $(L6_LEVEL)
+
+l6-place: l6-power-sources
+
+# the bumps of both rails stand on one 40 um checkerboard, so that no two
+# bumps are closer than 40 um
+l6-power-sources: l6-floorplan
+	python3 flow/power_sources.py $(L6_LAYOUT_DIR)/ipe_floorplan.def $(L6_LAYOUT_DIR)/power_sources.toml \
+	  --offset checkerboard --min-distance 40
+
+l6-early: l6-place
+	signoff run signoff/ipe_l6.toml --early $(L6_LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/l6_early -j $(THREADS)
+
+# the own target checks of the sign-off, on the derivative's final layout
+l6-own-checks: l6-sources
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$step $(L6_LEVEL) $(L6_OWN); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own check failed: ipe_l6, $$step"; fi; \
+	done; \
+	echo "ipe_l6 own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the small picture of the routed derivative
+runs/ipe_l6_final.png: l6-final-picture
+	magick $(L6_FINAL).png -resize 900x -colors 64 -strip $@
 
 # the ECO starts from the routed database of release 1.1, whose final DEF
 # must be that of the release
