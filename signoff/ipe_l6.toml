@@ -8,3 +8,14 @@ design = "designs/ipe_l6.json"
 synth = "build/l6/synth/ipe.v"
 def = "build/l6/layout/ipe_final.def"
 gds = "build/l6/layout/ipe_final.gds"
+
+# the lead FIFO beside the word FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.lead_read_gray", "u_fifo.lead_write_gray"]
+reason = "Gray-coded pointers of the 2-entry lead FIFO, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_lead[*].word"]
+reason = "lead FIFO storage, read only at the entry that the synchronized lead write pointer shows written, and stable while read"
