@@ -269,3 +269,100 @@ sign-off (``signoff/ipe_eco1.toml``) and the ECO record
        builds the new gated branches, routes incrementally and runs the
        timing rounds.
      - ``make eco`` and the ECO's sign-off
+
+Six-lane derivative
+-------------------
+
+The plan of the six-lane derivative was reviewed against the requirements,
+the released specification, interface description, run records and the
+egress and frontier RTL, which gave L6-1 to L6-4. The egress change that
+L6-1 calls for was then designed and read by a fresh reviewer with the
+requirements, the interface description and the released RTL before its
+RTL landed, which gave L6E-1 to L6E-5. A trial of the first design in a
+scratch copy ran before that review ended and showed the deadlock of
+L6E-1 in the dense run. The runs named under "covered by" are those of
+the derivative's bench and sign-off (``signoff/ipe_l6.toml``) and its run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L6-1
+     - The released egress moves 8 words in 15 ``clk`` cycles whatever
+       the lane count, so at 16 cycles an update of more than 8.5 quotes
+       sets the interval, and the back-to-back run of 72 live paths takes
+       about 18 cycles (16.36 measured at six lanes).
+     - high
+     - Words move at the link's rate through the word FIFO, and lead
+       quotes cross in a lead FIFO served first, keeping the first-quote
+       bound (specification, Six-lane derivative, Egress).
+     - ``test=dense`` and the egress-load figures of the derivative's bench
+   * - L6-2
+     - Fencing each lane at its price table stretches the frontier's 720
+       broadcast nets (hop-one store and issue word) across the core, and
+       the regions and net weights of 1.x failed.
+     - high
+     - No region or guide is chosen before demand is counted against
+       tracks at the deciding cuts.
+     - the derivative's track count and the global routes of six
+       placement draws (placement record of the derivative)
+   * - L6-3
+     - Pairing eight macros by position splits the adjacency pair (P2
+       with A0, A1 with P3), and the track count of the adjacency channel
+       no longer applies.
+     - medium
+     - The row is chosen by role, with five channels, and the row script
+       and the floorplan check pair by role.
+     - ``make check-floorplan`` on the derivative's placed layout
+   * - L6-4
+     - The outline estimate left out the reserve rows (about 1,070 um2),
+       so the core is about 263 by 176 um and the farthest ``clk`` sink
+       about 353 um from the root.
+     - low
+     - The outline is computed from the derivative's netlist at its
+       freeze, and the clock and bump plans use it.
+     - the floorplan's utilization at the freeze
+   * - L6E-1
+     - With order tags compared for equality, a lead quote loaded while
+       a tagged word waits moves the lead read pointer past the word's
+       tag, and the word never leaves (out_ready low, one update with a
+       lead and one queued quote, a second with only a lead).
+     - high
+     - No tags. A word is written into the word FIFO only when no lead
+       quote is unread, so every word follows every earlier lead.
+     - ``test=dense``, ``test=egress_load`` and the derivative's directed
+       egress cases
+   * - L6E-2
+     - Lead quotes can pass a waiting word any number of times, so no
+       tag width with an at-or-past compare repairs L6E-1.
+     - high
+     - As L6E-1.
+     - as L6E-1
+   * - L6E-3
+     - The interface description's Throughput, Quote load, Latency and
+       Resets text describes the released egress.
+     - medium
+     - The interface description has a section for the derivative with
+       its rates, queue, issue cycles and bound.
+     - the derivative's egress-load rate and lead figures
+   * - L6E-4
+     - A tag bit from the storage would reach the read side's clock-gate
+       enables and pointers, not only data.
+     - low
+     - Gone with the tags. The lead FIFO's pointers and storage are new
+       crossing entries.
+     - the sign-off crossing check of the derivative
+   * - L6E-5
+     - The bound of 11.0 and 12.0 cycles leaves out 200 ppm and the
+       synchronizer's capture window, updates are 15 cycles apart at the
+       shortest, and the new pointers take 16 flops.
+     - low
+     - The interface gives 11.1 and 12.1 cycles.
+     - the derivative's egress-load lead figures at 0 and 200 ppm either
+       way

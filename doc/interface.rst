@@ -779,6 +779,86 @@ after the core has left the reset are delivered in full.
 After both resets the block behaves as after ``rst_n``, with the east
 link empty.
 
+Six-lane derivative
+-------------------
+
+The derivative ``ipe_l6`` has the ports, word formats, functions, ordering
+rules, resets and port timing given above, at ``LANES`` = 6 with 33 scan
+chain ports. Its egress differs. Lead quotes cross to ``oe_clk`` in a
+FIFO of two entries of their own, which the order-entry side serves ahead
+of the word FIFO. Queued quotes and acknowledgements enter the 8-entry
+word FIFO whenever its write side counts fewer than 8 words and no lead
+quote is unread, so a word is written only after every earlier lead quote
+has been loaded into the output register. Where the sections above speak
+of the FIFO, the derivative holds its words in both FIFOs and the lead
+register. Both FIFOs are emptied together by each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - derivative
+   * - required update interval
+     - 22 cycles
+     - 16 cycles
+   * - shortest update interval
+     - 21 cycles
+     - 15 cycles
+   * - words moved under quote load, ``out_ready`` high
+     - 0.533 per ``clk`` cycle, 0.667 per ``oe_clk`` cycle
+     - 0.8 per ``clk`` cycle, one per ``oe_clk`` cycle
+   * - update interval in ``test=egress_load`` (72 quotes an update)
+     - 135 cycles
+     - 90 cycles
+   * - quote queue
+     - 44 entries
+     - 66 entries, 48 credits, limits 42 and 60
+   * - hop-one issue cycles
+     - 0 (slots 0 to 3) and 1 (slots 4 to 7)
+     - 0 (slots 0 to 5) and 1 (slots 6 and 7)
+
+Under quote load ``out_valid`` is high in every ``oe_clk`` cycle while
+``out_ready`` is high. Each lead quote stops the word feed for one round
+trip of the lead pointers, about 7 ``clk`` cycles, which the words already
+in the FIFO cover.
+
+The first quote of an update is transferred within 15 ``clk`` periods of
+the acceptance, with the load condition given under Latency. A lead quote
+is written into the lead FIFO 4 cycles after its issue, is seen on the
+``oe_clk`` side at most two ``oe_clk`` periods later, and is loaded into
+the output register in the next ``oe_clk`` cycle ahead of every word and
+transferred in the one after. No earlier lead quote is then unread,
+because updates are at least 15 cycles apart and a lead quote leaves
+within about 5 cycles of its write. After ``out_ready`` has been low, at
+most two lead quotes in the lead FIFO and one in the lead register lie
+ahead, and 10 ``oe_clk`` cycles with ``out_ready`` high clear them. The
+four ``oe_clk`` periods are 5.00 ``clk`` cycles at the nominal clocks and
+5.002 with the clocks 200 ppm apart, and a write in the first
+synchronizer's capture window adds up to about 0.1 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead quote from
+     - hand-off
+     - issue
+     - FIFO write
+     - FIFO to transfer
+     - bound
+   * - issue cycle 0
+     - 1
+     - 1
+     - 4
+     - 5.1
+     - 11.1 cycles
+   * - issue cycle 1
+     - 1
+     - 2
+     - 4
+     - 5.1
+     - 12.1 cycles
+
 Scan and test
 -------------
 

@@ -679,3 +679,82 @@ macros' clock pins hang on the register tree, each through a buffer beside
 the nearest leaf buffer, so they are clocked at the registers' depth. The
 insertion delay is bounded by 350 ps and the skew by 80 ps at every
 register and macro clock pin.
+
+Six-lane derivative
+-------------------
+
+The derivative ``ipe_l6`` is the planned configuration of six lanes and
+eight SRAMs, built as a new implementation from release 1.2's function
+on its own outline. It sustains one update every ceil(72 / 6) + 4 = 16
+cycles. Its sources are release 1.2's RTL and bench with the derivative's
+own patches (``l6/rtl.patch`` and ``l6/tb.patch``), which make applies to
+a copy under ``build/l6/src``. Releases 1.1 and 1.2 are built from their
+own sources as before.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 6
+     - paths priced per cycle, six price tables
+   * - ``SCAN_CHAINS``
+     - 33
+     - 32 core chains and one order-entry chain, at most 480 flops a chain
+   * - quote queue
+     - (8 + 3) x 6 = 66 entries
+     - 48 credits for ordinary issue cycles, issue limit 42, reserve limit 60
+   * - issue cycles
+     - 15
+     - hop-one slots 0 to 5 in issue cycle 0 and slots 6 and 7 in cycle 1
+   * - word FIFO
+     - 8 entries, ``FIFO_CAP`` 8
+     - queued quotes and acknowledgements
+   * - lead FIFO
+     - 2 entries
+     - lead quotes, served first on the ``oe_clk`` side
+
+The derivative's netlist has 15,089 flops, of which 123 are on
+``oe_clk`` and 8 are the asynchronous-clear pairs of the reset
+synchronizers. The 14,958 core scan flops make 32 chains of at most 468,
+so a later ECO can add about 12 flops a chain within the 480 planned for
+the derivative and 370 more within the 500 of the specification.
+
+Egress
+~~~~~~
+
+The released egress moves a queued word into the FIFO only while the
+write side counts fewer than ``FIFO_CAP`` (3) words, so that a later lead
+quote finds at most three words ahead of it. The round trip of the FIFO
+pointers through both synchronizers then limits the egress to 8 words in
+15 ``clk`` cycles, two thirds of the order-entry link. At six lanes the
+back-to-back run of 72 live paths makes about 9 quotes an update, and it
+took 16.36 cycles an update with that egress.
+
+The derivative moves words at the link's rate. Lead quotes cross in a
+lead FIFO of two entries with Gray pointers of their own, and the
+``oe_clk`` side loads a visible lead quote ahead of the word FIFO's head.
+Queued quotes and acknowledgements fill the word FIFO to its depth, but
+the egress writes a word only when no lead quote is unread, as seen
+through the lead read pointer's synchronizer, and never in the cycle in
+which a lead quote arrives or while one is held. Every word is therefore
+loaded after every earlier lead quote, whatever the two crossings'
+delays, while later lead quotes may pass it. Each lead quote stops the
+word feed for about one pointer round trip (3 ``clk`` and 3 ``oe_clk``
+periods, about 7 ``clk`` cycles), which the 8 words in the FIFO cover.
+A lead quote that finds the lead FIFO full waits in the lead register as
+in release 1.2, and a quote is marked as a lead only while that register
+is empty.
+
+A first design tagged each word with the lead write pointer and let the
+read side load a word only when its tag equalled the lead read pointer.
+Lead quotes that passed a waiting word moved the pointer past the word's
+tag, and the egress deadlocked (review finding L6E-1, and a trial of the
+design in the dense run). The number of lead quotes that can pass a
+waiting word has no small bound, so the order is kept on the write side
+instead.
