@@ -280,8 +280,10 @@ L6-1 calls for was then designed and read by a fresh reviewer with the
 requirements, the interface description and the released RTL before its
 RTL landed, which gave L6E-1 to L6E-5. A trial of the first design in a
 scratch copy ran before that review ended and showed the deadlock of
-L6E-1 in the dense run. The runs named under "covered by" are those of
-the derivative's bench and sign-off (``signoff/ipe_l6.toml``) and its run
+L6E-1 in the dense run. The design that landed is the simpler one that
+the review proposed (no tags, words written only with no lead quote
+unread), and it was not reviewed again. The runs named under "covered by"
+are those of the derivative's bench and sign-off (``signoff/ipe_l6.toml``) and its run
 records.
 
 .. list-table::
