@@ -818,10 +818,13 @@ register. Both FIFOs are emptied together by each reset.
      - 0 (slots 0 to 3) and 1 (slots 4 to 7)
      - 0 (slots 0 to 5) and 1 (slots 6 and 7)
 
-Under quote load ``out_valid`` is high in every ``oe_clk`` cycle while
-``out_ready`` is high. Each lead quote stops the word feed for one round
-trip of the lead pointers, about 7 ``clk`` cycles, which the words already
-in the FIFO cover.
+Each lead quote stops the word feed for one round trip of the lead
+pointers, about 7 ``clk`` cycles, which the words already in the FIFO
+cover at the nominal clocks. Under quote load ``out_valid`` is then high
+in every ``oe_clk`` cycle while ``out_ready`` is high. With the clocks
+200 ppm apart the round trip can take one synchronizer edge more, and the
+link can stay idle for an ``oe_clk`` cycle after a lead quote, in at most
+one ``oe_clk`` cycle of 1,000.
 
 The first quote of an update is transferred within 15 ``clk`` periods of
 the acceptance, with the load condition given under Latency. A lead quote
