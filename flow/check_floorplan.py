@@ -44,7 +44,14 @@ def read_settings(path):
             words = line.split()
             if len(words) == 3 and words[0] == "set":
                 settings[words[1]] = words[2]
+            elif len(words) > 3 and words[0] == "set" and line.rstrip().endswith("}"):
+                settings[words[1]] = line.split(None, 2)[2].strip()
     return settings
+
+
+def macro_groups(value):
+    """The row's groups of roles from a Tcl list of two-slot lists."""
+    return [group.split() for group in re.findall(r"\{([^{}]*)\}", value[1:-1])]
 
 
 def sections(path):
@@ -99,37 +106,60 @@ def check_outline(floorplan, cells, settings):
     return core
 
 
-def check_macros(placed, cells, core, lanes):
+def check_macros(placed, cells, core, lanes, settings):
     units = placed["units"]
     macros = []
     for words in placed["COMPONENTS"]:
         if cells[words[2]]["class"].startswith("BLOCK"):
             x, y, orientation, status = point_after(words, ("FIXED", "PLACED", "FIRM"))
             halo = [float(value) / units for value in words[words.index("HALO") + 1:words.index("HALO") + 5]] if "HALO" in words else []
-            macros.append({"name": words[1], "master": words[2], "x": x / units, "y": y / units,
-                           "orientation": orientation, "status": status, "halo": halo})
+            price = re.search(r"lane\W*(\d+)\W.*u_price", words[1])
+            adjacency = re.search(r"u_adjacency_(\d+)", words[1])
+            role = f"P{price.group(1)}" if price else f"A{adjacency.group(1)}" if adjacency else words[1]
+            macros.append({"name": words[1], "master": words[2], "x": x / units, "y": y / units, "role": role,
+                           "orientation": orientation, "status": status, "halo": halo,
+                           "width": cells[words[2]]["width"]})
     macros.sort(key=lambda macro: macro["x"])
-    west = lanes // 2
-    expected = [f"P{lane}" for lane in range(west)] + ["A0", "A1"] + [f"P{lane}" for lane in range(west, lanes)]
-    order = []
-    for macro in macros:
-        price = re.search(r"lane\W*(\d+)\W.*u_price", macro["name"])
-        adjacency = re.search(r"u_adjacency_(\d+)", macro["name"])
-        order.append(f"P{price.group(1)}" if price else f"A{adjacency.group(1)}" if adjacency else macro["name"])
+    groups = macro_groups(settings["macro_row"])
+    expected = [role for group in groups for role in group if role != "-"]
+    prices = sorted(role for role in expected if role.startswith("P"))
+    report("macro roles", prices == sorted(f"P{lane}" for lane in range(lanes)) and len(expected) == lanes + 2,
+           f"macro_row {' '.join(expected)} for {lanes} lanes and the adjacency pair")
+    order = [macro["role"] for macro in macros]
     report("macro order", order == expected, f"{' '.join(order)} west to east, expected {' '.join(expected)}")
     bad = [macro["name"] for macro in macros if macro["orientation"] not in ("N", "FN")]
     report("macro orientation", not bad, f"{len(macros) - len(bad)} of {len(macros)} in R0 or MY" + (f", turned: {bad}" if bad else ""))
     bad = [macro["name"] for macro in macros if abs(macro["y"] - core[1]) > 0.001 or macro["status"] != "FIXED"]
     report("south row", not bad, f"{len(macros) - len(bad)} of {len(macros)} fixed on the core's south edge" + (f", off: {bad}" if bad else ""))
+
+    # the pin edge of a group's west slot faces east (MY) and of its east slot
+    # west (R0); a lone table's channel is the channel width from its pin edge,
+    # clear up to the next macro or the core's edge
+    by_role = {macro["role"]: macro for macro in macros}
+    channel_width = float(settings["channel_width"])
     channels = []
+    rooms = []
     facing = True
-    for west_macro, east_macro in zip(macros[0::2], macros[1::2]):
-        facing = facing and west_macro["orientation"] == "FN" and east_macro["orientation"] == "N"
-        width = cells[west_macro["master"]]["width"]
-        channels.append((west_macro["x"] + width, east_macro["x"]))
-    widths = [east - west for west, east in channels]
-    report("channels", facing and all(CHANNEL_RANGE[0] <= width <= CHANNEL_RANGE[1] for width in widths),
-           f"pin edges {'face' if facing else 'do not face'} each other across " + ", ".join(f"{width:.2f}" for width in widths) + " um")
+    for group in groups:
+        west, east = (by_role.get(role) for role in group)
+        if west and east:
+            facing = facing and west["orientation"] == "FN" and east["orientation"] == "N"
+            channels.append((west["x"] + west["width"], east["x"]))
+            rooms.append(channels[-1][1] - channels[-1][0])
+        elif west:
+            facing = facing and west["orientation"] == "FN"
+            edge = west["x"] + west["width"]
+            channels.append((edge, edge + channel_width))
+            rooms.append(min([macro["x"] for macro in macros if macro["x"] > west["x"]] + [core[2]]) - edge)
+        elif east:
+            facing = facing and east["orientation"] == "N"
+            channels.append((east["x"] - channel_width, east["x"]))
+            rooms.append(east["x"] - max([macro["x"] + macro["width"] for macro in macros if macro["x"] < east["x"]] + [core[0]]))
+    paired = [all(role != "-" for role in group) for group in groups]
+    fits = [CHANNEL_RANGE[0] <= room <= CHANNEL_RANGE[1] if pair else room >= channel_width for room, pair in zip(rooms, paired)]
+    report("channels", facing and all(fits) and len(channels) == len(groups),
+           f"{len(channels)} channels, pin edges {'face' if facing else 'do not face'} their channel, "
+           + ", ".join(f"{room:.2f}" if pair else f"{room:.2f} (lone)" for room, pair in zip(rooms, paired)) + " um clear")
     bad = [macro["name"] for macro in macros if len(macro["halo"]) != 4 or min(macro["halo"]) <= 0]
     report("macro halos", not bad, f"{len(macros) - len(bad)} of {len(macros)} have a halo" + (f", missing: {bad}" if bad else ""))
     blockages = []
@@ -138,11 +168,13 @@ def check_macros(placed, cells, core, lanes):
             start = words.index("RECT")
             blockages.append([float(words[index]) / units for index in (start + 2, start + 3, start + 6, start + 7)])
     macro_top = core[1] + max(cells[macro["master"]]["height"] for macro in macros)
+    tolerance = 0.001
     covered = sum(1 for west, east in channels
-                  if any(box[0] <= west and box[2] >= east and box[1] <= macro_top + 0.5 and box[3] > macro_top for box in blockages))
+                  if any(box[0] <= west + tolerance and box[2] >= east - tolerance and box[1] <= macro_top + 0.5 and box[3] > macro_top
+                         for box in blockages))
     report("channel mouths", covered == len(channels), f"{covered} of {len(channels)} mouths under a placement blockage")
     kept = sum(1 for west, east in channels
-               if any(box[0] <= west and box[2] >= east and box[1] <= core[1] + 0.5 and box[3] >= macro_top - 0.5
+               if any(box[0] <= west + tolerance and box[2] >= east - tolerance and box[1] <= core[1] + 0.5 and box[3] >= macro_top - 0.5
                       for box in blockages))
     report("channel keep-outs", kept == len(channels), f"{kept} of {len(channels)} channels under a placement blockage")
 
@@ -300,7 +332,7 @@ def design_lanes(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings, each overlaying those before it")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
@@ -310,13 +342,15 @@ def main():
     if arguments.lanes is None:
         arguments.lanes = design_lanes(LANES_HEADER)
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     cells, layers = read_lef(arguments.lef)
     floorplan = sections(arguments.floorplan)
     placed = sections(arguments.placed)
 
     core = check_outline(floorplan, cells, settings)
-    check_macros(placed, cells, core, arguments.lanes)
+    check_macros(placed, cells, core, arguments.lanes, settings)
     check_pins(placed)
     check_layers(placed, settings, layers)
     check_straps(placed, core, layers)

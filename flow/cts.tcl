@@ -38,8 +38,9 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 }
 
 # layers
-# the trunk, which reaches no register or macro, goes on M6 and M7
-set_routing_layers -signal $signal_layers -clock [string map {: -} $clock_trunk_layers]
+# the trunk, which reaches no register or macro, goes on M6 and M7, and the
+# other clock nets with it unless clock_route_layers opens more
+set_routing_layers -signal $signal_layers -clock [string map {: -} $clock_route_layers]
 set_wire_rc -clock -layer M5
 
 # memory clock pins
@@ -89,7 +90,8 @@ while {[llength $nets]} {
 puts "clk leaf buffers: [llength $leaves]"
 
 # each memory gets a buffer of its own beside the nearest leaf buffer,
-# fed from that buffer's input, so it sits at the depth of the registers
+# fed from that buffer's input, so it sits at the depth of the registers;
+# clock_memory_tap_level moves the feed that many buffers up the tree
 set index 0
 foreach memory $memories {
   set pin [$memory findITerm clk]
@@ -104,11 +106,20 @@ foreach memory $memories {
       set best_distance $distance
     }
   }
-  $pin connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $clock_memory_tap_level} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin connect $feed
   insert_buffer -buffer_cell $clock_memory_buffer -load_pins [get_pins [$memory getName]/clk] \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.0}]] \
     -buffer_name clock_memory_$index -net_name clock_memory_$index
-  puts [format "memory %s: leaf %s at %.1f um" [$memory getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "memory %s: leaf %s at %.1f um, fed from %s" [$memory getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}] [$feed getName]]
   incr index
 }
 

@@ -48,53 +48,75 @@ source $::env(TECH_TRACKS)
 set_routing_layers -signal $signal_layers
 
 # macro row
-# west to east: half of the price tables, the adjacency pair, the other half
+# macro_row lists the row's groups west to east by role (Pk is lane k's price
+# table, Ak an adjacency table), each a west and an east slot around the
+# group's channel; "-" leaves a slot empty
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set prices {}
-set adjacency {}
+set macro_of_role [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
     continue
   }
   set name [$inst getName]
   if {[regexp {lane\W*(\d+)\W.*u_price} $name -> lane]} {
-    lappend prices [list $lane $inst]
+    dict set macro_of_role P$lane $inst
   } elseif {[regexp {u_adjacency_(\d+)} $name -> table]} {
-    lappend adjacency [list $table $inst]
+    dict set macro_of_role A$table $inst
   } else {
     error "macro $name is neither a price nor an adjacency table"
   }
 }
-set prices [lmap entry [lsort -integer -index 0 $prices] {lindex $entry 1}]
-set adjacency [lmap entry [lsort -integer -index 0 $adjacency] {lindex $entry 1}]
-set west_count [expr {[llength $prices] / 2}]
-set row_order [concat [lrange $prices 0 $west_count-1] $adjacency [lrange $prices $west_count end]]
+set row_roles [lsearch -all -inline -not -exact [concat {*}$macro_row] -]
+if {[lsort $row_roles] ne [lsort [dict keys $macro_of_role]]} {
+  error "macro_row holds [lsort $row_roles], the netlist [lsort [dict keys $macro_of_role]]"
+}
+set adjacency [lmap role [lsort [lsearch -all -inline -glob $row_roles A*]] {dict get $macro_of_role $role}]
 
-# pairs face each other across a channel, the row is flush with the west, south and east edges
+# each group's pin edges face its channel, the row is flush with the west, south and east edges
 set macro_master_db [$db findMaster $macro_master]
 set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
-set pair_count [expr {([llength $row_order] + 1) / 2}]
-set channel_count [expr {[llength $row_order] / 2}]
-set spare [expr {$core_x1 - $core_x0 - [llength $row_order] * $macro_width - $channel_count * $channel_width}]
+set group_count [llength $macro_row]
+set spare [expr {$core_x1 - $core_x0 - [llength $row_roles] * $macro_width - $group_count * $channel_width}]
 if {$spare < 0} {
   error "macro row does not fit the core width"
 }
-set pair_gap [expr {$pair_count > 1 ? $spare / ($pair_count - 1) : 0.0}]
+set group_gap [expr {$group_count > 1 ? $spare / ($group_count - 1) : 0.0}]
+set row_order {}
+set channels {}
 set index 0
-foreach inst $row_order {
-  set pair [expr {$index / 2}]
-  set second [expr {$index % 2}]
-  set x [expr {$core_x0 + $pair * $pair_gap + $index * $macro_width + ($pair + $second) * $channel_width}]
-  set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
-  set orientation [expr {$second ? "R0" : "MY"}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-  puts [format "macro %-36s %s at %.3f %.3f" [$inst getName] $orientation $x $core_y0]
-  incr index
+set group 0
+foreach slots $macro_row {
+  set channel_x0 ""
+  foreach role $slots second {0 1} {
+    if {$role eq "-"} {
+      continue
+    }
+    set inst [dict get $macro_of_role $role]
+    set x [expr {$core_x0 + $group * $group_gap + $index * $macro_width + ($group + $second) * $channel_width}]
+    set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+    set orientation [expr {$second ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-36s %s at %.3f %.3f" [$inst getName] $orientation $x $core_y0]
+    lappend row_order $inst
+    set box [$inst getBBox]
+    if {$second} {
+      set channel_x1 [$box xMin]
+      if {$channel_x0 eq ""} {
+        set channel_x0 [expr {$channel_x1 - round($channel_width * $dbu)}]
+      }
+    } else {
+      set channel_x0 [$box xMax]
+      set channel_x1 [expr {$channel_x0 + round($channel_width * $dbu)}]
+    }
+    incr index
+  }
+  lappend channels [list $channel_x0 $channel_x1]
+  incr group
 }
 set macro_top [expr {$core_y0 + $macro_height}]
 
@@ -108,14 +130,14 @@ set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $row_order {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
-for {set index 0} {$index + 1 < [llength $row_order]} {incr index 2} {
-  set west_box [[lindex $row_order $index] getBBox]
-  set east_box [[lindex $row_order $index+1] getBBox]
-  set channel [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
-  $channel setSoft
-  set mouth_x0 [expr {[$west_box xMax] - round($channel_width / 2 * $dbu)}]
-  set mouth_x1 [expr {[$east_box xMin] + round($channel_width / 2 * $dbu)}]
-  set mouth_y0 [$west_box yMax]
+set row_box [[lindex $row_order 0] getBBox]
+foreach channel $channels {
+  lassign $channel channel_x0 channel_x1
+  set blockage [odb::dbBlockage_create $block $channel_x0 [$row_box yMin] $channel_x1 [$row_box yMax]]
+  $blockage setSoft
+  set mouth_x0 [expr {$channel_x0 - round($channel_width / 2 * $dbu)}]
+  set mouth_x1 [expr {$channel_x1 + round($channel_width / 2 * $dbu)}]
+  set mouth_y0 [$row_box yMax]
   set blockage [odb::dbBlockage_create $block $mouth_x0 $mouth_y0 $mouth_x1 [expr {$mouth_y0 + round($mouth_depth * $dbu)}]]
   $blockage setSoft
 }

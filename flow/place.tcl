@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] timing.tcl]
 set_routing_layers -signal $signal_layers
 set start [clock seconds]
 
+# padding
+# place_padding pairs a pattern of instance names with the empty sites kept
+# on each side of those cells
+foreach {pattern sites} $place_padding {
+  set padded [get_cells -quiet $pattern]
+  set_placement_padding -instances $padded -left $sites -right $sites
+  puts "placement padding: [llength $padded] cells of $pattern, $sites sites a side"
+}
+
 puts "placement seed: [expr {$place_seed eq "" ? "the placer's own" : $place_seed}]"
 global_placement -timing_driven -density $place_density {*}[tool_placement_options $place_seed]
 puts "global placement: [expr {[clock seconds] - $start}] s"

@@ -12,14 +12,15 @@ tool_extraction_rules $::env(TECH_RULES)
 set start [clock seconds]
 
 # global route
-set_routing_layers -signal $signal_layers -clock [string map {: -} $clock_trunk_layers]
+set_routing_layers -signal $signal_layers -clock [string map {: -} $clock_route_layers]
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow, unless
+# ROUTE_OVERFLOW=allow is given for a first pass that must reach the end.
 set congestion_report $::env(LAYOUT_DIR)/ipe_route_congestion.rpt
 set segment_file $::env(LAYOUT_DIR)/ipe_route_segments.txt
 file delete $congestion_report
 global_route -verbose -congestion_report_file $congestion_report
-check_global_route "global route" $segment_file $congestion_report
+route_check "global route" $segment_file $congestion_report
 estimate_parasitics -global_routing
 report_stage "global route"
 puts "global route: [expr {[clock seconds] - $start}] s"
@@ -32,10 +33,15 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-check_global_route "global route, repaired" $segment_file $congestion_report
+route_check "global route, repaired" $segment_file $congestion_report
 estimate_parasitics -global_routing
 report_stage "global route, repaired"
 puts "repair: [expr {[clock seconds] - $start}] s"
+
+# a placement draw is judged at its global route, so GLOBAL_ROUTE_ONLY=1 ends here
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY) eq "1"} {
+  exit
+}
 
 # fill
 # Every row is filled ahead of detailed routing, so the router sees the decap

@@ -27,19 +27,17 @@ proc gcell_index {starts coordinate} {
   return [lsearch -sorted -integer -bisect $starts $coordinate]
 }
 
-proc check_global_route {stage segment_file congestion_report} {
+# wires of the global route on each gcell edge, keyed by layer, column and row,
+# and the total on each layer
+proc global_route_wires {stage segment_file} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
   set grid [$block getGCellGrid]
   if {$grid eq "NULL"} {
     error "$stage: no gcell grid after the global route"
   }
   set starts_x [$grid getGridX]
   set starts_y [$grid getGridY]
-  set die [$block getDieArea]
-  set ends_x [concat [lrange $starts_x 1 end] [$die xMax]]
-  set ends_y [concat [lrange $starts_y 1 end] [$die yMax]]
   set layers {}
   foreach layer [$tech getLayers] {
     if {[$layer getRoutingLevel] > 0} {
@@ -47,7 +45,6 @@ proc check_global_route {stage segment_file congestion_report} {
     }
   }
 
-  # wires on each edge
   file delete $segment_file
   write_global_route_segments $segment_file
   set handle [open $segment_file]
@@ -97,6 +94,31 @@ proc check_global_route {stage segment_file congestion_report} {
   if {[dict size $wires] == 0} {
     error "$stage: the global route has no wires in $segment_file"
   }
+  return [list $wires $totals]
+}
+
+proc check_global_route {stage segment_file congestion_report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "$stage: no gcell grid after the global route"
+  }
+  set starts_x [$grid getGridX]
+  set starts_y [$grid getGridY]
+  set die [$block getDieArea]
+  set ends_x [concat [lrange $starts_x 1 end] [$die xMax]]
+  set ends_y [concat [lrange $starts_y 1 end] [$die yMax]]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      dict set layers [$layer getName] $layer
+    }
+  }
+
+  # wires on each edge
+  lassign [global_route_wires $stage $segment_file] wires totals
   puts "$stage: wires on gcell edges by layer: [join [lmap layer [lsort [dict keys $totals]] {list $layer [dict get $totals $layer]}] {, }]"
 
   # free tracks of each edge with wires
@@ -171,4 +193,15 @@ proc check_global_route {stage segment_file congestion_report} {
     error "$stage: $over gcell edges over capacity"
   }
   puts "$stage: no gcell edge over capacity"
+}
+
+# ROUTE_OVERFLOW=allow turns an overflow into a message, so that a first
+# pass can go on to detailed routing
+proc route_check {stage segment_file congestion_report} {
+  if {[catch {check_global_route $stage $segment_file $congestion_report} message]} {
+    if {![info exists ::env(ROUTE_OVERFLOW)] || $::env(ROUTE_OVERFLOW) ne "allow"} {
+      error $message
+    }
+    puts "$message; detailed routing goes on because ROUTE_OVERFLOW=allow"
+  }
 }

@@ -2,7 +2,9 @@
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_memory_buffer BUFx12_ASAP7_75t_L
+set clock_memory_tap_level 0
 set clock_trunk_layers M6:M7
+set clock_route_layers $clock_trunk_layers
 set clock_tree_skew 40
 set clock_sink_slew 60
 
@@ -27,3 +29,8 @@ foreach flavor {R L SL} {
   }
 }
 set route_time_limit 3600
+
+# a derivative's own settings, named by ROUTE_SETTINGS, overlay these
+if {[info exists ::env(ROUTE_SETTINGS)] && $::env(ROUTE_SETTINGS) ne ""} {
+  source $::env(ROUTE_SETTINGS)
+}

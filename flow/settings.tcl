@@ -13,6 +13,7 @@ set tap_distance 25
 
 # macro row
 set macro_master fakeram_256x128
+set macro_row {{P0 P1} {A0 A1} {P2 P3}}
 set channel_width 12.0
 set macro_halo 1.0
 set mouth_depth 10.0
@@ -38,7 +39,13 @@ set strap_share_limit 0.25
 # placement
 # PLACE_SEED draws another placement, and without it the placer's own draw stands
 set place_density 0.62
+set place_padding {}
 set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : ""}]
 
 # scan
 set chain_length_limit 480
+
+# a derivative's own settings, named by LAYOUT_SETTINGS, overlay these
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

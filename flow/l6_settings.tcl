@@ -1,0 +1,15 @@
+# outline
+# computed from the netlist until the derivative's RTL is frozen
+unset -nocomplain frozen_sites frozen_rows
+
+# macro row
+# The adjacency pair keeps a channel of its own, so the two price tables next
+# to it stand alone, each facing a channel on its side toward the pair.
+set macro_row {{P0 P1} {P2 -} {A0 A1} {- P3} {P4 P5}}
+
+# placement
+# The egress queue and the FIFO are the densest logic of the derivative, and
+# the route stage's global route overflowed over them. A site of padding on
+# each side of their cells and a lower target density spread them.
+set place_density 0.56
+set place_padding {u_egress.* 1 u_fifo.* 1}
