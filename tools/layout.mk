@@ -2,10 +2,13 @@ LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_TECH     := $(TECH_DIR)/asap7_tech_m7.lef $(TECH_DIR)/make_tracks.tcl $(TECH_DIR)/setRC.tcl
 LAYOUT_LEFS     := $(TECH_DIR)/asap7_tech_m7.lef $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                    $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef
-LAYOUT_COMMON   := flow/settings.tcl flow/setup.tcl flow/timing.tcl
+# a derivative's settings overlay flow/settings.tcl
+LAYOUT_SETTINGS ?=
+LAYOUT_COMMON   := flow/settings.tcl $(LAYOUT_SETTINGS) flow/setup.tcl flow/timing.tcl
 LAYOUT_ENV      := PLATFORM_DIR=$(LAYOUT_PLATFORM) TECH_LEF=$(TECH_DIR)/asap7_tech_m7.lef \
                    TECH_TRACKS=$(TECH_DIR)/make_tracks.tcl TECH_RC=$(TECH_DIR)/setRC.tcl \
-                   NETLIST=$(SYNTH_DIR)/ipe.v SDC_FILE=$(SDC_FUNC) LAYOUT_DIR=$(LAYOUT_DIR)
+                   NETLIST=$(SYNTH_DIR)/ipe.v SDC_FILE=$(SDC_FUNC) LAYOUT_DIR=$(LAYOUT_DIR) \
+                   LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 LAYOUT_PNR      := timeout 3600 laypnr -threads $(THREADS) -exit
 
 .PHONY: floorplan place place-parameters picture check-floorplan
@@ -41,5 +44,5 @@ $(LAYOUT_DIR)/ipe_place.png: $(LAYOUT_DIR)/ipe_place.def flow/picture.tcl
 	  timeout 600 openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 check-floorplan: $(CHECKS_PLACED)
-	python3 flow/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	python3 flow/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(LAYOUT_SETTINGS)) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(CHECKS_PLACED) --lanes $(LANES) --chain-limit $(SCAN_CHAIN_LIMIT)

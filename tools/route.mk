@@ -1,12 +1,15 @@
 # clock tree, routing, ECO round, final files and GDS, with laypnr and KLayout
 
+# a derivative's settings overlay flow/route_settings.tcl
+ROUTE_SETTINGS ?=
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/tool_defaults.tcl flow/reports.tcl flow/route_settings.tcl \
-                tools/layout_hooks.tcl
-ROUTE_ENV    := $(LAYOUT_ENV) TECH_RULES=$(TECH_DIR)/rcx_patterns.rules LAYOUT_HOOKS=tools/layout_hooks.tcl
+                $(ROUTE_SETTINGS) tools/layout_hooks.tcl
+ROUTE_ENV    := $(LAYOUT_ENV) TECH_RULES=$(TECH_DIR)/rcx_patterns.rules LAYOUT_HOOKS=tools/layout_hooks.tcl \
+                ROUTE_SETTINGS=$(ROUTE_SETTINGS)
 ROUTE_PNR    := timeout 7200 laypnr -threads $(THREADS) -exit
 ROUTE_GDS    := $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: cts route timing-eco final gds clock-report final-picture
+.PHONY: cts route global-route track-count timing-eco final gds clock-report final-picture
 
 cts: $(LAYOUT_DIR)/ipe_cts.def
 
@@ -31,6 +34,20 @@ $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp flow/route.tcl flow/route_mar
 
 $(LAYOUT_DIR)/ipe_route.def: $(LAYOUT_DIR)/route.stamp $(LAYOUT_DIR)/ipe_cts.def
 	$(ROUTE_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
+
+# tracks and wires at the floorplan's cuts on the route stage's first global route
+track-count: $(LAYOUT_DIR)/ipe_cts.def flow/track_count.tcl flow/route_margin.tcl
+	$(ROUTE_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/track_count.log flow/track_count.tcl > /dev/null; \
+	status=$$?; grep -E '^(cut|frontier)' $(LAYOUT_DIR)/track_count.log; exit $$status
+
+# the route stage up to its global route and repair, for comparing placement
+# draws; it goes on over capacity to time both routes, and fails on any overflow
+global-route: $(LAYOUT_DIR)/ipe_cts.def
+	$(ROUTE_ENV) GLOBAL_ROUTE_ONLY=1 ROUTE_OVERFLOW=allow $(ROUTE_PNR) -log $(LAYOUT_DIR)/global_route.log flow/route.tcl > /dev/null \
+	  || { tail -5 $(LAYOUT_DIR)/global_route.log; exit 1; }
+	@grep -E '^(global route.*(tightest|edges with wires|over capacity)|== global route|tns slow max)' $(LAYOUT_DIR)/global_route.log; \
+	sed -n '/^== global route/,/^-- slow min/{/^clk /p}' $(LAYOUT_DIR)/global_route.log; \
+	! grep -q 'detailed routing goes on' $(LAYOUT_DIR)/global_route.log
 
 # the ECO stage restarts from the routed database: it depends on that
 # database's content and on its own script, settings and hooks, not on the
