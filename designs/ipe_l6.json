@@ -57,15 +57,15 @@
     "plusargs": [
       "+test=workload",
       "+test=dense",
-      "+test=config",
-      "+test=algebra",
+      "+test=config+algebra",
       "+test=prune",
-      "+test=ranking+fresh_start",
+      "+test=ranking+fresh_start+close_prices",
       "+test=egress+egress@200+egress@-200+reserve_ready+reserve_edge+ack_full",
       "+test=heavy+egress_load+egress_load@200+egress_load@-200",
       "+test=reset_core+reset_core@200+reset_core@-200+reserve_reset_core",
       "+test=reset_oe+reset_oe@200+reset_oe@-200+reserve_reset_oe",
       "+test=reset_both+reset_both@200+reset_both@-200+reserve_reset_both",
+      "+test=lead_pass+ack_pass+lead_burst+lead_reset+link_idle+link_idle@200+link_idle@-200",
       "+test=random +seed=7"
     ]
   },
