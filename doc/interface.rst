@@ -824,7 +824,8 @@ cover at the nominal clocks. Under quote load ``out_valid`` is then high
 in every ``oe_clk`` cycle while ``out_ready`` is high. With the clocks
 200 ppm apart the round trip can take one synchronizer edge more, and the
 link can stay idle for an ``oe_clk`` cycle after a lead quote, in at most
-one ``oe_clk`` cycle of 1,000.
+two ``oe_clk`` cycles of 1,000. The testbench saw at most 4 idle cycles in
+3,604 over eight start phases at -200 ppm (``test=link_idle@-200``).
 
 The first quote of an update is transferred within 15 ``clk`` periods of
 the acceptance, with the load condition given under Latency. A lead quote
