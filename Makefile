@@ -41,22 +41,51 @@ help:
 	@echo "targets: tech synth floorplan place cts route timing-eco final gds views views-update equiv early ci signoff release"
 	@echo "functional ECO: eco eco-sources eco-synth eco-patch eco-equiv eco-equiv-fault eco-layout"
 
-# continuous integration: the function checks, the flow through global
-# placement, its constraints before routing, the floorplan targets, and the
-# placed netlist against the RTL; then the function checks of the ECO's
-# configuration on the patched RTL and bench, and its constraints on the
-# patched synthesis
-CI_STEPS := ci-function place check-floorplan early equiv-placed ci-eco1 early-eco1
+# continuous integration, the levels side by side after their shared
+# inputs: for release 1.1 the function checks, the flow through global
+# placement, its constraints before routing, the floorplan targets and the
+# placed netlist against the RTL; for the ECO the function checks on the
+# patched RTL and bench and its constraints on the patched synthesis; for
+# the six-lane derivative its function checks, its flow through global
+# placement and its constraints there
+CI_GROUPS    := ipe eco1 l6
+CI_STEPS_ipe  := ci-function place check-floorplan early equiv-placed
+CI_STEPS_eco1 := ci-eco1 early-eco1
+CI_STEPS_l6   := l6-place ci-l6 early-l6
 
-.PHONY: ci ci-function early equiv-placed ci-eco1 early-eco1
+.PHONY: ci ci-prepare $(addprefix ci-group-,$(CI_GROUPS)) ci-function early equiv-placed ci-eco1 early-eco1 ci-l6 early-l6
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	@mkdir -p $(BUILD)/ci; \
+	if ! $(MAKE) --no-print-directory ci-prepare > $(BUILD)/ci/prepare.log 2>&1; then \
+	  tail -30 $(BUILD)/ci/prepare.log; echo "ci step failed: ci-prepare"; exit 1; \
+	fi; \
+	for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory ci-group-$$group > $(BUILD)/ci/$$group.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	  echo "== ci group $$group"; cat $(BUILD)/ci/$$group.log; \
+	  counts=$$(tail -1 $(BUILD)/ci/$$group.log); \
+	  case "$$counts" in \
+	    *" passed, "*" failed") passed=$$((passed + $${counts%% passed*})); \
+	      rest=$${counts#* passed, }; failed=$$((failed + $${rest%% failed*}));; \
+	    *) failed=$$((failed + 1)); echo "ci step failed: group $$group ended without its counts";; \
+	  esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# inputs that more than one group reads
+ci-prepare: tech $(LAYOUT_DIR)/power_sources.toml eco-sources l6-sources
+
+$(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS_$*); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"
 
 ci-function: tech $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function -j $(THREADS)
@@ -72,6 +101,12 @@ ci-eco1: tech eco-sources $(LAYOUT_DIR)/power_sources.toml
 
 early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
+
+ci-l6: tech l6-power-sources
+	signoff run signoff/ipe_l6.toml --only lock,design,bench --out $(BUILD)/signoff/ci_l6 -j $(THREADS)
+
+early-l6: l6-place
+	signoff run signoff/ipe_l6.toml --early $(L6_LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early_l6 -j $(THREADS)
 
 # patched sources: the released RTL, bench and model copied under a level's
 # build folder with its patches applied, made anew when any of them changes;
@@ -121,18 +156,19 @@ $(eval $(call patched_sources,$(L6_DIR),$(L6_SRC),$(L6_PATCHES),$(L6_RTL) $(L6_H
 
 # six-lane derivative
 # every stage is release 1.1's own rule, run on the derivative's sources,
-# settings and build folders
+# settings and build folders. The derivative's first pass routes in detail
+# over the global route's overflow, which stands open (ROUTE_OVERFLOW).
 L6_SYNTH_DIR  := $(L6_DIR)/synth
 L6_LAYOUT_DIR := $(L6_DIR)/layout
 L6_FINAL      := $(L6_LAYOUT_DIR)/ipe_final
 L6_LEVEL      := SYNTH_DIR=$(L6_SYNTH_DIR) LAYOUT_DIR=$(L6_LAYOUT_DIR) RTL_FILES="$(L6_RTL)" \
                  RTL_INCLUDE=$(L6_SRC)/rtl LAYOUT_SETTINGS=flow/l6_settings.tcl ROUTE_SETTINGS=flow/l6_route_settings.tcl \
-                 CHECKS_DIR=$(L6_DIR)/checks
-L6_STAGES     := synth floorplan place cts route timing-eco final gds final-picture track-count
+                 CHECKS_DIR=$(L6_DIR)/checks ROUTE_OVERFLOW=allow
+L6_STAGES     := synth floorplan place cts global-route route timing-eco final gds final-picture track-count clock-report check-floorplan
 L6_OWN        := NETLIST=$(L6_FINAL).v DEF=$(L6_FINAL).def GDS=$(L6_FINAL).gds FLOORPLAN=$(L6_LAYOUT_DIR)/ipe_floorplan.def \
                  CLOCK_FINAL=$(L6_FINAL) CHECKS_PLACED=$(L6_FINAL).def CHECKS_RTL="$(L6_RTL)" CHECKS_INCLUDE=$(L6_SRC)/rtl
 
-.PHONY: $(addprefix l6-,$(L6_STAGES)) l6-power-sources l6-early l6-own-checks
+.PHONY: $(addprefix l6-,$(L6_STAGES)) l6-power-sources
 
 $(addprefix l6-,$(L6_STAGES)): l6-%: l6-sources
 	$(MAKE) --no-print-directory $* $(L6_LEVEL)
@@ -145,17 +181,18 @@ l6-power-sources: l6-floorplan
 	python3 flow/power_sources.py $(L6_LAYOUT_DIR)/ipe_floorplan.def $(L6_LAYOUT_DIR)/power_sources.toml \
 	  --offset checkerboard --min-distance 40
 
-l6-early: l6-place
-	signoff run signoff/ipe_l6.toml --early $(L6_LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/l6_early -j $(THREADS)
+# placement draws of the derivative, each judged at the route stage's global
+# route in a folder of its own
+L6_DRAWS ?= 2 3 4 5 6
 
-# the own target checks of the sign-off, on the derivative's final layout
-l6-own-checks: l6-sources
+.PHONY: l6-draws
+l6-draws: l6-sources
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_OWN); do \
-	  if $(MAKE) --no-print-directory $$step $(L6_LEVEL) $(L6_OWN); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "own check failed: ipe_l6, $$step"; fi; \
+	for seed in $(L6_DRAWS); do \
+	  if $(MAKE) --no-print-directory global-route $(L6_LEVEL) LAYOUT_DIR=$(L6_DIR)/draw_$$seed PLACE_SEED=$$seed; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "placement draw $$seed: global route failed"; fi; \
 	done; \
-	echo "ipe_l6 own checks: $$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # the small picture of the routed derivative
@@ -187,63 +224,103 @@ $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sou
 
 # sign-off of each level: every check of the sign-off command on its final
 # layout, then the project's own checks of the targets that the command does
-# not measure. ipe is release 1.1 and ipe_eco1 its functional ECO.
+# not measure. ipe is release 1.1, ipe_eco1 its functional ECO (release 1.2)
+# and ipe_l6 the six-lane derivative, which stands open until its closure:
+# its verdict may be SIGNOFF OPEN, and an own check of it may fail where
+# signoff/pending holds a row LEVEL:own:CHECK with the figure and cause.
 SIGNOFF_J      ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_OWN    := clock-report check-targets check-floorplan sim-x scan-shift
-SIGNOFF_LEVELS := ipe ipe_eco1
+SIGNOFF_LEVELS := ipe ipe_eco1 ipe_l6
+RELEASE_LEVELS := ipe ipe_eco1
 ECO1_FINAL     := $(ECO1_DIR)/layout/ipe_eco1_final
+
+# groups run one after another and the levels of a group side by side; the
+# derivative's whole sign-off took 62 minutes with at most 13 GB in use on
+# the machine, so all three fit side by side
+SIGNOFF_GROUPS := ipe,ipe_eco1,ipe_l6
+
+SIGNOFF_VERDICTS_ipe      := PASS
+SIGNOFF_VERDICTS_ipe_eco1 := PASS
+SIGNOFF_VERDICTS_ipe_l6   := PASS OPEN
 
 SIGNOFF_OWN_ipe      := NETLIST=$(LAYOUT_DIR)/ipe_final.v
 SIGNOFF_OWN_ipe_eco1 := NETLIST=$(ECO1_FINAL).v DEF=$(ECO1_FINAL).def GDS=$(ECO1_FINAL).gds \
                         CLOCK_FINAL=$(ECO1_FINAL) CHECKS_PLACED=$(ECO1_FINAL).def CHECKS_DIR=$(ECO1_DIR)/checks \
                         CHECKS_RTL="$(ECO1_RTL)" CHECKS_INCLUDE=$(ECO1_SRC)/rtl SCAN_CHAIN_LIMIT=500
+SIGNOFF_OWN_ipe_l6   := $(L6_LEVEL) $(L6_OWN)
 
 .PHONY: signoff release views-eco1 views-update-eco1 frozen-update-eco1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
-        $(addprefix release-,$(SIGNOFF_LEVELS))
+        $(addprefix release-,$(RELEASE_LEVELS))
 
-# the levels are built first and then signed off side by side, each with
-# its own log
+# the levels are built first and then signed off, each with its own log
 SIGNOFF_INPUTS_ipe      := $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
 SIGNOFF_INPUTS_ipe_eco1 := eco $(LAYOUT_DIR)/power_sources.toml views-eco1 $(ECO1_DIR)/layout/frozen_except.toml
+SIGNOFF_INPUTS_ipe_l6   := l6-gds l6-power-sources
 
 signoff: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	@mkdir -p $(BUILD)/signoff; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level > $(BUILD)/signoff/$$level.out 2>&1 & pids="$$pids $$!"; \
+	failed=0; \
+	for group in $(SIGNOFF_GROUPS); do \
+	  pids=""; \
+	  for level in $$(echo $$group | tr , ' '); do \
+	    $(MAKE) --no-print-directory signoff-$$level > $(BUILD)/signoff/$$level.out 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
 	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
-	for level in $(SIGNOFF_LEVELS); do grep -E '^SIGNOFF|signoff step failed|passed, .* failed' $(BUILD)/signoff/$$level.out; done; \
+	for level in $(SIGNOFF_LEVELS); do grep -E '^SIGNOFF|signoff step (failed|open)|passed, .* failed' $(BUILD)/signoff/$$level.out; done; \
 	echo "levels: $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-ipe: $(SIGNOFF_INPUTS_ipe)
 signoff-ipe_eco1: $(SIGNOFF_INPUTS_ipe_eco1)
+signoff-ipe_l6: $(SIGNOFF_INPUTS_ipe_l6)
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	@passed=0; failed=0; mkdir -p $(BUILD)/signoff; \
+	@passed=0; open=0; failed=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/$*.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/$*.log; \
-	if tail -1 $(BUILD)/signoff/$*.log | grep -q '^SIGNOFF PASS'; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff step failed: $*, sign-off command, verdict not PASS"; fi; \
+	verdict=$$(tail -1 $(BUILD)/signoff/$*.log | sed -nE 's/^SIGNOFF ([A-Z]+).*/\1/p'); \
+	case " $(SIGNOFF_VERDICTS_$*) " in \
+	  *" $$verdict "*) if [ "$$verdict" = PASS ]; then passed=1; \
+	    else open=1; echo "signoff step open: $*, sign-off command, SIGNOFF $$verdict"; fi;; \
+	  *) failed=1; echo "signoff step failed: $*, sign-off command, verdict $${verdict:-missing}";; \
+	esac; \
+	$(MAKE) --no-print-directory own-checks-$* | tee $(BUILD)/signoff/$*_own.log; \
+	set -- $$(tail -1 $(BUILD)/signoff/$*_own.log | sed -nE 's/.* ([0-9]+) passed, ([0-9]+) open, ([0-9]+) failed$$/\1 \2 \3/p'); \
+	if [ $$# -eq 3 ]; then passed=$$((passed + $$1)); open=$$((open + $$2)); failed=$$((failed + $$3)); \
+	else failed=$$((failed + 1)); echo "signoff step failed: $*, own checks ended without their counts"; fi; \
+	echo "$*: $$passed passed, $$open open, $$failed failed"; \
+	test $$failed -eq 0
+
+# the project's own checks of a level; a check that fails stands open where
+# signoff/pending holds the row LEVEL:own:CHECK, and such a row under a
+# passing check fails
+.PHONY: $(addprefix own-checks-,$(SIGNOFF_LEVELS))
+$(addprefix own-checks-,$(SIGNOFF_LEVELS)): own-checks-%:
+	@passed=0; open=0; failed=0; \
 	for step in $(SIGNOFF_OWN); do \
-	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_$*); then passed=$$((passed + 1)); \
+	  pending=$$(grep -cE "^$*:own:$$step([[:space:]]|$$)" signoff/pending); \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_$*); then \
+	    if [ $$pending -eq 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff step failed: $*, $$step passed but stands in signoff/pending"; fi; \
+	  elif [ $$pending -gt 0 ]; then open=$$((open + 1)); echo "signoff step open: $*, $$step, in signoff/pending"; \
 	  else failed=$$((failed + 1)); echo "signoff step failed: $*, $$step"; fi; \
 	done; \
-	echo "$*: $$passed passed, $$failed failed"; \
+	echo "$* own checks: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
 # the release bars of the sign-off command, on the build that make signoff left
 release:
 	@mkdir -p $(BUILD)/signoff; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(RELEASE_LEVELS); do \
 	  $(MAKE) --no-print-directory release-$$level > $(BUILD)/signoff/$${level}_release.out 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
-	for level in $(SIGNOFF_LEVELS); do tail -1 $(BUILD)/signoff/$${level}_release.log; done; \
+	for level in $(RELEASE_LEVELS); do tail -1 $(BUILD)/signoff/$${level}_release.log; done; \
 	echo "levels: $$failed failed"; \
 	test $$failed -eq 0
 
-$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
+$(addprefix release-,$(RELEASE_LEVELS)): release-%:
 	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/release_$* -j $(SIGNOFF_J) | tee $(BUILD)/signoff/$*_release.log; \
 	tail -1 $(BUILD)/signoff/$*_release.log | grep -q '^SIGNOFF PASS'
 
