@@ -758,3 +758,251 @@ tag, and the egress deadlocked (review finding L6E-1, and a trial of the
 design in the dense run). The number of lead quotes that can pass a
 waiting word has no small bound, so the order is kept on the write side
 instead.
+
+Floorplan and physical plan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of ``ipe``: a rectangle 1.5 times as wide as
+high, sized so that the synthesized standard-cell area with scan flops,
+plus the macro area, is 50% of the core. The six-lane netlist has
+11,570.3 um2 of cells with its flops counted as scan flops and 11,235.8 um2
+of macros (eight of 16.72 by 84.0 um), 22,806.1 um2 in all, so the core is
+4,843 sites by 646 rows, 261.522 by 174.420 um (45,614.7 um2, 50.00%,
+aspect 1.499). With a margin of 2.16 um the die is 265.842 by 178.740 um.
+The outline was frozen with the derivative's RTL (see RTL freeze of the
+derivative below).
+
+The macros stand in one row along the south edge, flush with the core's
+edge, in five groups chosen by role: [P0 P1] [P2] [A0 A1] [P3] [P4 P5]
+(Pk is lane k's price table, A0 and A1 the adjacency tables). Every group
+faces a 12 um channel with its pin edges: a pair is placed MY and R0 so
+that both pin edges face the channel between them, and the lone tables P2
+and P3 face a channel on their side toward the adjacency pair (P2 MY, P3
+R0). Eight macros of 16.72 um and five channels take 193.76 um of the
+core's width, and the remaining 67.76 um is split into four gaps of
+16.94 um between the groups. The row script (``flow/floorplan.tcl``, the
+``macro_row`` setting) and the floorplan check pair the macros by role,
+not by position, so that the adjacency pair keeps its own channel. Each
+channel and its 10 um mouth are under soft placement blockages, and so
+are the adjacency pair's outer top corners, as in ``ipe``.
+
+Input pins and ``clk`` (at the middle) are on the west edge, the
+order-entry pins and ``oe_clk`` on the east edge, all above the macro row.
+
+Placement uses a target density of 0.56, and the cells of the egress
+queue and the FIFO keep one empty site on each side. At the placer's own
+draw these took the route stage's global route from 180 gcell edges over
+capacity to 62, and they lowered the overflow in five of six draws
+(run record Placement of the six-lane derivative). No region, fence or guide is set: a fence for the
+egress and FIFO in the north-east corner took the same draw to 44,133
+edges over capacity.
+
+Track counts
+^^^^^^^^^^^^
+
+Track supply and net demand were counted on the route stage's first global
+route (``make l6-track-count``, ``flow/track_count.tcl``) at the placer's
+own draw and at draws 2 to 6. Tracks are those that the straps, the
+blockages and the route's reserve of 25% leave on the gcell edges across a
+cut, plus the wires on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - layers
+     - tracks after straps and reserve
+     - wires (six draws)
+     - use
+   * - P2's top 24 um, cut over the table
+     - M6
+     - 200
+     - 110 to 192
+     - 55 to 96%
+   * - A0's top 24 um, cut over the table
+     - M6
+     - 252
+     - 111 to 202
+     - 44 to 80%
+   * - adjacency pair's west edge, top 24 um
+     - M6
+     - 252
+     - 106 to 209
+     - 42 to 83%
+   * - adjacency pair's east edge, top 24 um
+     - M6
+     - 252
+     - 130 to 180
+     - 52 to 71%
+   * - P3's top 24 um, cut over the table
+     - M6
+     - 200
+     - 77 to 163
+     - 38 to 82%
+   * - P1 and P4, top 24 um
+     - M6
+     - 200
+     - 64 to 89
+     - 32 to 44%
+   * - A0, A1 and P2, below the top band
+     - M6
+     - 517
+     - 87 to 359
+     - 17 to 69%
+   * - beside the frontier, west and east, above the row
+     - M2, M4, M6
+     - 2,945 to 3,546
+     - 627 to 2,123
+     - 18 to 71%
+   * - beside the frontier, over the row
+     - M6
+     - 717 to 769
+     - 0 to 265
+     - 0 to 37%
+   * - over the macro row's top edge
+     - M3, M5, M7
+     - 8,093
+     - 1,813 to 2,216
+     - 22 to 27%
+
+Over the macros only M6 runs east to west. The route's reserve leaves 6 of
+the 9 M6 tracks of each 0.57 um gcell, so a table's top 24 um offers 200
+tracks at a cut, and 252 over the adjacency pair, whose top band has no
+straps. Every macro's address and upper write-data pins lie in that band,
+and the price tables' write bus now reaches six tables, so the top bands
+of P2, the adjacency pair and P3, which the lanes' and the frontier's wires
+cross as well, are the fullest cuts at up to 96%. The tables at the ends
+(P0, P5) carry almost nothing. The cuts beside the frontier stay under 75%
+in every draw. The global route still overflows locally on M2, M4 and M6
+in every draw, at 12 to 172 gcell edges after repair, over the logic
+above the adjacency pair and, in one draw, over the ranking
+(run record Placement of the six-lane derivative), so the floorplan is not closed.
+
+Clock
+^^^^^
+
+The ``clk`` root is the pin at the middle of the west edge, and the
+farthest sink lies about 351 um (Manhattan) from it, against about 296 um
+in release 1.2. The tree is built as in ``ipe``, with its trunk nets (those
+that reach only tree buffers) under a rule of double spacing on M6 and M7,
+its first branch near the centre of the register field (about 125, 115 um),
+and the macros' clock pins on the register tree. Each SRAM has a buffer of
+its own at its clock pin, fed from the net one level above the nearest
+leaf buffer, so that it is clocked at the registers' depth. The derivative
+builds the tree from SLVT buffers (BUFx4 to BUFx24, root and SRAM buffers
+BUFx24), and its clock nets may take M4 to M7, where ``ipe`` holds them to
+M6 and M7. In the routed layout 79% of the trunk's wire is still on M6
+and M7.
+
+The estimate made before the first clock tree run took the slow-corner
+stage delays of release 1.2's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2, measured
+     - derivative, estimated
+   * - pin to root buffer
+     - 15.3 ps
+     - 15 ps
+   * - root and trunk to the centre tap (98 um in release 1.2, 150 um here)
+     - 44.4 ps
+     - 60 ps
+   * - tap to second level
+     - 53.2 ps
+     - 55 ps
+   * - second level to leaf
+     - 48.5 to 53.7 ps
+     - 52 ps
+   * - leaf to clock gate
+     - 49.0 ps
+     - 49 ps
+   * - gate to gated leaf
+     - 34.8 ps
+     - 35 ps
+   * - gated leaf to register
+     - 33.3 ps
+     - 33 ps
+
+The sum is about 300 ps at the farthest gated register, and 300 to 315 ps
+was taken as the estimate. The first tree, of release 1.1's LVT buffers,
+came out at 353.1 ps of insertion with 47.7 ps of skew at SS once routed,
+over the limit of 350, because it has seven stages below the root to the
+farthest sinks where the estimate assumed six, each about 50 ps. Feeding
+the SRAMs one level above the leaves keeps their buffers and wires of up to
+90 um off the BUFx4 cells that drive many leaf inputs, which slowed those
+leaves by 25 to 35 ps in the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion, SS
+     - skew, SS
+     - insertion, FF
+     - skew, FF
+   * - LVT buffers, clock nets on M6 and M7 (first full pass)
+     - 353.1 ps
+     - 47.7 ps
+     - 218.8 ps
+     - 29.7 ps
+   * - SLVT buffers, clock nets on M6 and M7
+     - 307.1 ps
+     - 52.5 ps
+     - 205.5 ps
+     - 35.1 ps
+   * - SLVT buffers, clock nets on M4 to M7 (the flow)
+     - 319.4 ps
+     - 63.4 ps
+     - 209.7 ps
+     - 38.8 ps
+
+The figures are those of ``make l6-clock-report`` on each routed layout,
+with the limits of 350 ps and 80 ps at every register and SRAM clock pin.
+The clock nets' move to M4 and M5 costs 12 ps of insertion and 11 ps of
+skew and takes most of the global route's overflow away.
+
+Power grid and bumps
+^^^^^^^^^^^^^^^^^^^^
+
+The grid is that of ``ipe``: M1 and M2 rails, M5 straps of 0.12 um at
+2.16 um, M6 straps of 0.288 um at 4.32 um (leaving out the top 24 um of the
+adjacency pair) and M7 straps of 0.544 um at 10.8 um, with the block's
+supply pins on M7. The straps take 18.1% of the M6 tracks and 11.7% of the
+M7 tracks, against a limit of 25%.
+
+The bumps stand on one 40 um grid, VDD and VSS alternating like a
+checkerboard, 7 columns by 5 rows centred on the straps: 18 VDD and 17 VSS
+bumps. No two bumps of either rail are closer than 40 um, and the bumps of
+one rail form a square array of 56.6 um turned by 45 degrees, half the
+density of release 1.2's array of each rail at 40 um. Each bump's 16 um
+landing pad feeds the M7 strap of its own net wherever the strap runs under
+it, 158 feed points on VDD and 150 on VSS (``flow/power_sources.py
+--offset checkerboard --min-distance 40``, which fails on any two bumps
+closer than the distance). Those are the feed points of the IR analysis,
+with 5 mW for each SRAM.
+
+Release 1.2 read 1.95% on VSS with each rail's bumps 40 um apart, and its
+farthest point from a bump of its rail was 28.3 um away. On the
+checkerboard that distance is 40 um, at every bump of the other rail, while
+the bump rows at y = 9.4, 49.4 and 89.4 um cross the SRAMs, which draw most
+of the current. The plan estimated about 1.9% per rail, and the sign-off
+analysis of the first full pass read 1.95% (13.7 mV) on VDD and 2.05%
+(14.4 mV) on VSS, both worst at the middle of ``u_adjacency_0``
+(118.52, 44.06 um), against the limit of 3%.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen as of commit d2ec326, the last change to
+``l6/rtl.patch`` (six lanes, 33 scan chain ports and the egress change),
+with the outline above: a core of 4,843 sites by 646 rows, 261.522 by
+174.420 um (45,614.7 um2) at 50.00% starting utilization with scan flops
+counted, aspect 1.499, and with the margin of 2.16 um a die of 265.842 by
+178.740 um (47,516.6 um2). The derivative's settings hold the outline from
+the freeze on. The first full pass called for no further change of the
+RTL: setup and hold were met at every corner, and the bench passed at the
+specification's rates. From the freeze on, a change of ``l6/rtl.patch``
+needs a reason from a report, a review or a failing test, recorded with
+the change.

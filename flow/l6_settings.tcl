@@ -1,6 +1,8 @@
 # outline
-# computed from the netlist until the derivative's RTL is frozen
-unset -nocomplain frozen_sites frozen_rows
+# frozen with the derivative's RTL: 4843 sites by 646 rows give a core of
+# 261.522 by 174.420 um, at 50.00% for the six-lane netlist with scan flops
+set frozen_sites 4843
+set frozen_rows 646
 
 # macro row
 # The adjacency pair keeps a channel of its own, so the two price tables next
