@@ -227,7 +227,8 @@ $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sou
 # not measure. ipe is release 1.1, ipe_eco1 its functional ECO (release 1.2)
 # and ipe_l6 the six-lane derivative, which stands open until its closure:
 # its verdict may be SIGNOFF OPEN, and an own check of it may fail where
-# signoff/pending holds a row LEVEL:own:CHECK with the figure and cause.
+# signoff/pending holds a row own-LEVEL:CHECK with the figure and cause
+# (the sign-off command leaves rows of other names to the project).
 SIGNOFF_J      ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_OWN    := clock-report check-targets check-floorplan sim-x scan-shift
@@ -293,13 +294,13 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	test $$failed -eq 0
 
 # the project's own checks of a level; a check that fails stands open where
-# signoff/pending holds the row LEVEL:own:CHECK, and such a row under a
+# signoff/pending holds the row own-LEVEL:CHECK, and such a row under a
 # passing check fails
 .PHONY: $(addprefix own-checks-,$(SIGNOFF_LEVELS))
 $(addprefix own-checks-,$(SIGNOFF_LEVELS)): own-checks-%:
 	@passed=0; open=0; failed=0; \
 	for step in $(SIGNOFF_OWN); do \
-	  pending=$$(grep -cE "^$*:own:$$step([[:space:]]|$$)" signoff/pending); \
+	  pending=$$(grep -cE "^own-$*:$$step([[:space:]]|$$)" signoff/pending); \
 	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_$*); then \
 	    if [ $$pending -eq 0 ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "signoff step failed: $*, $$step passed but stands in signoff/pending"; fi; \
