@@ -289,6 +289,76 @@ the stage, macros excluded unless noted.
      - 0
      - 9,232
      - release.rst
+   * - derivative ipe_l6: trial synthesis, released egress
+     - 94ad750
+     - synthesis
+     - +32 (estimate)
+     - not reported
+     - not timed
+     - none
+     - none
+     - 21,664 with macros
+     - l6_trial_synthesis.rst
+   * - derivative ipe_l6: trial synthesis with the egress change
+     - d2ec326
+     - synthesis
+     - +18 (estimate)
+     - not reported
+     - not timed
+     - none
+     - none
+     - 21,707 with macros
+     - l6_trial_synthesis.rst
+   * - derivative ipe_l6: placement, the placer's own draw
+     - working tree of e4c8613
+     - placement
+     - -3.1
+     - -6.0
+     - not timed
+     - none
+     - none
+     - see record
+     - l6_placement.rst
+   * - derivative ipe_l6: global route at draws 1 to 6, clock nets on M4 to M7
+     - working tree of e4c8613
+     - global route
+     - see record
+     - see record
+     - see record
+     - 12 to 172 edges after repair
+     - none
+     - see record
+     - l6_placement.rst
+   * - derivative ipe_l6: first full pass, whole sign-off
+     - working tree of e4c8613
+     - sign-off, FAIL on record only
+     - +39.3
+     - 0
+     - +12.9
+     - 51 edges at global route
+     - 0
+     - 12,852
+     - l6_first_pass.rst
+   * - derivative ipe_l6: last layout, whole sign-off
+     - working tree of e4c8613 with the flow of 3f99c7e
+     - sign-off, FAIL on record only
+     - +43.3
+     - 0
+     - +11.8
+     - 12 edges at global route
+     - 0
+     - see record
+     - l6_first_pass.rst
+   * - closing run of the derivative's work, three levels side by side: ipe, ipe_eco1, ipe_l6
+     - 60ba073
+     - sign-off, SIGNOFF PASS for each
+     - +70.2, +70.4, +43.3
+     - 0
+     - +12.7, +9.4, +11.8
+     - ipe_l6: 12 edges at global route
+     - 0
+     - ipe_l6: see record
+     - l6_first_pass.rst
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of

@@ -304,6 +304,26 @@ same final DEF byte for byte. The GDS of that run differs from
 the one signed off, and whether only in the merge's time stamps was not
 checked.
 
+Closing run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=6 SIGNOFF_J=4`` from a clean
+clone of commit 60ba073, with ``build/`` a link to an empty folder, built
+the three levels and signed them off side by side in 72 minutes. The
+derivative's final DEF came out as that of the last layout above
+(SHA-256 6dd912b8...d3e), and the run wrote its 53 main figures to
+``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS ipe_l6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ipe_l6 own checks: 5 passed, 0 open, 0 failed
+   ipe_l6: 6 passed, 0 open, 0 failed
+
+The global route of that run was 20 gcell edges over capacity, 12 after
+repair, and the route went on under ``ROUTE_OVERFLOW=allow``, which the
+derivative's make rules now pass.
+
 What failed or was not checked
 ------------------------------
 

@@ -90,3 +90,56 @@ ipe_eco1,setup_slack_ns,0.070442
 ipe_eco1,synth_cells,45483
 ipe_eco1,timed_endpoints,50690
 ipe_eco1,wire_length_um,538549
+ipe_l6,bench_dense_quotes_per_update,8.83
+ipe_l6,bench_dense_update_interval_cycles,15
+ipe_l6,bench_egress_load_cycle_1_lead_latency_cycles,11.85
+ipe_l6,bench_egress_load_cycle_1_lead_latency_cycles_oe_minus_200ppm,11.91
+ipe_l6,bench_egress_load_cycle_1_lead_latency_cycles_oe_plus_200ppm,12
+ipe_l6,bench_egress_load_lead_latency_cycles,10.85
+ipe_l6,bench_egress_load_lead_latency_cycles_oe_minus_200ppm,11
+ipe_l6,bench_egress_load_lead_latency_cycles_oe_plus_200ppm,11
+ipe_l6,bench_egress_load_quotes_per_cycle,0.8
+ipe_l6,bench_egress_load_quotes_per_cycle_oe_minus_200ppm,0.799
+ipe_l6,bench_egress_load_quotes_per_cycle_oe_plus_200ppm,0.8
+ipe_l6,bench_egress_load_quotes_per_oe_cycle,1
+ipe_l6,bench_egress_load_quotes_per_oe_cycle_oe_minus_200ppm,0.999
+ipe_l6,bench_egress_load_quotes_per_oe_cycle_oe_plus_200ppm,1
+ipe_l6,bench_egress_load_update_interval_cycles,90
+ipe_l6,bench_egress_load_update_interval_cycles_oe_minus_200ppm,90.06
+ipe_l6,bench_egress_load_update_interval_cycles_oe_plus_200ppm,90.04
+ipe_l6,bench_egress_quotes_per_cycle_oe_minus_200ppm,0.375
+ipe_l6,bench_egress_quotes_per_cycle_oe_plus_200ppm,0.367
+ipe_l6,bench_egress_update_interval_cycles_oe_minus_200ppm,80.64
+ipe_l6,bench_egress_update_interval_cycles_oe_plus_200ppm,81.27
+ipe_l6,bench_link_idle_quotes_per_cycle_oe_minus_200ppm,0.676
+ipe_l6,bench_link_idle_quotes_per_cycle_oe_plus_200ppm,0.677
+ipe_l6,bench_link_idle_update_interval_cycles_oe_minus_200ppm,87.36
+ipe_l6,bench_link_idle_update_interval_cycles_oe_plus_200ppm,87.33
+ipe_l6,bench_one_hop_latency_cycles,10.91
+ipe_l6,bench_reserve_ready_lead_latency_cycles,11.89
+ipe_l6,bench_reset_both_quotes_per_cycle_oe_minus_200ppm,0.014
+ipe_l6,bench_reset_both_quotes_per_cycle_oe_plus_200ppm,0.015
+ipe_l6,bench_reset_both_update_interval_cycles_oe_minus_200ppm,85.42
+ipe_l6,bench_reset_both_update_interval_cycles_oe_plus_200ppm,81.52
+ipe_l6,bench_reset_core_quotes_per_cycle_oe_minus_200ppm,0.002
+ipe_l6,bench_reset_core_quotes_per_cycle_oe_plus_200ppm,0.002
+ipe_l6,bench_reset_core_update_interval_cycles_oe_minus_200ppm,86.78
+ipe_l6,bench_reset_core_update_interval_cycles_oe_plus_200ppm,86.78
+ipe_l6,bench_reset_oe_quotes_per_cycle_oe_minus_200ppm,0.127
+ipe_l6,bench_reset_oe_quotes_per_cycle_oe_plus_200ppm,0.128
+ipe_l6,bench_reset_oe_update_interval_cycles_oe_minus_200ppm,25.4
+ipe_l6,bench_reset_oe_update_interval_cycles_oe_plus_200ppm,25.18
+ipe_l6,bench_update_interval_cycles,15
+ipe_l6,cell_area_um2,12727
+ipe_l6,core_area_um2,45614.7
+ipe_l6,die_area_um2,47516.6
+ipe_l6,excepted_endpoints,34426
+ipe_l6,exceptions,20
+ipe_l6,hold_slack_ns,0.011826
+ipe_l6,max_delays_ns,12.7927
+ipe_l6,period_ns,1.2412
+ipe_l6,power_mw,64.9642
+ipe_l6,setup_slack_ns,0.043343
+ipe_l6,synth_cells,66522
+ipe_l6,timed_endpoints,62806
+ipe_l6,wire_length_um,854590
