@@ -87,3 +87,10 @@ max = 15.0
 [[goal]]
 figure = "bench_egress_load_cycle_1_lead_latency_cycles_oe_minus_200ppm"
 max = 15.0
+
+# outline frozen with the derivative's RTL: die 265.842 x 178.740 um
+# (core 261.522 x 174.420 um), 50% starting utilization, W = 1.5 H
+[[goal]]
+figure = "die_area_um2"
+min = 47516.5
+max = 47516.7
