@@ -65,5 +65,8 @@ if above:
     print("error: shapes above the top routing layer")
     sys.exit(1)
 
-layout.write(gds_file)
+# without time stamps a GDS rebuilt from the same DEF is the same byte for byte
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"wrote {gds_file}")
