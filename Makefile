@@ -102,29 +102,30 @@ ci-eco1: tech eco-sources $(LAYOUT_DIR)/power_sources.toml
 early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
 
-ci-l6: tech l6-power-sources
+ci-l6: tech $(L6_LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_l6.toml --only lock,design,bench --out $(BUILD)/signoff/ci_l6 -j $(THREADS)
 
-early-l6: l6-place
+early-l6: $(L6_DONE)/place
 	signoff run signoff/ipe_l6.toml --early $(L6_LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early_l6 -j $(THREADS)
 
-# patched sources: the released RTL, bench and model copied under a level's
+# patched sources: the released RTL, bench, model and constraints copied under a level's
 # build folder with its patches applied, made anew when any of them changes;
 # a patch must apply exactly, so that a revised patch on a moved RTL fails
 # here rather than landing a few lines off
-RELEASED_SOURCES := $(sort $(shell find rtl tb model -type f))
+RELEASED_SOURCES := $(sort $(shell find rtl tb model constraints -type f))
 patched_rtl = $(addprefix $(1)/,$(sort $(filter rtl/%.v,$(RELEASED_SOURCES)) \
                 $(shell sed -nE 's|^\+\+\+ b/(rtl/[^[:space:]]+\.v)([[:space:]].*)?$$|\1|p' $(2))))
 
-# $(call patched_sources,build folder,source folder,patches,outputs)
+# $(call patched_sources,build folder,source folder,patches,outputs,guard)
 define patched_sources
 $(1)/sources.stamp: $(RELEASED_SOURCES) $(3)
 	$$(content_stamp)
 
 $(4) &: $(1)/sources.stamp
+	$(5)
 	rm -rf $(2)
 	mkdir -p $(2)
-	cp -r rtl tb model $(2)/
+	cp -r rtl tb model constraints $(2)/
 	for patch in $(abspath $(3)); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(2) -i $$$$patch || exit 1; \
 	done
@@ -144,50 +145,96 @@ $(eval $(call patched_sources,$(ECO1_DIR),$(ECO1_SRC),$(ECO1_PATCHES),$(ECO1_RTL
 
 # sources of the six-lane derivative: release 1.2's sources with the
 # derivative's own patches
-L6_DIR     := $(BUILD)/l6
-L6_SRC     := $(L6_DIR)/src
-L6_PATCHES := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch
-L6_RTL     := $(call patched_rtl,$(L6_SRC),eco/rtl.patch l6/rtl.patch)
-L6_HEADERS := $(addprefix $(L6_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
+L6_DIR       := $(BUILD)/l6
+L6_SRC       := $(L6_DIR)/src
+L6_PATCHES   := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch l6/constraints.patch
+L6_RTL       := $(call patched_rtl,$(L6_SRC),eco/rtl.patch l6/rtl.patch)
+L6_HEADERS   := $(addprefix $(L6_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
+L6_SDC_FUNC  := $(L6_SRC)/constraints/ipe_func.sdc
+L6_SDC_SHIFT := $(L6_SRC)/constraints/ipe_shift.sdc
+
+# While the derivative is signed off, the sign-off holds its lock, and no make
+# call rebuilds its sources or stages, since the sign-off reads them.
+L6_LOCK  := $(L6_DIR)/signoff.lock
+L6_HOLD  := flock --nonblock --shared --conflict-exit-code 75 $(L6_LOCK)
+l6_guard  = mkdir -p $(L6_DIR); flock --nonblock --shared $(L6_LOCK) true \
+            || { echo "$(L6_DIR) is being signed off, so none of it is rebuilt"; exit 1; }
 
 l6-sources: $(L6_RTL)
 
-$(eval $(call patched_sources,$(L6_DIR),$(L6_SRC),$(L6_PATCHES),$(L6_RTL) $(L6_HEADERS)))
+$(eval $(call patched_sources,$(L6_DIR),$(L6_SRC),$(L6_PATCHES),$(L6_RTL) $(L6_HEADERS) $(L6_SDC_FUNC) $(L6_SDC_SHIFT),@$$(l6_guard)))
 
 # six-lane derivative
-# every stage is release 1.1's own rule, run on the derivative's sources,
-# settings and build folders. The derivative's first pass routes in detail
-# over the global route's overflow, which stands open (ROUTE_OVERFLOW).
+# Every stage is release 1.1's own rule, run by a make of its own on the
+# derivative's sources, settings and build folders. Each l6 target is a file
+# on the content of every input of that build, so that a call with nothing
+# changed runs nothing, and the stages inside redo only what changed.
 L6_SYNTH_DIR  := $(L6_DIR)/synth
 L6_LAYOUT_DIR := $(L6_DIR)/layout
 L6_FINAL      := $(L6_LAYOUT_DIR)/ipe_final
 L6_LEVEL      := SYNTH_DIR=$(L6_SYNTH_DIR) LAYOUT_DIR=$(L6_LAYOUT_DIR) RTL_FILES="$(L6_RTL)" \
                  RTL_INCLUDE=$(L6_SRC)/rtl LAYOUT_SETTINGS=flow/l6_settings.tcl ROUTE_SETTINGS=flow/l6_route_settings.tcl \
-                 CHECKS_DIR=$(L6_DIR)/checks ROUTE_OVERFLOW=allow
-L6_STAGES     := synth floorplan place cts global-route route timing-eco final gds final-picture track-count clock-report check-floorplan
+                 SDC_FUNC=$(L6_SDC_FUNC) SDC_SHIFT=$(L6_SDC_SHIFT) CHECKS_DIR=$(L6_DIR)/checks ROUTE_OVERFLOW=allow
 L6_OWN        := NETLIST=$(L6_FINAL).v DEF=$(L6_FINAL).def GDS=$(L6_FINAL).gds FLOORPLAN=$(L6_LAYOUT_DIR)/ipe_floorplan.def \
                  CLOCK_FINAL=$(L6_FINAL) CHECKS_PLACED=$(L6_FINAL).def CHECKS_RTL="$(L6_RTL)" CHECKS_INCLUDE=$(L6_SRC)/rtl
 
-.PHONY: $(addprefix l6-,$(L6_STAGES)) l6-power-sources
+# a stage's rules given a build folder of the derivative take its variables
+ifneq ($(filter $(abspath $(L6_DIR))/%,$(abspath $(SYNTH_DIR) $(LAYOUT_DIR))),)
+ifneq ($(RTL_INCLUDE),$(L6_SRC)/rtl)
+$(error SYNTH_DIR $(SYNTH_DIR) or LAYOUT_DIR $(LAYOUT_DIR) lies in the derivative's build: give the derivative's variables, as the l6 targets do)
+endif
+endif
 
-$(addprefix l6-,$(L6_STAGES)): l6-%: l6-sources
-	$(MAKE) --no-print-directory $* $(L6_LEVEL)
+# the stages' files, their done marks, and the inputs of the whole build
+L6_STAGE_FILES := synth:$(L6_SYNTH_DIR)/ipe.v floorplan:$(L6_LAYOUT_DIR)/ipe_floorplan.def place:$(L6_LAYOUT_DIR)/ipe_place.def \
+                  cts:$(L6_LAYOUT_DIR)/ipe_cts.def route:$(L6_LAYOUT_DIR)/ipe_route.def timing-eco:$(L6_LAYOUT_DIR)/ipe_eco.def \
+                  final:$(L6_FINAL).def gds:$(L6_FINAL).gds final-picture:$(L6_FINAL).png
+L6_STAGES      := $(foreach entry,$(L6_STAGE_FILES),$(firstword $(subst :, ,$(entry))))
+L6_REPORTS     := global-route track-count clock-report check-floorplan
+L6_DONE        := $(L6_DIR)/done
+L6_INPUTS      := $(RELEASED_SOURCES) $(L6_PATCHES) Makefile flow/tech.mk $(sort $(wildcard tools/*.mk tools/*.tcl flow/*.tcl flow/*.py))
 
-l6-place: l6-power-sources
+$(L6_DIR)/inputs.stamp: $(L6_INPUTS)
+	$(content_stamp)
+
+.PHONY: $(addprefix l6-,$(L6_STAGES) $(L6_REPORTS)) l6-power-sources l6-force
+
+# a mark is redone when the inputs change or its stage's file is missing
+define l6_stage
+l6-$(1): $(L6_DONE)/$(1)
+
+$(L6_DONE)/$(1): $(L6_DIR)/inputs.stamp $(L6_RTL) $(if $(wildcard $(2)),,l6-force)
+	@mkdir -p $$(L6_DIR)
+	$$(L6_HOLD) $$(MAKE) --no-print-directory $(1) $$(L6_LEVEL) || { status=$$$$?; [ $$$$status -ne 75 ] || echo "$$(L6_DIR) is being signed off, so none of it is rebuilt"; exit $$$$status; }
+	@mkdir -p $$(@D); touch $$@
+endef
+$(foreach entry,$(L6_STAGE_FILES),$(eval $(call l6_stage,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
+
+# reports read the stage files and build none
+$(addprefix l6-,$(L6_REPORTS)): l6-%: $(L6_DONE)/cts
+	@mkdir -p $(L6_DIR)
+	$(L6_HOLD) $(MAKE) --no-print-directory $* $(L6_LEVEL)
+
+l6-clock-report l6-check-floorplan: $(L6_DONE)/final
+
+$(L6_DONE)/place: $(L6_LAYOUT_DIR)/power_sources.toml
 
 # the bumps of both rails stand on one 40 um checkerboard, so that no two
 # bumps are closer than 40 um
-l6-power-sources: l6-floorplan
-	python3 flow/power_sources.py $(L6_LAYOUT_DIR)/ipe_floorplan.def $(L6_LAYOUT_DIR)/power_sources.toml \
-	  --offset checkerboard --min-distance 40
+l6-power-sources: $(L6_LAYOUT_DIR)/power_sources.toml
+
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(L6_LAYOUT_DIR)))
+$(L6_LAYOUT_DIR)/power_sources.toml: $(L6_DONE)/floorplan flow/power_sources.py
+	python3 flow/power_sources.py $(L6_LAYOUT_DIR)/ipe_floorplan.def $@ --offset checkerboard --min-distance 40
+endif
 
 # placement draws of the derivative, each judged at the route stage's global
 # route in a folder of its own
 L6_DRAWS ?= 2 3 4 5 6
 
 .PHONY: l6-draws
-l6-draws: l6-sources
-	@passed=0; failed=0; \
+l6-draws: $(L6_DONE)/synth
+	@$(l6_guard); passed=0; failed=0; \
 	for seed in $(L6_DRAWS); do \
 	  if $(MAKE) --no-print-directory global-route $(L6_LEVEL) LAYOUT_DIR=$(L6_DIR)/draw_$$seed PLACE_SEED=$$seed; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "placement draw $$seed: global route failed"; fi; \
@@ -196,7 +243,7 @@ l6-draws: l6-sources
 	test $$failed -eq 0
 
 # the small picture of the routed derivative
-runs/ipe_l6_final.png: l6-final-picture
+runs/ipe_l6_final.png: $(L6_DONE)/final-picture
 	magick $(L6_FINAL).png -resize 900x -colors 64 -strip $@
 
 # the ECO starts from the routed database of release 1.1, whose final DEF
@@ -251,13 +298,16 @@ SIGNOFF_OWN_ipe_eco1 := NETLIST=$(ECO1_FINAL).v DEF=$(ECO1_FINAL).def GDS=$(ECO1
                         CHECKS_RTL="$(ECO1_RTL)" CHECKS_INCLUDE=$(ECO1_SRC)/rtl SCAN_CHAIN_LIMIT=500
 SIGNOFF_OWN_ipe_l6   := $(L6_LEVEL) $(L6_OWN)
 
+# the sign-off of the derivative holds its lock while it reads the build
+SIGNOFF_HOLD_ipe_l6 := flock --nonblock --exclusive $(L6_LOCK)
+
 .PHONY: signoff release views-eco1 views-update-eco1 frozen-update-eco1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
         $(addprefix release-,$(RELEASE_LEVELS))
 
 # the levels are built first and then signed off, each with its own log
 SIGNOFF_INPUTS_ipe      := $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
 SIGNOFF_INPUTS_ipe_eco1 := eco $(LAYOUT_DIR)/power_sources.toml views-eco1 $(ECO1_DIR)/layout/frozen_except.toml
-SIGNOFF_INPUTS_ipe_l6   := l6-gds l6-power-sources
+SIGNOFF_INPUTS_ipe_l6   := $(L6_DONE)/gds $(L6_LAYOUT_DIR)/power_sources.toml
 
 signoff: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	@mkdir -p $(BUILD)/signoff; \
@@ -279,7 +329,7 @@ signoff-ipe_l6: $(SIGNOFF_INPUTS_ipe_l6)
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@passed=0; open=0; failed=0; mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/$*.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/$*.log; \
+	$(SIGNOFF_HOLD_$*) signoff run signoff/$*.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/$*.log; \
 	verdict=$$(tail -1 $(BUILD)/signoff/$*.log | sed -nE 's/^SIGNOFF ([A-Z]+).*/\1/p'); \
 	case " $(SIGNOFF_VERDICTS_$*) " in \
 	  *" $$verdict "*) if [ "$$verdict" = PASS ]; then passed=1; \

@@ -78,7 +78,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ipe_func.sdc"
+      "build/l6/src/constraints/ipe_func.sdc"
     ]
   },
   "goal": {

@@ -1,5 +1,5 @@
 # the IR feed points are generated from the floorplan by make
-include = ["signoff/ipe.limits.toml", "signoff/ipe_implementation.toml", "build/layout/power_sources.toml"]
+include = ["signoff/ipe.limits.toml", "signoff/ipe_implementation.toml", "signoff/ipe_modes.toml", "build/layout/power_sources.toml"]
 design = "design.json"
 
 [files]

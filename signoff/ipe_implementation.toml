@@ -1,13 +1,5 @@
-# modes, macros, corners, port budgets and crossings of the implementation,
-# shared by release 1.1 and its functional ECO
-[[mode]]
-name = "func"
-sdc = ["constraints/ipe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ipe_shift.sdc"]
-
+# macros, corners, port budgets and crossings of the implementation, shared
+# by release 1.1, its functional ECO and the six-lane derivative
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]

@@ -4,6 +4,15 @@
 include = ["signoff/ipe_l6.limits.toml", "signoff/ipe_implementation.toml", "build/l6/layout/power_sources.toml"]
 design = "designs/ipe_l6.json"
 
+# the derivative's constraints, the released ones with its own crossings
+[[mode]]
+name = "func"
+sdc = ["build/l6/src/constraints/ipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/l6/src/constraints/ipe_shift.sdc"]
+
 [files]
 synth = "build/l6/synth/ipe.v"
 def = "build/l6/layout/ipe_final.def"
