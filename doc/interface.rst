@@ -823,9 +823,35 @@ pointers, about 7 ``clk`` cycles, which the words already in the FIFO
 cover at the nominal clocks. Under quote load ``out_valid`` is then high
 in every ``oe_clk`` cycle while ``out_ready`` is high. With the clocks
 200 ppm apart the round trip can take one synchronizer edge more, and the
-link can stay idle for an ``oe_clk`` cycle after a lead quote, in at most
-two ``oe_clk`` cycles of 1,000. The testbench saw at most 4 idle cycles in
-3,604 over eight start phases at -200 ppm (``test=link_idle@-200``).
+link can then stay idle for an ``oe_clk`` cycle after a lead quote. How
+often that happens follows the phase of the two clocks, which drifts at
+the offset, and no bound on it has been derived from the design. The
+figure is a characterization by simulation of ``test=link_idle``, under
+the load of ``test=egress_load``, with ``out_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``oe_clk`` offset
+     - start phases (seeds)
+     - idle ``oe_clk`` cycles
+   * - nominal
+     - one
+     - 0 of 3,600
+   * - +200 ppm
+     - eight (1 to 8)
+     - 1 of 3,601 for each
+   * - -200 ppm
+     - eight (1 to 8)
+     - 4 of 3,604 for five, 3 of 3,603 for three
+
+The runs are those of the record Six-lane derivative: bench, section Idle
+cycles of the link (runs ``l6_bench6`` and the eight-seed runs after it).
+The worst rate seen is 1.1 idle cycles in 1,000. The testbench fails
+``test=link_idle`` above two idle ``oe_clk`` cycles in 1,000, and the
+block is characterized to that figure. A chip that must not see an idle
+cycle under load should not rely on this figure beyond the offsets and the
+load shown.
 
 The first quote of an update is transferred within 15 ``clk`` periods of
 the acceptance, with the load condition given under Latency. A lead quote
