@@ -73,8 +73,11 @@ $(VIEWS_WORK)/ipe_%.lib: $(VIEWS_LAYOUT) $(VIEWS_WORK)/model_constraints.sdc $(V
 $(VIEWS_DIR)/ipe_%.lib: $(VIEWS_WORK)/ipe_%.lib
 	$(VIEWS_PYTHON) flow/views.py text $< $@ --drop $(VIEWS_STAMP)
 
-# constraints of each mode with the port budgets resolved
-$(VIEWS_WORK)/ipe_%.sdc: constraints/ipe_%.sdc $(VIEWS_LAYOUT) $(VIEWS_DIR)/inputs.stamp
+# constraints of each mode with the port budgets resolved, from the level's
+# folder of constraints
+VIEWS_CONSTRAINTS ?= constraints
+
+$(VIEWS_WORK)/ipe_%.sdc: $(VIEWS_CONSTRAINTS)/ipe_%.sdc $(VIEWS_LAYOUT) $(VIEWS_DIR)/inputs.stamp
 	@mkdir -p $(@D)
 	$(VIEWS_ENV) SDC_FILE=$< VIEWS_SDC=$@ $(call views_session,sdc_$*,flow/views_sdc.tcl)
 
