@@ -232,6 +232,13 @@ endif
 # route in a folder of its own
 L6_DRAWS ?= 2 3 4 5 6
 
+# hand-off views of the derivative's layout, committed under views/l6
+L6_VIEWS := VIEWS_DIR=$(L6_DIR)/views VIEWS_FINAL=$(L6_FINAL) VIEWS_COMMITTED=views/l6 VIEWS_CONSTRAINTS=$(L6_SRC)/constraints
+
+.PHONY: views-l6 views-update-l6
+views-l6 views-update-l6: views%-l6: $(L6_DONE)/gds
+	$(L6_HOLD) $(MAKE) --no-print-directory views$* $(L6_LEVEL) $(L6_VIEWS)
+
 .PHONY: l6-draws
 l6-draws: $(L6_DONE)/synth
 	@$(l6_guard); passed=0; failed=0; \
@@ -307,7 +314,7 @@ SIGNOFF_HOLD_ipe_l6 := flock --nonblock --exclusive $(L6_LOCK)
 # the levels are built first and then signed off, each with its own log
 SIGNOFF_INPUTS_ipe      := $(LAYOUT_DIR)/ipe_final.def $(LAYOUT_DIR)/ipe_final.gds $(LAYOUT_DIR)/power_sources.toml views
 SIGNOFF_INPUTS_ipe_eco1 := eco $(LAYOUT_DIR)/power_sources.toml views-eco1 $(ECO1_DIR)/layout/frozen_except.toml
-SIGNOFF_INPUTS_ipe_l6   := $(L6_DONE)/gds $(L6_LAYOUT_DIR)/power_sources.toml
+SIGNOFF_INPUTS_ipe_l6   := $(L6_DONE)/gds $(L6_LAYOUT_DIR)/power_sources.toml views-l6
 
 signoff: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	@mkdir -p $(BUILD)/signoff; \
