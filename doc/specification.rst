@@ -1006,3 +1006,13 @@ RTL: setup and hold were met at every corner, and the bench passed at the
 specification's rates. From the freeze on, a change of ``l6/rtl.patch``
 needs a reason from a report, a review or a failing test, recorded with
 the change.
+
+One change followed the freeze. Placement draw 5 came out 115.9 ps short
+of the clock at SS on a path from ``u_frontier.issue_cycle`` through the
+frontier's slot arithmetic (issue cycle times six plus the lane, a compare
+with 8 and a subtraction) into a lane's adders and ``cand_book`` (run
+record Placement of the six-lane derivative, Placed timing). The frontier
+now registers each lane's slot (``path_slot``, 42 flops) beside
+``issue_cycle``, from the slot that its issue stage already computes from
+the next cycle, so that the lanes' slot and group leave flops. The
+function is unchanged cycle for cycle, and the outline stays as frozen.
