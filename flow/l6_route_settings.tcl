@@ -20,3 +20,13 @@ set clock_memory_tap_level 1
 # the global route was 67 edges over capacity at the placer's own draw
 # against 20 with M4 and M5 open to them.
 set clock_route_layers M4:M7
+
+# scan chains
+# Hold repair put 3,193 of its 3,461 buffers on scan links from one leaf net
+# to another, whose capture clock came about 17 ps after launch, most of it
+# the derate on the clock path that the two leaves do not share. Chains
+# formed anew along the clock tree, in tiles of 40 um, left 388.
+set scan_restitch_order tree
+set scan_restitch_tile 40
+set scan_restitch_skew_cost 1
+set scan_restitch_lead 5
