@@ -47,11 +47,12 @@ help:
 # placed netlist against the RTL; for the ECO the function checks on the
 # patched RTL and bench and its constraints on the patched synthesis; for
 # the six-lane derivative its function checks, its flow through global
-# placement and its constraints there
+# placement, its constraints there, and the proof of its egress crossings
+# with the same proof failing on a copy without the write side's wait
 CI_GROUPS    := ipe eco1 l6
 CI_STEPS_ipe  := ci-function place check-floorplan early equiv-placed
 CI_STEPS_eco1 := ci-eco1 early-eco1
-CI_STEPS_l6   := l6-place ci-l6 early-l6
+CI_STEPS_l6   := l6-place ci-l6 early-l6 formal-egress formal-egress-control
 
 .PHONY: ci ci-prepare $(addprefix ci-group-,$(CI_GROUPS)) ci-function early equiv-placed ci-eco1 early-eco1 ci-l6 early-l6
 ci:
@@ -147,7 +148,7 @@ $(eval $(call patched_sources,$(ECO1_DIR),$(ECO1_SRC),$(ECO1_PATCHES),$(ECO1_RTL
 # derivative's own patches
 L6_DIR       := $(BUILD)/l6
 L6_SRC       := $(L6_DIR)/src
-L6_PATCHES   := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch l6/constraints.patch
+L6_PATCHES   := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch l6/tb_jitter.patch l6/constraints.patch
 L6_RTL       := $(call patched_rtl,$(L6_SRC),eco/rtl.patch l6/rtl.patch)
 L6_HEADERS   := $(addprefix $(L6_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
 L6_SDC_FUNC  := $(L6_SRC)/constraints/ipe_func.sdc
@@ -263,6 +264,7 @@ $(ECO1_DIR)/released_def.checked: $(LAYOUT_DIR)/ipe_final.def eco/release_1.1.sh
 $(ECO1_DIR)/cones/released.stamp: $(ECO1_DIR)/released_def.checked
 
 include flow/tech.mk
+include formal/formal.mk
 include $(sort $(wildcard tools/*.mk))
 
 $(LAYOUT_DIR)/ipe_place.v: $(LAYOUT_DIR)/ipe_place.def ;

@@ -57,8 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=dense",
-      "+test=config+algebra",
-      "+test=prune",
+      "+test=config+algebra+prune",
       "+test=ranking+fresh_start+close_prices",
       "+test=egress+egress@200+egress@-200+reserve_ready+reserve_edge+ack_full",
       "+test=heavy+egress_load+egress_load@200+egress_load@-200",
@@ -66,7 +65,11 @@
       "+test=reset_oe+reset_oe@200+reset_oe@-200+reserve_reset_oe",
       "+test=reset_both+reset_both@200+reset_both@-200+reserve_reset_both",
       "+test=lead_pass+ack_pass+lead_burst+lead_reset+link_idle+link_idle@200+link_idle@-200",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=sync_jitter +sync_jitter"
+    ],
+    "defines": [
+      "IPE_SYNC_JITTER"
     ]
   },
   "spec": "doc/specification.rst",
