@@ -17,7 +17,8 @@ VIEWS_STAMP   := 'generated-by:|^\#\s*libraries:'
 # the kit's extraction rules hold a single RC corner
 VIEWS_RC      := nominal
 VIEWS_TEXT    := ipe.lef ipe_SS.lib ipe_FF.lib ipe_func.sdc ipe_shift.sdc ipe_scan_chains.txt
-VIEWS_FILES   := $(addprefix $(VIEWS_DIR)/,ipe.gds ipe.v ipe_$(VIEWS_RC).spef $(VIEWS_TEXT) model_check.txt)
+VIEWS_FILES   := $(addprefix $(VIEWS_DIR)/,ipe.gds ipe.v ipe_$(VIEWS_RC).spef $(VIEWS_TEXT))
+VIEWS_ARCS    := $(foreach corner,SS FF,$(VIEWS_WORK)/arcs_$(corner)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_model.txt)
 VIEWS_LAYOUT  := $(addprefix $(VIEWS_FINAL).,odb spef)
 
 # a session writes its log, whose end is shown when it fails
@@ -26,7 +27,7 @@ views_session = $(VIEWS_PNR) -log $(VIEWS_WORK)/$(1).log $(2) > /dev/null || { t
 .PHONY: views views-update
 .PRECIOUS: $(VIEWS_WORK)/ipe_%.lib $(VIEWS_WORK)/ipe_%.sdc
 
-views: $(VIEWS_FILES)
+views: $(VIEWS_FILES) $(VIEWS_ARCS)
 
 # the committed text views, from the last build
 views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_TEXT))
@@ -111,6 +112,8 @@ $(VIEWS_WORK)/arcs_%_model.txt: $(VIEWS_DIR)/ipe_%.lib $(VIEWS_DIR)/ipe.lef $(VI
 	  VIEWS_MODEL=$< VIEWS_ABSTRACT=$(VIEWS_DIR)/ipe.lef VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v \
 	  $(call views_session,arcs_$*_model,flow/views_compare.tcl)
 
-$(VIEWS_DIR)/model_check.txt: $(foreach corner,SS FF,$(VIEWS_WORK)/arcs_$(corner)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_model.txt)
-	$(VIEWS_PYTHON) flow/views.py compare $@ $(foreach corner,SS FF,\
+# an own check of the sign-off, judged anew at every call
+.PHONY: views-model-check
+views-model-check: $(VIEWS_ARCS)
+	$(VIEWS_PYTHON) flow/views.py compare $(VIEWS_DIR)/model_check.txt $(foreach corner,SS FF,\
 	  --pair $(corner) $(VIEWS_WORK)/arcs_$(corner)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_model.txt)
