@@ -281,15 +281,15 @@ $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sou
 # sign-off of each level: every check of the sign-off command on its final
 # layout, then the project's own checks of the targets that the command does
 # not measure. ipe is release 1.1, ipe_eco1 its functional ECO (release 1.2)
-# and ipe_l6 the six-lane derivative, which stands open until its closure:
-# its verdict may be SIGNOFF OPEN, and an own check of it may fail where
-# signoff/pending holds a row own-LEVEL:CHECK with the figure and cause
-# (the sign-off command leaves rows of other names to the project).
+# and ipe_l6 the six-lane derivative (release 2.0). Every verdict must be
+# SIGNOFF PASS. An own check may fail where signoff/pending holds a row
+# own-LEVEL:CHECK with the figure and cause (the sign-off command leaves rows
+# of other names to the project).
 SIGNOFF_J      ?= 4
 SIGNOFF_FLAGS  ?=
-SIGNOFF_OWN    := clock-report check-targets check-floorplan sim-x scan-shift
+SIGNOFF_OWN    := clock-report check-targets check-floorplan sim-x scan-shift views-model-check
 SIGNOFF_LEVELS := ipe ipe_eco1 ipe_l6
-RELEASE_LEVELS := ipe ipe_eco1
+RELEASE_LEVELS := ipe ipe_eco1 ipe_l6
 ECO1_FINAL     := $(ECO1_DIR)/layout/ipe_eco1_final
 
 # groups run one after another and the levels of a group side by side; the
@@ -299,13 +299,14 @@ SIGNOFF_GROUPS := ipe,ipe_eco1,ipe_l6
 
 SIGNOFF_VERDICTS_ipe      := PASS
 SIGNOFF_VERDICTS_ipe_eco1 := PASS
-SIGNOFF_VERDICTS_ipe_l6   := PASS OPEN
+SIGNOFF_VERDICTS_ipe_l6   := PASS
 
 SIGNOFF_OWN_ipe      := NETLIST=$(LAYOUT_DIR)/ipe_final.v
 SIGNOFF_OWN_ipe_eco1 := NETLIST=$(ECO1_FINAL).v DEF=$(ECO1_FINAL).def GDS=$(ECO1_FINAL).gds \
                         CLOCK_FINAL=$(ECO1_FINAL) CHECKS_PLACED=$(ECO1_FINAL).def CHECKS_DIR=$(ECO1_DIR)/checks \
-                        CHECKS_RTL="$(ECO1_RTL)" CHECKS_INCLUDE=$(ECO1_SRC)/rtl SCAN_CHAIN_LIMIT=500
-SIGNOFF_OWN_ipe_l6   := $(L6_LEVEL) $(L6_OWN)
+                        CHECKS_RTL="$(ECO1_RTL)" CHECKS_INCLUDE=$(ECO1_SRC)/rtl SCAN_CHAIN_LIMIT=500 \
+                        VIEWS_DIR=$(ECO1_DIR)/views VIEWS_FINAL=$(ECO1_FINAL)
+SIGNOFF_OWN_ipe_l6   := $(L6_LEVEL) $(L6_OWN) $(L6_VIEWS)
 
 # the sign-off of the derivative holds its lock while it reads the build
 SIGNOFF_HOLD_ipe_l6 := flock --nonblock --exclusive $(L6_LOCK)

@@ -28,3 +28,28 @@ reason = "Gray-coded pointers of the 2-entry lead FIFO, each through two flops"
 scheme = "qualified"
 from = ["u_fifo.g_lead[*].word"]
 reason = "lead FIFO storage, read only at the entry that the synchronized lead write pointer shows written, and stable while read"
+
+# hand-off views, built by make views-l6 and committed by make views-update-l6
+[[rebuilt]]
+committed = "views/l6/ipe.lef"
+built = "build/l6/views/ipe.lef"
+
+[[rebuilt]]
+committed = "views/l6/ipe_SS.lib"
+built = "build/l6/views/ipe_SS.lib"
+
+[[rebuilt]]
+committed = "views/l6/ipe_FF.lib"
+built = "build/l6/views/ipe_FF.lib"
+
+[[rebuilt]]
+committed = "views/l6/ipe_func.sdc"
+built = "build/l6/views/ipe_func.sdc"
+
+[[rebuilt]]
+committed = "views/l6/ipe_shift.sdc"
+built = "build/l6/views/ipe_shift.sdc"
+
+[[rebuilt]]
+committed = "views/l6/ipe_scan_chains.txt"
+built = "build/l6/views/ipe_scan_chains.txt"
