@@ -368,3 +368,69 @@ records.
      - The interface gives 11.1 and 12.1 cycles.
      - the derivative's egress-load lead figures at 0 and 200 ppm either
        way
+
+The landed egress RTL (word FIFO, lead FIFO, the write side's wait on an
+unread lead quote, the read side's priority and both resets) was then
+read by another reviewer who had no part in it, with the requirements and
+the interface description, which gave L6E-6 to L6E-9. The reviewer also
+ran a unit bench of the landed egress and FIFO with the reset
+synchronizers, a model of the frontier and ranking, and synchronizers of
+2 or 3 cycles, which is not part of the project. It found no ordering
+fault, loss, repetition, overflow or deadlock at ``oe_clk`` from 0.3 to
+20 ns, and lead latencies within the interface's 11.1 and 12.1 cycles.
+The proof of the egress (run record Six-lane derivative: egress proof
+and synchronizer jitter) covers ordering, loss, repetition and the bounds
+with ``out_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L6E-6
+     - A word enters the word FIFO only while no lead quote is unread, so
+       each lead quote shuts the feed for 5 to 6 ``clk`` cycles, and the
+       feed refills the FIFO at only 0.2 words a cycle above the link's
+       rate. With a lead quote in every update of a 16-cycle interval the
+       FIFO never refills: 12 quotes an update are not sustained (the
+       interval grows to 16.8 cycles and ``out_valid`` is low in about 10%
+       of ``oe_clk`` cycles while words wait), and 11 are. The interface
+       stated 0.8 words a ``clk`` cycle under any quote load.
+     - high
+     - Text: the interface and the specification give the rate with a
+       lead quote in every update (about 11 quotes an update at the
+       required interval) and the 0.8 words a cycle only with lead quotes
+       far apart. Not made: the RTL change that makes only words written
+       after an unread lead quote wait for it (a queue position kept for
+       each unread lead quote, at most three).
+     - the review's unit bench only; the testbench has no run at 11 or 12
+       quotes an update with a lead quote in each
+   * - L6E-7
+     - The minimum reset lengths are counted in one clock's periods but
+       derived at the nominal ratio. With ``oe_clk`` at 300 ps an
+       ``oe_rst_n`` of 8 ``oe_clk`` periods released the read side before
+       the core had reset the FIFO's write pointer, and quotes were sent
+       twice. Nothing fails at the nominal clocks.
+     - low
+     - Text: the interface says that the lengths hold at the nominal
+       periods and that at other ratios each reset should last 8 periods
+       of the slower clock.
+     - not run: the testbench runs the nominal periods and 200 ppm apart
+   * - L6E-8
+     - The specification's parameter table of the derivative gave 15 issue
+       cycles; floor(71 / 6) + 3 is 14, as the rest of the text says.
+     - text
+     - The table gives 14, and 15 cycles an update with the write cycle.
+     - read in the specification
+   * - L6E-9
+     - The interface's table of quote load above the egress rate has a
+       six-lane column with release 1.2's figures (135 cycles, 0.533 words
+       a cycle), against the derivative's 90 cycles and 0.8.
+     - text
+     - The column is marked as the released egress at six lanes and points
+       to the derivative's section.
+     - read in the interface description

@@ -574,7 +574,7 @@ held high.
 
    * - figure
      - four lanes
-     - six lanes
+     - six lanes, released egress
    * - update interval
      - 135 cycles
      - 135 cycles
@@ -587,6 +587,10 @@ held high.
    * - lead quote latency, worst of a run
      - see below
      - 29.7 to 31.0 cycles in release 1.1, not run with the reserve
+
+The six-lane column is the released egress built at six lanes. The
+six-lane derivative has an egress of its own, whose figures are given
+under Six-lane derivative.
 
 Latency
 -------
@@ -717,6 +721,16 @@ asserted, because the minimum lengths are counted in clock edges.
 When both are asserted, each must meet its own minimum length, and they
 can be released in either order.
 
+The minimum lengths are derived at the nominal clock periods, where 8
+periods of either clock cover the other domain's two assertion edges and
+the pointer reset behind them. At a ratio far from the nominal one they
+do not: with ``oe_clk`` at 300 ps an ``oe_rst_n`` of 8 ``oe_clk``
+periods released the read side before the core had reset the FIFO's
+write pointer, and quotes were sent twice (design review of the
+derivative, L6E-7). A chip that runs the clocks at other periods should
+hold each reset for 8 periods of the slower clock. This was not run in
+the testbench, which runs the nominal periods and 200 ppm apart.
+
 .. list-table::
    :header-rows: 1
 
@@ -805,9 +819,15 @@ register. Both FIFOs are emptied together by each reset.
    * - shortest update interval
      - 21 cycles
      - 15 cycles
-   * - words moved under quote load, ``out_ready`` high
+   * - words moved under quote load (``test=egress_load``), ``out_ready``
+       high
      - 0.533 per ``clk`` cycle, 0.667 per ``oe_clk`` cycle
-     - 0.8 per ``clk`` cycle, one per ``oe_clk`` cycle
+     - 0.8 per ``clk`` cycle, one per ``oe_clk`` cycle, with one lead
+       quote in 90 cycles
+   * - quotes an update sustained at the required interval, with a lead
+       quote in every update
+     - not measured
+     - about 11 (unit bench of the egress, design review L6E-6)
    * - update interval in ``test=egress_load`` (72 quotes an update)
      - 135 cycles
      - 90 cycles
@@ -819,9 +839,17 @@ register. Both FIFOs are emptied together by each reset.
      - 0 (slots 0 to 5) and 1 (slots 6 and 7)
 
 Each lead quote stops the word feed for one round trip of the lead
-pointers, about 7 ``clk`` cycles, which the words already in the FIFO
-cover at the nominal clocks. Under quote load ``out_valid`` is then high
-in every ``oe_clk`` cycle while ``out_ready`` is high. With the clocks
+pointers, 5 to 6 ``clk`` cycles, and the feed then refills the word FIFO
+at only 0.2 words a ``clk`` cycle above the link's rate. Where lead
+quotes are far apart, as in ``test=egress_load`` (one in 90 cycles), the
+words already in the FIFO cover the round trip at the nominal clocks, and
+under quote load ``out_valid`` is then high in every ``oe_clk`` cycle
+while ``out_ready`` is high. Where every update of a 16-cycle interval
+has a lead quote, the FIFO does not refill between them, and the egress
+carries about 11 quotes an update, not the 12.8 of the link's rate. The
+figure of 11 comes from a unit bench of the egress with a model of the
+frontier and ranking (design review of the derivative, L6E-6), not from
+the testbench. With the clocks
 200 ppm apart the round trip can take one synchronizer edge more, and the
 link can then stay idle for an ``oe_clk`` cycle after a lead quote. How
 often that happens follows the phase of the two clocks, which drifts at

@@ -710,8 +710,9 @@ Parameters
      - (8 + 3) x 6 = 66 entries
      - 48 credits for ordinary issue cycles, issue limit 42, reserve limit 60
    * - issue cycles
-     - 15
-     - hop-one slots 0 to 5 in issue cycle 0 and slots 6 and 7 in cycle 1
+     - 14
+     - floor(71 / 6) + 3; hop-one slots 0 to 5 in issue cycle 0 and slots 6
+       and 7 in cycle 1; with the write cycle an update takes 15 cycles
    * - word FIFO
      - 8 entries, ``FIFO_CAP`` 8
      - queued quotes and acknowledgements
@@ -746,7 +747,10 @@ which a lead quote arrives or while one is held. Every word is therefore
 loaded after every earlier lead quote, whatever the two crossings'
 delays, while later lead quotes may pass it. Each lead quote stops the
 word feed for about one pointer round trip (3 ``clk`` and 3 ``oe_clk``
-periods, about 7 ``clk`` cycles), which the 8 words in the FIFO cover.
+periods, about 7 ``clk`` cycles), which the 8 words in the FIFO cover
+only where lead quotes are far apart. With a lead quote in every update
+of a 16-cycle interval the egress carries about 11 quotes an update
+(design review of the derivative, L6E-6).
 A lead quote that finds the lead FIFO full waits in the lead register as
 in release 1.2, and a quote is marked as a lead only while that register
 is empty.
