@@ -48,11 +48,13 @@ help:
 # patched RTL and bench and its constraints on the patched synthesis; for
 # the six-lane derivative its function checks, its flow through global
 # placement, its constraints there, and the proof of its egress crossings
-# with the same proof failing on a copy without the write side's wait
+# with the same proof failing on a copy without the write side's wait, and
+# the proofs of the surviving mutants that close, with their bad inputs
 CI_GROUPS    := ipe eco1 l6
 CI_STEPS_ipe  := ci-function place check-floorplan early equiv-placed
 CI_STEPS_eco1 := ci-eco1 early-eco1
-CI_STEPS_l6   := l6-place ci-l6 early-l6 formal-egress formal-egress-control
+CI_STEPS_l6   := l6-place ci-l6 early-l6 formal-egress formal-egress-control \
+                 mutants-ranking mutants-ready mutants-bad
 
 .PHONY: ci ci-prepare $(addprefix ci-group-,$(CI_GROUPS)) ci-function early equiv-placed ci-eco1 early-eco1 ci-l6 early-l6
 ci:
@@ -265,6 +267,7 @@ $(ECO1_DIR)/cones/released.stamp: $(ECO1_DIR)/released_def.checked
 
 include flow/tech.mk
 include formal/formal.mk
+include formal/mutants/mutants.mk
 include $(sort $(wildcard tools/*.mk))
 
 $(LAYOUT_DIR)/ipe_place.v: $(LAYOUT_DIR)/ipe_place.def ;

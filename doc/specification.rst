@@ -799,7 +799,12 @@ draw these took the route stage's global route from 180 gcell edges over
 capacity to 62, and they lowered the overflow in five of six draws
 (run record Placement of the six-lane derivative). No region, fence or guide is set: a fence for the
 egress and FIFO in the north-east corner took the same draw to 44,133
-edges over capacity.
+edges over capacity, and the router's placement keeps every other cell
+out of an inclusive region too. Routability-driven placement is not used.
+At a target of 0.70 it took the six draws from 194 gcell edges over
+capacity to 31, but one draw's placed setup to -63.1 ps, beyond the 5% of
+the period that placement may miss, and at 0.65 every draw missed it
+(run record Global route closure of the six-lane derivative).
 
 Track counts
 ^^^^^^^^^^^^
@@ -878,9 +883,13 @@ of P2, the adjacency pair and P3, which the lanes' and the frontier's wires
 cross as well, are the fullest cuts at up to 96%. The tables at the ends
 (P0, P5) carry almost nothing. The cuts beside the frontier stay under 75%
 in every draw. The global route still overflows locally on M2, M4 and M6
-in every draw, at 12 to 172 gcell edges after repair, over the logic
-above the adjacency pair and, in one draw, over the ranking
-(run record Placement of the six-lane derivative), so the floorplan is not closed.
+in every draw, at 9 to 66 gcell edges after repair (194 over the six
+draws), on M4 and M6 above the macro row, where the frontier's hop-one
+store and issue book (720 bits) reach the six lanes' book multiplexers,
+and on M6 over the tables, the only horizontal layer there (run records
+Global route closure of the six-lane derivative and Hold repair of the six-lane
+derivative). The floorplan is therefore not closed, and the derivative
+routes in detail over the overflow.
 
 Clock
 ^^^^^
@@ -966,6 +975,19 @@ The figures are those of ``make l6-clock-report`` on each routed layout,
 with the limits of 350 ps and 80 ps at every register and SRAM clock pin.
 The clock nets' move to M4 and M5 costs 12 ps of insertion and 11 ps of
 skew and takes most of the global route's overflow away.
+
+Scan chains are stitched by location after the first global placement,
+before the tree exists, so about a third of their links ran from one leaf
+net to another. The capture clock of such a link came about 17 ps after
+the launch, mostly the 5% derate on the clock path that the two leaves do
+not share, and hold repair put 3,193 of its 3,461 buffers on them. Once
+the tree is built, the chains of each domain are formed anew along it
+(``scan_restitch_order tree``): leaf groups in tiles of 40 um taken in a
+serpentine, the groups of a tile in the tree's order with the next branch
+chosen by distance and clock arrival, and the sequence cut evenly into the
+domain's chains, whose ports move to the new ends. That left 388 buffers
+on scan links and 676 in all at the placer's own draw (run record Hold
+repair of the six-lane derivative).
 
 Power grid and bumps
 ^^^^^^^^^^^^^^^^^^^^

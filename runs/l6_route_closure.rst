@@ -1,0 +1,682 @@
+Global route closure of the six-lane derivative
+===============================================
+
+The route stage's global route of the derivative kept gcell edges over
+capacity after its repair at all six placement draws (12, 43, 172, 55, 26
+and 28 edges at the placer's own draw and draws 2 to 6, run record
+Placement of the six-lane derivative). The edges lie on the horizontal
+layers M2, M4 and M6, while the vertical layers keep room. The cells and
+nets under them were counted at the own draw and draw 3, and placement
+changes were judged at all six draws. All runs are on the working tree of
+commit 81c60ee with the derivative's netlist of that commit, and the
+counts and pictures below are of that commit's settings.
+
+Where the overflow lies
+-----------------------
+
+``flow/route_map.tcl`` repeats the route stage's first global route on a
+draw's clock tree database, with the same layers, reserve and
+adjustments, and then its repair and incremental route. After each route
+it writes every gcell edge's tracks, the router's usage and the wires on
+it, and it counts the cells in and around the edges over capacity and the
+nets through them. The counts of both routes matched those of the route
+stage exactly (own draw 20 and 12, draw 3 173 and 172). A cell is counted
+under an edge when its centre lies in one of the edge's two gcells, and
+near it within two gcells around them (a window of about 3 by 3.4 um).
+
+::
+
+   PLATFORM_DIR=$FLOW_HOME/platforms/asap7 TECH_LEF=build/tech/asap7_tech_m7.lef \
+     TECH_TRACKS=build/tech/make_tracks.tcl TECH_RC=build/tech/setRC.tcl \
+     TECH_RULES=build/tech/rcx_patterns.rules NETLIST=build/l6/synth/ipe.v \
+     SDC_FILE=constraints/ipe_func.sdc LAYOUT_HOOKS=tools/layout_hooks.tcl \
+     LAYOUT_SETTINGS=flow/l6_settings.tcl ROUTE_SETTINGS=flow/l6_route_settings.tcl \
+     LAYOUT_DIR=build/l6/layout MAP_DIR=build/l6/analysis/own \
+     <the router in batch, as tools/route.mk runs it> -log build/l6/analysis/own/route_map.log flow/route_map.tcl
+
+The pictures are made from the clock tree DEF. ``flow/unit_picture.tcl``
+highlights the units in openroad (``select`` needs the GUI, so it runs
+under ``openroad -gui`` with ``QT_QPA_PLATFORM=offscreen``), and
+``flow/congestion_picture.py`` draws the map of the horizontal edges over
+the same picture without highlights (``PICTURE_PLAIN=1``):
+
+::
+
+   QT_QPA_PLATFORM=offscreen PLATFORM_DIR=... TECH_LEF=... LAYOUT_SETTINGS=flow/l6_settings.tcl \
+     PICTURE_DEF=build/l6/layout/ipe_cts.def PICTURE_FILE=units_own.png PICTURE_WIDTH=1800 \
+     openroad -threads 1 -gui -no_init flow/unit_picture.tcl
+   python3 flow/congestion_picture.py --map build/l6/analysis/own/route_map_first.txt \
+     --base plain_own.png --output congestion_own.png --title "placer's own draw, first global route"
+   magick units_own.png -resize 900x -colors 64 -strip runs/l6_units.png
+
+.. figure:: l6_units.png
+
+   Placer's own draw after the clock tree. Ranking sea green, egress
+   yellow, FIFO light green, frontier pink, lanes (with their price
+   tables) olive, top-level logic blue, hold buffers red, repair buffers
+   purple, other cells grey.
+
+.. figure:: l6_units_draw3.png
+
+   Draw 3, where the egress and the FIFO are split between the north-west
+   and north-east corners and the ranking lies between them.
+
+.. figure:: l6_congestion.png
+
+   First global route of the own draw (top) and of draw 3 (bottom): the
+   fullest horizontal edge of each gcell against the tracks left to wires
+   after blockages and the reserve, yellow from 75%, red when full, white
+   rings at the edges over capacity.
+
+The top-level logic is the 7,133 cells that synthesis leaves outside the
+units. Most are muxes (AO32, AO221, OA332, OA222 and 1,737 inverters),
+and 1,132 of the nets into them come from the frontier. They are the
+lanes' selection of the running book: each lane takes ``issue_book`` or one
+of the eight 80-bit words of the frontier's hop-one store
+(``hop_one_store``, 640 bits), so the store's 720 bits with
+``issue_book`` reach six 9-to-1 muxes of 80 bits, and the placer keeps
+those muxes beside the store.
+
+Own draw
+~~~~~~~~
+
+Fourteen of the 20 edges of the first route lie in one cluster above the
+adjacency table A1 (x 149 to 152 um, y 100 to 112 um), 14 to 26 um above
+the macro row, and the others stand alone over the ranking, the egress
+and the channel mouth of P3. Their nets, by the units at both ends (through
+buffers and inverters):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets joining
+     - first route
+     - after repair
+   * - hop-one store to the store and the top-level muxes
+     - 108
+     - 84
+   * - ranking within itself
+     - 52
+     - 22
+   * - egress and FIFO within themselves
+     - 32
+     - 23
+   * - top-level logic within itself
+     - 21
+     - 20
+   * - frontier to top-level logic
+     - 18
+     - 11
+   * - lanes to ranking and store
+     - 8
+     - 8
+   * - clock nets
+     - 20
+     - 15
+   * - others
+     - 56
+     - 38
+   * - distinct nets in all
+     - 315
+     - 221
+
+The cells around them, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - under the edges
+     - within two gcells
+   * - top-level logic (lanes' book muxes)
+     - 29
+     - 351
+   * - ranking
+     - 3
+     - 100
+   * - repair and rebuffer buffers
+     - 4
+     - 64
+   * - hop-one store
+     - 6
+     - 44
+   * - egress and FIFO
+     - 4
+     - 47
+   * - clock buffers and gates
+     - 2
+     - 20
+   * - hold buffers
+     - 1
+     - 10
+   * - buffers of the broadcast trees
+     - 0
+     - 0
+   * - other logic, timing remaps
+     - 2
+     - 24
+   * - cells in all
+     - 51
+     - 660
+
+A broadcast tree is a net of the frontier or the top level that reaches
+two lanes or more through buffers and inverters. The own draw has 324,
+all driven from the top-level muxes, with 160 buffers, and none of those
+buffers lies near an edge over capacity. The cluster is the store's
+crossbar into the six muxes, placed in the thin band between the macro row
+and the ranking and egress, where its wires run east and west.
+
+Draw 3
+~~~~~~
+
+Draw 3 has 173 edges (M2 20, M4 142, M6 11) in the middle of the ranking
+(x 120 to 160 um, y 120 to 160 um), which the placer pressed into a round
+field between the two halves of the egress. Of the 1,645 distinct nets
+through them, 1,167 join ranking cells only, 174 join egress and FIFO
+cells and 129 are clock nets. 789 of them are driven by repair and
+rebuffer buffers, most inside the ranking. Within two gcells of the edges lie 6,643 cells: ranking 4,856,
+repair buffers 1,005, clock 419, hold buffers 164 (2.5%), egress and FIFO
+83, top-level logic 107.
+
+Cell area above the macro row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cell area in um2 by class in bands of 12 um over the core's width, at the
+own draw's clock tree (fill is cell area over band area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band (um)
+     - ranking
+     - egress, FIFO
+     - frontier, store
+     - top-level
+     - lanes
+     - hold
+     - repair
+     - clock
+     - fill
+   * - 86 to 98
+     - 12
+     - 104
+     - 220
+     - 60
+     - 283
+     - 7
+     - 44
+     - 13
+     - 24.5%
+   * - 98 to 110
+     - 200
+     - 243
+     - 298
+     - 376
+     - 191
+     - 28
+     - 55
+     - 17
+     - 46.8%
+   * - 110 to 122
+     - 743
+     - 348
+     - 146
+     - 51
+     - 81
+     - 34
+     - 64
+     - 44
+     - 49.0%
+   * - 122 to 134
+     - 806
+     - 572
+     - 11
+     - 9
+     - 0
+     - 53
+     - 97
+     - 38
+     - 50.6%
+   * - 134 to 146
+     - 727
+     - 645
+     - 0
+     - 13
+     - 0
+     - 50
+     - 87
+     - 90
+     - 51.6%
+   * - 146 to 158
+     - 789
+     - 611
+     - 1
+     - 27
+     - 0
+     - 54
+     - 91
+     - 39
+     - 51.3%
+   * - 158 to 170
+     - 743
+     - 647
+     - 3
+     - 15
+     - 0
+     - 30
+     - 56
+     - 55
+     - 49.4%
+   * - 170 to 177
+     - 281
+     - 288
+     - 0
+     - 0
+     - 0
+     - 7
+     - 11
+     - 2
+     - 35.1%
+
+Other units and timing remaps are left out. No band is full, so the
+overflow is not a shortage of area. The band of
+the cluster (98 to 110 um) holds the store, the muxes and the lanes'
+upper logic at 47%, and its wires run along the macro row.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The clock tree stage's hold repair puts 3,415 buffers in the own draw
+(3,403 above the macro row), and the route stage's repair adds 792. By the
+flop at the end of each string they lead to the scan inputs of the egress
+(2,046), the ranking (612), the FIFO (328) and the other units (135), and
+294 lead to other pins. Draw 3 has 5,753 (3,773 into the egress). They make
+10 of the 660 cells around the own draw's edges and 2.5% of those of draw
+3, so fewer hold buffers alone will not remove the overflow.
+
+Attempts
+--------
+
+Each attempt was judged at the route stage's global route of all six
+draws, each draw placed, given its clock tree and routed in a folder of
+its own (``make global-route`` with the derivative's variables,
+``LAYOUT_DIR=build/l6/TRIAL/draw_N``, ``PLACE_SEED=N``, ``THREADS=2``,
+two draws side by side), from a settings file that sources
+``flow/l6_settings.tcl`` and sets the attempt's values. Figures are edges
+over capacity at the first route and after repair, setup WNS of ``clk``
+at the slow corner on the first global route, and the placed WNS.
+
+.. list-table:: Edges over capacity, first route and after repair
+   :header-rows: 1
+
+   * - attempt
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - sum after repair
+   * - settings of commit 81c60ee
+     - 20, 12
+     - 56, 43
+     - 173, 172
+     - 81, 55
+     - 30, 26
+     - 33, 28
+     - 336
+   * - region for the egress and FIFO (x 140 to 263.7, y 100 to 176.6 um)
+     - 333, 279
+     - 217, 185
+     - 165, 154
+     - not run
+     - 133, 107
+     - not run
+     - stopped
+   * - one site of padding on the top-level logic too
+     - 57, 50
+     - 60, 41
+     - 34, 26
+     - 82, 81
+     - 41, 28
+     - 45, 42
+     - 268
+   * - region for the frontier and top-level logic (x 100 to 186, y 87 to 135 um)
+     - 313, 297
+     - not run
+     - 311, 302
+     - not run
+     - not run
+     - not run
+     - stopped
+   * - density 0.50
+     - 44, 38
+     - 32, 28
+     - 192, 113
+     - 39, 23
+     - 8, 2
+     - 29, 21
+     - 225
+   * - routability target 0.75
+     - 8, 8
+     - 40, 38
+     - 101, 73
+     - 6, 3
+     - 2, 1
+     - 9, 8
+     - 131
+   * - routability target 0.70
+     - 0, 0
+     - 45, 45
+     - 38, 25
+     - 2, 1
+     - 3, 1
+     - 13, 13
+     - 85
+   * - routability target 0.70, soft blockages over the four gaps
+     - 43, 30
+     - not run
+     - 108, 86
+     - not run
+     - not run
+     - not run
+     - stopped
+   * - routability target 0.65
+     - 4, 4
+     - 21, 20
+     - 9, 8
+     - 2, 1
+     - 9, 8
+     - 19, 16
+     - 57
+   * - routability target 0.65, net weight 10 (kept)
+     - 1, 0
+     - 26, 21
+     - 22, 16
+     - 9, 6
+     - 8, 7
+     - 21, 11
+     - 61
+   * - routability target 0.60, net weight 10
+     - 20, 15
+     - not run
+     - 38, 18
+     - not run
+     - not run
+     - not run
+     - stopped
+
+.. list-table:: Setup WNS of ``clk`` on the first global route and placed WNS, ps
+   :header-rows: 1
+
+   * - attempt
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - settings of commit 81c60ee, global route
+     - +44.5
+     - +24.9
+     - +17.8
+     - -25.1
+     - +11.6
+     - +12.9
+   * - settings of commit 81c60ee, placed
+     - -3.1
+     - +2.8
+     - +31.2
+     - -14.1
+     - -115.9
+     - +28.7
+   * - routability target 0.75, global route
+     - +39.0
+     - +16.9
+     - -15.7
+     - +46.6
+     - +36.5
+     - +43.6
+   * - routability target 0.75, placed
+     - -11.3
+     - -7.6
+     - +15.6
+     - +38.8
+     - -32.1
+     - -13.4
+   * - routability target 0.70, global route
+     - +49.1
+     - +33.6
+     - -16.9
+     - +36.5
+     - +41.1
+     - +46.7
+   * - routability target 0.70, placed
+     - -24.6
+     - -26.5
+     - -23.4
+     - +49.8
+     - -47.1
+     - -50.0
+   * - routability target 0.65, global route
+     - +37.4
+     - +34.6
+     - +24.1
+     - +9.6
+     - +39.3
+     - +20.3
+   * - routability target 0.65, placed
+     - -93.1
+     - -101.5
+     - -18.0
+     - +42.2
+     - -60.2
+     - -28.0
+   * - target 0.65, net weight 10, global route
+     - +36.9
+     - +25.6
+     - +8.1
+     - +63.4
+     - +48.9
+     - +31.6
+   * - target 0.65, net weight 10, placed
+     - -51.8
+     - -32.8
+     - -26.0
+     - -58.4
+     - -45.0
+     - -18.3
+
+A region is an inclusive group of the named cells in a box
+(``odb::dbRegion_create``, ``setRegionType INCLUSIVE``, ``dbBox_create``,
+``dbGroup_create``, ``addInst``) made in ``flow/place.tcl`` before the
+global placement. The placer still kept every other cell out of the box.
+The egress and FIFO filled theirs at a low density around an empty middle
+and pushed the ranking and the lanes into the rest of the core, and the
+frontier with the top-level muxes, packed above the adjacency pair, made
+the crossbar denser than before. Both were stopped after their first
+draws, and the region code was taken out of the flow again.
+
+Padding the top-level logic by a site on each side eased the crossbar and
+draw 3, but the own draw and draws 4 and 6 got worse. A density of 0.50
+helped five draws and left draw 3 at 113.
+
+The placer weighs congestion on a global route of its own, which knows
+neither the route stage's reserve of 25% nor the clock tree, the hold
+buffers and the repairs that come after it. ``-routability_target_rc_metric``
+sets the share of the tracks at which the placer starts to swell cells in
+crowded places (1.0 by default). Lower targets took the overflow down at
+every draw, but the placed WNS grew with them, to -93 and -101 ps at 0.65,
+past the derivative's limit on placed timing of 5% of the period (-62 ps),
+on paths from
+the frontier into the lanes and the ranking. Doubling the timing weight of
+nets (``-timing_driven_net_weight_max 10``, 5 by default) brought every
+draw back within -62 ps at 0.65 and kept the overflow at 61 edges. That
+setting was kept on the frozen netlist, and dropped on the netlist of the
+registered lane slot (last section).
+
+The soft blockages over the gaps between the macro groups answered the
+overflow that remained at draw 2 with a target of 0.70: 41 of its 45 edges
+were M6 edges at the west edge of P2 (x 64 um, y 44 to 86 um), crossed by
+84 of the frontier's own nets, where the frontier lay on both sides of the
+table. Kept out of the gaps, the logic crowded the band above the row
+instead, and the gap code was taken out too. A target of 0.60 with the
+same net weight was worse again at the own draw and draw 3 (15 and 18
+edges after repair), with draw 3 placed at -85.2 ps.
+
+What limits it
+--------------
+
+With the kept setting the own draw routes globally without overflow, and
+draws 2 to 6 keep 21, 16, 6, 7 and 11 edges after repair, so the
+requirement of six clean draws is still not met and ``ROUTE_OVERFLOW=allow``
+stays. ``flow/route_map.tcl`` on draws 2, 3 and 6 of the kept setting
+shows where the rest lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - edges after repair
+     - where
+     - nets through them
+   * - 2
+     - 21
+     - 20 on M6 at the west edge of P2, x 64 um, y 56 to 80 um
+     - 56 of the frontier's own nets, 32 from top-level logic to macro pins
+   * - 3
+     - 16
+     - 10 on M6 at both edges of A1 near the south edge (y 9 to 21 um),
+       the rest over the ranking and the egress
+     - 22 from the adjacency tables' read data to the frontier and the
+       top-level logic, 26 within the ranking, 40 within the egress and
+       FIFO
+   * - 6
+     - 11
+     - 10 on M6 at the east edge of P3, x 200 um, y 62 to 82 um
+     - top-level logic to macro pins and to the lanes, lanes to the
+       ranking and the store
+
+.. figure:: l6_congestion_kept.png
+
+   Draw 2 with the kept setting, after repair. The M6 tracks over P2 are
+   full from its middle to its top band, and the edges over capacity lie
+   at its west edge and at the south end of A1.
+
+Over a table only M6 runs east and west, and the route's reserve leaves
+6 of its 9 tracks in a gcell. Where logic of the frontier or the top
+level is placed low in the gap beside a table, its wires to the other
+side cross the table on M6 and overflow at the table's edge. The
+crossbar and the ranking, which caused most of the first overflow, are
+no longer where the edges lie. The gap blockages that would answer this
+pushed that logic into the band above the row and made the own draw and
+draw 3 worse, so a blockage over only the lower part of the gaps, or
+one over the gap west of P2 and east of P3 alone, is the next step to
+judge. The placed WNS of the kept setting is within its limit at every
+draw, but by only 3.6 ps at draw 4 (-58.4 ps) and 10.2 ps at the own
+draw.
+
+The hold buffers are not a cause at any draw that was counted, and the
+broadcast trees' buffers sit near none of the edges. The frontier's
+change to a registered slot per lane touches the paths that limit the
+placed WNS, so it may let the routability target go lower without the
+doubled net weight. Every figure here is a global route: the kept
+setting was not taken through detailed routing or sign-off.
+
+Scripts and settings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``flow/route_map.tcl``
+     - the route stage's first global route and repair again, with the
+       gcell edge maps (``route_map_first.txt``, ``route_map_repaired.txt``)
+       and the counts in ``route_map.log`` under ``MAP_DIR``
+   * - ``flow/unit_picture.tcl``
+     - placement picture with the units highlighted, or plain with
+       ``PICTURE_PLAIN=1``
+   * - ``flow/congestion_picture.py``
+     - map of the horizontal gcell edges over a plain picture
+
+The setting of the frozen netlist (``place_options`` in the derivative's
+settings, passed to ``global_placement`` by ``flow/place.tcl``) was built
+again through the derivative's own targets, which gave the figures of the
+attempt at every draw. Both were taken out again with the netlist of the
+registered lane slot.
+
+::
+
+   make l6-global-route THREADS=2
+   make l6-draws L6_DRAWS="2 4" THREADS=2
+   make l6-draws L6_DRAWS="3 5 6" THREADS=2
+
+On the netlist with the registered lane slot
+--------------------------------------------
+
+The attempts above ran on the frozen netlist. Those that were carried to
+the netlist of commit bf6dddd (the frontier's registered lane slot) ran
+with the scan chains formed along the clock tree (run record Hold repair
+of the six-lane derivative), each draw in a folder of its own at two
+threads, through placement, the clock tree stage and the route stage's
+global route. Placed WNS is setup at SS after placement, and overflow the
+gcell edges over capacity after the route stage's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - placed WNS, draws 1 to 6 (ps)
+     - overflow, draws 1 to 6
+     - total
+   * - chains by leaf net (before)
+     - -15.3, -13.3, +24.7, +32.6, -0.1, -23.7
+     - 36, 60, 60, 36, 41, 84
+     - 317
+   * - chains along the tree (kept)
+     - the same
+     - 9, 35, 26, 38, 20, 66
+     - 194
+   * - the same, density 0.50
+     - +4.2, +7.4, -48.4, -71.2, -129.0, -24.1
+     - 22, 41, 24, 20, 14, 36
+     - 157
+   * - the same, one site of padding on the lanes' cells
+     - -2.1 (own), +5.2 (6)
+     - 35 (own), 45 (6)
+     - stopped
+   * - the same, padding on the lanes' and the frontier's cells
+     - +42.9 (own), +37.7 (6)
+     - 73 (own), 53 (6)
+     - stopped
+   * - routability target 0.65, net weight 10
+     - -163.1, -155.4, -94.7, -146.7, -72.9, -134.4
+     - 1, 7, 0, 8, 0, 4
+     - 20
+   * - routability target 0.70, net weight 10
+     - -51.0, -9.4, -6.2, -4.6, -44.7, -63.1
+     - 1, 4, 12, 4, 9, 1
+     - 31
+   * - routability target 0.70, net weight 15
+     - -24.0, -116.3, -132.7, -96.7, -128.4, -115.0
+     - 0, 15, 2, 3, 4, 3
+     - 27
+   * - routability target 0.65, net weight 20
+     - -122.4 (own), -133.4 (2), -56.8 (4)
+     - 0, 7, 8 (own, 2, 4)
+     - stopped
+
+On this netlist the routability-driven placement that the frozen netlist
+kept (0.65, net weight 10) cost 73 to 163 ps of placed setup at every
+draw. Each lane now holds the book multiplexer that synthesis put at the
+top level before (the lanes grew by 400 to 570 cells), so the placer's
+swelling of crowded cells stretches the paths from the frontier's
+registers into the lanes' adders. At 0.70 the overflow fell to 31 edges
+and five draws kept placed setup within 5% of the period, but draw 6
+missed it at -63.1 ps. The flow keeps no routability-driven placement,
+so that placed setup holds at all six draws, and the overflow of 194
+edges stands open (``signoff/pending``). A lower density spread the cells
+but missed placed setup at two draws. The padding trials were stopped at
+two draws, both worse than the kept setting at the own draw.
