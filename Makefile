@@ -105,10 +105,10 @@ ci-eco1: tech eco-sources $(LAYOUT_DIR)/power_sources.toml
 early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
 
-ci-l6: tech $(L6_LAYOUT_DIR)/power_sources.toml
+ci-l6: tech l6-power-sources
 	signoff run signoff/ipe_l6.toml --only lock,design,bench --out $(BUILD)/signoff/ci_l6 -j $(THREADS)
 
-early-l6: $(L6_DONE)/place
+early-l6: l6-place
 	signoff run signoff/ipe_l6.toml --early $(L6_LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early_l6 -j $(THREADS)
 
 # patched sources: the released RTL, bench, model and constraints copied under a level's
