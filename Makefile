@@ -150,7 +150,7 @@ $(eval $(call patched_sources,$(ECO1_DIR),$(ECO1_SRC),$(ECO1_PATCHES),$(ECO1_RTL
 # derivative's own patches
 L6_DIR       := $(BUILD)/l6
 L6_SRC       := $(L6_DIR)/src
-L6_PATCHES   := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch l6/tb_jitter.patch l6/constraints.patch
+L6_PATCHES   := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch l6/tb_jitter.patch l6/tb_rate.patch l6/constraints.patch
 L6_RTL       := $(call patched_rtl,$(L6_SRC),eco/rtl.patch l6/rtl.patch)
 L6_HEADERS   := $(addprefix $(L6_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
 L6_SDC_FUNC  := $(L6_SRC)/constraints/ipe_func.sdc

@@ -407,8 +407,8 @@ with ``out_ready`` high.
        far apart. Not made: the RTL change that makes only words written
        after an unread lead quote wait for it (a queue position kept for
        each unread lead quote, at most three).
-     - the review's unit bench only; the testbench has no run at 11 or 12
-       quotes an update with a lead quote in each
+     - ``test=lead_rate``: 11 quotes an update, each with a lead quote, at
+       15.00 cycles; at 12 (by plusarg) it fails at 16.67 cycles
    * - L6E-7
      - The minimum reset lengths are counted in one clock's periods but
        derived at the nominal ratio. With ``oe_clk`` at 300 ps an

@@ -25,6 +25,11 @@ The chip takes the views of the release it integrates. Release 1.2 has the
 outline, pins, pin order, supply straps and clock ports of 1.1, so its
 abstract differs only in the obstructions of the layers that the ECO
 routed, and its timing models and scan description are its own.
+Release 2.0, the six-lane derivative ``ipe_l6``, is a block of its own
+with another outline, pin placement and scan chains. ``make views-l6``
+builds its views into ``build/l6/views``, and its text views are kept in
+``views/l6/``. It is described in the section Six-lane derivative below,
+and the sections between hold for releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -681,6 +686,236 @@ spacing of the straps and shapes.
        3,515 tracks are free from edge to edge, and 76.1% of the track
        length is free.
      - ``make check-targets``, ``make views``, 78a0d69
+
+Six-lane derivative
+-------------------
+
+Release 2.0 is the derivative ``ipe_l6``: six pricing lanes and eight
+SRAM macros, one book update every 16 cycles at the shortest, with the
+ports, word formats, functions and port timing of release 1.2 and 33 scan
+chain ports (interface description, Six-lane derivative). Its figures
+are those of the closing run of commit 3c011b9 (run record Releases,
+Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout (SRAMs as ``fakeram_256x128`` cells without layout)
+     - ``build/l6/views/ipe.gds``
+   * - abstract
+     - ``views/l6/ipe.lef``
+   * - timing models, SS and FF
+     - ``views/l6/ipe_SS.lib``, ``views/l6/ipe_FF.lib``
+   * - netlist with scan flops and stitched chains
+     - ``build/l6/views/ipe.v``
+   * - parasitics
+     - ``build/l6/views/ipe_nominal.spef``
+   * - constraints, functional and shift
+     - ``views/l6/ipe_func.sdc``, ``views/l6/ipe_shift.sdc``
+   * - scan chains
+     - ``views/l6/ipe_scan_chains.txt``
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 265.842 by 178.740 um (47,516.6 um2), the core 261.522 by
+174.420 um inside a margin of 2.16 um. The eight macros stand in one row
+along the south edge in five groups, [P0 P1] [P2] [A0 A1] [P3] [P4 P5],
+with a 12 um channel at each group's pin edges (specification,
+Six-lane derivative, Floorplan and physical plan of the derivative). Every
+signal pin is a rectangle of 0.084 by 0.024 um on M4 at the die edge, at
+x 0 to 0.084 on the west edge and x 265.758 to 265.842 on the east edge.
+Bus bits are in no bit order, and the chip reads each bit's position
+from the abstract. The port budgets and driving and load assumptions
+are those of release 1.1 (Pins, above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - side
+     - y (um)
+   * - ``clk``
+     - in
+     - west
+     - 89.388
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - west
+     - 90.732, 91.212
+   * - ``in_data[95:0]``
+     - in
+     - west
+     - 90.060 to 151.692
+   * - ``scan_en``, ``rst_n``, ``test_mode``
+     - in
+     - west
+     - 135.948, 144.684, 145.068
+   * - ``scan_in[32:0]``
+     - in
+     - west
+     - 91.500 to 173.964
+   * - ``oe_clk``, ``oe_rst_n``
+     - in
+     - east
+     - 148.332, 144.012
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - east
+     - 151.308, 151.404
+   * - ``out_data[95:0]``
+     - out
+     - east
+     - 98.604 to 163.020
+   * - ``scan_out[32:0]``
+     - out
+     - east
+     - 98.796 to 102.924
+   * - ``VDD``, ``VSS``
+     - inout
+     - over the block, M7
+     - 25 and 24 straps of 0.544 um at a pitch of 10.8 um, the first at x
+       3.888 (VDD) and 4.528 (VSS)
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The grid is that of release 1.1 (Power, above), with the supply pins on
+the M7 straps. The derivative is fed by 35 bumps on one 40 um grid, VDD
+and VSS alternating like a checkerboard (18 VDD, 17 VSS, 7 columns by 5
+rows), so that no two bumps are closer than 40 um. Each bump's 16 um
+landing pad feeds the M7 strap of its own net where the strap runs under
+it. The chip must place its bumps or its feed on this pattern, or give
+each rail at least the same feed. The static drop with that feed is
+given in the run record of the release.
+
+Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge and drives a tree of SLVT
+buffers, ``oe_clk`` enters on the east edge. The insertion delay is the
+latest arrival of the rising edge at a register or SRAM clock pin with the
+5% late derate, and the skew the spread of those arrivals (``make
+l6-clock-report``, the layout of commit 3c011b9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - earliest arrival
+     - insertion delay
+     - skew
+   * - ``clk``
+     - SS
+     - 15,012
+     - 287.0 ps
+     - 343.3 ps
+     - 56.4 ps
+   * - ``clk``
+     - FF
+     - 15,012
+     - 192.6 ps
+     - 222.3 ps
+     - 29.7 ps
+   * - ``oe_clk``
+     - SS
+     - 127
+     - 141.8 ps
+     - 146.6 ps
+     - 4.8 ps
+   * - ``oe_clk``
+     - FF
+     - 127
+     - 84.3 ps
+     - 93.8 ps
+     - 9.5 ps
+
+The clocks are asynchronous, and two FIFOs cross between them inside the
+block: the word FIFO of 8 entries and the lead FIFO of 2 entries, both
+with Gray pointers through two-stage synchronizers and storage read only
+under a synchronized pointer, beside the acknowledgement toggle. Both are
+covered by the maximum delays of ``views/l6/ipe_func.sdc``: 1241.2 ps
+from ``clk`` to ``oe_clk`` and back, without clock latency and with no
+hold check. A chip that times the block flat keeps these bounds, and a
+declaration of the clocks as asynchronous groups would drop them. The
+order of words on the east link (every word after every earlier lead
+quote) holds whatever the synchronizers' delays, which a proof of the
+egress with both clocks free shows (run record Six-lane derivative:
+egress proof and synchronizer jitter).
+
+Resets
+~~~~~~
+
+The resets are those of release 1.2 (Resets, above), with both FIFOs
+emptied by either reset. Their minimum lengths hold at the nominal clock
+periods. A chip that runs the clocks at another ratio should hold each
+reset for 8 periods of the slower clock (design review of the derivative,
+L6E-7).
+
+Scan
+~~~~
+
+The derivative has 33 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 31 hold the ``clk`` flops, 468 or 469 each, and chain 32 the 123
+``oe_clk`` flops. Every flop is on a chain except the eight cleared flops
+of the reset synchronizers, and no chain ends on a synchronizer's first
+stage. The chains are formed along the clock tree after it is built, so
+their first and last flops lie anywhere in the block and their ports'
+nets are longer than in release 1.1. The polarity of each chain follows
+the layout, and ``views/l6/ipe_scan_chains.txt`` is the reference (24
+``clk`` chains and the ``oe_clk`` chain inverted). The shift mode is that
+of release 1.1, both clocks at 10 ns with 3 ns on each side of the scan
+ports.
+
+Rates and bounds
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - update interval, workload and back-to-back run of 72 live paths
+     - 15 cycles (requirement 16)
+     - testbench, closing run
+   * - first quote of a one-hop path, and under egress load
+     - 10.91, and 10.85 to 12.00 cycles (requirement 15)
+     - testbench, closing run
+   * - words moved under quote load, lead quotes 90 cycles apart
+     - one per ``oe_clk`` cycle
+     - testbench (``test=egress_load``)
+   * - quotes an update within the required interval, a lead quote in each
+     - 11 (12 take 16.67 cycles)
+     - testbench (``test=lead_rate``)
+   * - idle ``oe_clk`` cycles under load at 200 ppm
+     - at most 2 in 1,000, a characterization
+     - testbench (``test=link_idle``)
+   * - a word leaves after its write, ``out_ready`` high
+     - within 12 ``oe_clk`` cycles, cycles in which a lead quote leaves
+       not counted
+     - proof of the egress
+   * - a lead quote leaves after its write, ``out_ready`` high
+     - within 6 ``oe_clk`` cycles
+     - proof of the egress
+
+Open items of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The route stage's global route keeps 9 to 66 gcell edges over capacity
+  after repair at the six placement draws, and the layout is routed in
+  detail over them with no violation (``signoff/pending``).
+* The SS timing model is 0.57 ps optimistic on one output arc
+  (``out_data[69]``, 433 ps of slack) against the 0.5 ps that the
+  models' comparison allows (``signoff/pending``).
+* Each lead quote shuts the word feed for 5 to 6 cycles (L6E-6), and the
+  mutants 14, 23 and 110 of the ranking are not proved unobservable on
+  the release's RTL (run record Six-lane derivative: surviving mutants).
 
 Estimates, checks not run and open items
 ----------------------------------------

@@ -827,7 +827,7 @@ register. Both FIFOs are emptied together by each reset.
    * - quotes an update sustained at the required interval, with a lead
        quote in every update
      - not measured
-     - about 11 (unit bench of the egress, design review L6E-6)
+     - 11 (``test=lead_rate``), 12 take 16.67 cycles
    * - update interval in ``test=egress_load`` (72 quotes an update)
      - 135 cycles
      - 90 cycles
@@ -846,10 +846,12 @@ words already in the FIFO cover the round trip at the nominal clocks, and
 under quote load ``out_valid`` is then high in every ``oe_clk`` cycle
 while ``out_ready`` is high. Where every update of a 16-cycle interval
 has a lead quote, the FIFO does not refill between them, and the egress
-carries about 11 quotes an update, not the 12.8 of the link's rate. The
-figure of 11 comes from a unit bench of the egress with a model of the
-frontier and ranking (design review of the derivative, L6E-6), not from
-the testbench. With the clocks
+carries 11 quotes an update, not the 12.8 of the link's rate.
+``test=lead_rate`` offers updates back to back, each of 72 live paths
+with 11 quotes and a lead quote among them, and measures 15.00 cycles an
+update and 0.917 words an ``oe_clk`` cycle, with ``out_valid`` low once an
+update while words wait. With 12 quotes an update the interval grows to
+16.67 cycles (design review of the derivative, L6E-6). With the clocks
 200 ppm apart the round trip can take one synchronizer edge more, and the
 link can then stay idle for an ``oe_clk`` cycle after a lead quote. How
 often that happens follows the phase of the two clocks, which drifts at

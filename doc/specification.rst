@@ -749,8 +749,9 @@ delays, while later lead quotes may pass it. Each lead quote stops the
 word feed for about one pointer round trip (3 ``clk`` and 3 ``oe_clk``
 periods, about 7 ``clk`` cycles), which the 8 words in the FIFO cover
 only where lead quotes are far apart. With a lead quote in every update
-of a 16-cycle interval the egress carries about 11 quotes an update
-(design review of the derivative, L6E-6).
+the egress carries 11 quotes an update within the interval, and 12 take
+16.67 cycles (design review of the derivative, L6E-6, and
+``test=lead_rate``).
 A lead quote that finds the lead FIFO full waits in the lead register as
 in release 1.2, and a quote is marked as a lead only while that register
 is empty.

@@ -465,3 +465,43 @@ Misses and weaknesses
   probes release 1.2's egress signals and was not run on the lead lane.
 * ``l6_mutants2`` and ``l6_bench3`` ran through CONFIG2, not through
   ``signoff/ipe_l6.toml``.
+
+Tests added with the closure
+----------------------------
+
+Two tests joined the derivative's bench after its RTL freeze, and the run
+list stayed at 12 runs by chaining ``config+algebra`` with ``prune``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+     - seen to fail
+   * - ``sync_jitter`` (its own run, with ``+sync_jitter``)
+     - every synchronizer of the bench build may capture a change one
+       cycle late, chosen at random at half of its edges, through a hook
+       in ``ipe_sync`` that only ``IPE_SYNC_JITTER`` builds (synthesis
+       gives the same netlist byte for byte); 300 updates of the dense
+       ring at random gaps, then random ``out_ready``, checked for order
+     - on a copy of the egress without the wait on ``~lead_pending``, at
+       all six seeds tried ("unexpected quote"), which every other run
+       passes (run record Six-lane derivative: egress proof and
+       synchronizer jitter)
+   * - ``lead_rate`` (chained after ``egress_load``)
+     - updates back to back, each of 72 live paths with 11 quotes and a
+       lead quote among them, ``out_ready`` high, 300 updates, the last
+       200 measured: 15.00 cycles an update, 11.00 quotes, 0.917 words an
+       ``oe_clk`` cycle; it fails above 16 cycles an update
+     - with ``+rate_quotes=12`` on the sign-off's bench build: "update
+       interval 16.67 cycles at 12 quotes an update with a lead quote
+       each, limit 16"; 13 quotes take 17.50 cycles
+
+``lead_rate`` answers design review row L6E-6: each lead quote shuts the
+word feed for 5 to 6 cycles, so with a lead quote in every update the
+egress carries 11 quotes an update within the interval, not the 12.8 of
+the link's rate. It counts the ``oe_clk`` cycles in which ``out_valid``
+is low while words wait (200 of 2,388 at 11 quotes, 267 of 2,653 at 12),
+but only prints them, and it runs at the nominal clocks and one seed.
+Its figures at 10 and 13 quotes came from a scratch build of the bench,
+not from the sign-off's.
