@@ -25,7 +25,7 @@ set clock_route_layers M4:M7
 # Hold repair put 3,193 of its 3,461 buffers on scan links from one leaf net
 # to another, whose capture clock came about 17 ps after launch, most of it
 # the derate on the clock path that the two leaves do not share. Chains
-# formed anew along the clock tree, in tiles of 40 um, left 388.
+# formed anew along the clock tree, in tiles of 40 um, left 389.
 set scan_restitch_order tree
 set scan_restitch_tile 40
 set scan_restitch_skew_cost 1

@@ -245,8 +245,20 @@ if {$scan_restitch_order eq "leaf"} {
     }
   }
 
+  proc net_sinks {net} {
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    return $sinks
+  }
+
   # where each chain's scan input and scan output join it
-  # the scan output may hang behind a port buffer
+  # The scan output may hang behind a port buffer. A buffer whose output net
+  # also feeds logic stays on the old flop, because moving it would hand that
+  # logic the new flop, so the port side of it moves instead.
   set heads {}
   set tails {}
   foreach chain $chains port $chain_ports {
@@ -263,6 +275,9 @@ if {$scan_restitch_order eq "leaf"} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         error "scan_out$index is not driven by the last flop of its chain"
+      }
+      if {[net_sinks $net] > 1} {
+        break
       }
       set hook [[$driver getInst] findITerm A]
       set net [$hook getNet]
