@@ -694,7 +694,7 @@ Release 2.0 is the derivative ``ipe_l6``: six pricing lanes and eight
 SRAM macros, one book update every 16 cycles at the shortest, with the
 ports, word formats, functions and port timing of release 1.2 and 33 scan
 chain ports (interface description, Six-lane derivative). Its figures
-are those of the closing run of commit 3c011b9 (run record Releases,
+are those of the closing run of commit 3d2faa1 (run record Releases,
 Release 2.0).
 
 .. list-table::
@@ -799,7 +799,7 @@ Clocks and crossings
 buffers, ``oe_clk`` enters on the east edge. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin with the
 5% late derate, and the skew the spread of those arrivals (``make
-l6-clock-report``, the layout of commit 3c011b9):
+l6-clock-report``, the layout of commit 3d2faa1):
 
 .. list-table::
    :header-rows: 1
@@ -813,27 +813,27 @@ l6-clock-report``, the layout of commit 3c011b9):
    * - ``clk``
      - SS
      - 15,012
-     - 287.0 ps
-     - 343.3 ps
-     - 56.4 ps
+     - 290.0 ps
+     - 344.9 ps
+     - 54.9 ps
    * - ``clk``
      - FF
      - 15,012
-     - 192.6 ps
-     - 222.3 ps
-     - 29.7 ps
+     - 194.6 ps
+     - 224.3 ps
+     - 29.8 ps
    * - ``oe_clk``
      - SS
      - 127
-     - 141.8 ps
-     - 146.6 ps
-     - 4.8 ps
+     - 141.6 ps
+     - 146.9 ps
+     - 5.3 ps
    * - ``oe_clk``
      - FF
      - 127
-     - 84.3 ps
-     - 93.8 ps
-     - 9.5 ps
+     - 84.2 ps
+     - 94.0 ps
+     - 9.8 ps
 
 The clocks are asynchronous, and two FIFOs cross between them inside the
 block: the word FIFO of 8 entries and the lead FIFO of 2 entries, both
@@ -907,12 +907,12 @@ Rates and bounds
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The route stage's global route keeps 9 to 66 gcell edges over capacity
+* The route stage's global route keeps 10 to 50 gcell edges over capacity
   after repair at the six placement draws, and the layout is routed in
   detail over them with no violation (``signoff/pending``).
-* The SS timing model is 0.57 ps optimistic on one output arc
-  (``out_data[69]``, 433 ps of slack) against the 0.5 ps that the
-  models' comparison allows (``signoff/pending``).
+* The timing models are up to 0.74 ps optimistic on eight output arcs
+  (``out_data[42]`` and the scan outputs 9, 14 and 15) against the 0.5
+  ps that the models' comparison allows (``signoff/pending``).
 * Each lead quote shuts the word feed for 5 to 6 cycles (L6E-6), and the
   mutants 14, 23 and 110 of the ranking are not proved unobservable on
   the release's RTL (run record Six-lane derivative: surviving mutants).

@@ -802,7 +802,7 @@ capacity to 62, and they lowered the overflow in five of six draws
 egress and FIFO in the north-east corner took the same draw to 44,133
 edges over capacity, and the router's placement keeps every other cell
 out of an inclusive region too. Routability-driven placement is not used.
-At a target of 0.70 it took the six draws from 194 gcell edges over
+At a target of 0.70 it took the six draws from 193 gcell edges over
 capacity to 31, but one draw's placed setup to -63.1 ps, beyond the 5% of
 the period that placement may miss, and at 0.65 every draw missed it
 (run record Global route closure of the six-lane derivative).
@@ -884,7 +884,7 @@ of P2, the adjacency pair and P3, which the lanes' and the frontier's wires
 cross as well, are the fullest cuts at up to 96%. The tables at the ends
 (P0, P5) carry almost nothing. The cuts beside the frontier stay under 75%
 in every draw. The global route still overflows locally on M2, M4 and M6
-in every draw, at 9 to 66 gcell edges after repair (194 over the six
+in every draw, at 10 to 50 gcell edges after repair (193 over the six
 draws), on M4 and M6 above the macro row, where the frontier's hop-one
 store and issue book (720 bits) reach the six lanes' book multiplexers,
 and on M6 over the tables, the only horizontal layer there (run records
@@ -986,8 +986,8 @@ the tree is built, the chains of each domain are formed anew along it
 (``scan_restitch_order tree``): leaf groups in tiles of 40 um taken in a
 serpentine, the groups of a tile in the tree's order with the next branch
 chosen by distance and clock arrival, and the sequence cut evenly into the
-domain's chains, whose ports move to the new ends. That left 388 buffers
-on scan links and 676 in all at the placer's own draw (run record Hold
+domain's chains, whose ports move to the new ends. That left 389 buffers
+on scan links and 684 in all at the placer's own draw (run record Hold
 repair of the six-lane derivative).
 
 Power grid and bumps

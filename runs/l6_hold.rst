@@ -377,7 +377,9 @@ in a folder of its own: the clock tree stage and the route stage's global
 route, as ``make global-route`` with the derivative's variables. The
 figures before are the same netlist with the chains grouped by leaf net
 (``scan_restitch_order leaf``). ``flow/hold_classes.tcl`` classed the
-buffers of the placer's own draw.
+buffers of the placer's own draw, after the tree's repair and on the
+final layout with its extracted parasitics. The figures after are those
+of the restitch as fixed in commit 3d2faa1 (below).
 
 .. list-table::
    :header-rows: 1
@@ -385,18 +387,21 @@ buffers of the placer's own draw.
    * - figure, placer's own draw
      - chains by leaf net
      - chains along the tree
-   * - hold buffers, scan links
+   * - hold buffers after the tree, scan links
      - 3,193
-     - 388
-   * - hold buffers, functional
+     - 389
+   * - hold buffers after the tree, functional
      - 268
-     - 288
-   * - links between leaves (buffered)
-     - 4,619 (2,880)
-     - 813 (350)
+     - 295
+   * - hold buffers on the final layout, scan links and functional
+     - 3,743 and about 460 (first pass, frozen netlist)
+     - 459 and 561
    * - hold WNS at FF / SS after the tree's repair
      - 14.47 / 35.99 ps
-     - 14.59 / 39.67 ps
+     - 14.95 / 38.38 ps
+   * - hold WNS at FF / SS on the final layout (layout tool, extracted)
+     - +11.8 / +42.6 ps (first pass sign-off)
+     - 11.18 / 43.03 ps
 
 Buffers that the tree stage's hold repair inserted, and gcell edges over
 capacity at the global route, first and after the route stage's repair:
@@ -411,36 +416,62 @@ capacity at the global route, first and after the route stage's repair:
      - over capacity, along the tree
    * - placer's own
      - 3,445
-     - 676
+     - 684
      - 55, 36
-     - 12, 9
+     - 19, 10
    * - 2
      - 2,821
      - 727
      - 63, 60
-     - 40, 35
+     - 52, 50
    * - 3
      - 2,886
      - 678
      - 69, 60
-     - 34, 26
+     - 40, 35
    * - 4
      - 3,455
-     - 756
+     - 754
      - 45, 36
-     - 40, 38
+     - 34, 31
    * - 5
      - 3,109
-     - 711
+     - 702
      - 49, 41
-     - 34, 20
+     - 28, 23
    * - 6
      - 3,871
-     - 946
+     - 945
      - 110, 84
-     - 84, 66
+     - 69, 44
 
-On this netlist the chains along the tree lowered the overflow after repair
-at five of the six draws and raised it at draw 4, from 317 edges over the
-six draws to 194. Hold after routing and the sign-off's hold on the new
-chains are in the record of the derivative's closure.
+The chains along the tree took the overflow after repair from 317 edges
+over the six draws to 193, lower at every draw but draw 2. The hold
+buffers on the final layout fell from about 4,200 to 1,020, and the worst
+hold at FF is a scan link of the FIFO at 11.18 ps, under the repair's
+margin of 15 ps as before.
+
+Port buffer moved with logic behind it
+--------------------------------------
+
+The first version of the tree order moved each chain's scan output to its
+new last flop by moving the first buffer between the old last flop and
+the port. The tree stage puts a port buffer on every output net that also
+feeds logic, and such a buffer drives that logic too. Moving it handed the
+logic the new last flop. Ten chains of the layout of commit e8e0339 ended
+so next to an ``oe_clk`` path, and the sign-off's crossing check of its
+closing run failed on them::
+
+   fail unlisted/func: 10 crossings with no [[crossing]] entry:
+   g_lane[1].u_lane.cand_book[1] (clk) to u_fifo.output_word[16] (oe_clk), ...
+
+The path ran from the new last flop through ``port_buffer_scan_out_6``
+into the FIFO's output multiplexer. The restitch now walks from the
+scan output toward the old last flop only over nets that feed nothing
+else, and moves the port alone where a buffer's net has other loads, so
+the buffer stays on its old flop. On the rebuilt layout the crossing check
+(8 of 8), the equivalence check (6 of 6) and the gate-level simulation (24
+of 24) pass. The figures of this record before this section's fix came
+from the faulty version, whose hold buffers and overflow differed from the
+fixed one's by a few percent. The chain tracer and the shift test had
+passed on the faulty netlist, since the chains themselves were whole.

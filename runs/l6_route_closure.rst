@@ -635,10 +635,10 @@ gcell edges over capacity after the route stage's repair.
      - -15.3, -13.3, +24.7, +32.6, -0.1, -23.7
      - 36, 60, 60, 36, 41, 84
      - 317
-   * - chains along the tree (kept)
+   * - chains along the tree (kept), port buffers left on their flops
      - the same
-     - 9, 35, 26, 38, 20, 66
-     - 194
+     - 10, 50, 35, 31, 23, 44
+     - 193
    * - the same, density 0.50
      - +4.2, +7.4, -48.4, -71.2, -129.0, -24.1
      - 22, 41, 24, 20, 14, 36
@@ -676,7 +676,7 @@ swelling of crowded cells stretches the paths from the frontier's
 registers into the lanes' adders. At 0.70 the overflow fell to 31 edges
 and five draws kept placed setup within 5% of the period, but draw 6
 missed it at -63.1 ps. The flow keeps no routability-driven placement,
-so that placed setup holds at all six draws, and the overflow of 194
+so that placed setup holds at all six draws, and the overflow of 193
 edges stands open (``signoff/pending``). A lower density spread the cells
 but missed placed setup at two draws. The padding trials were stopped at
 two draws, both worse than the kept setting at the own draw.
