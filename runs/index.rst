@@ -178,7 +178,7 @@ the stage, macros excluded unless noted.
      - 0
      - 0
      - 8,517
-     - release.rst
+     - README, Status
    * - IR drop, VSS bumps in the VDD columns
      - layout of 78a0d69, feed points of commit f6c67a1
      - power, IR, grid, slack and electrical only
@@ -248,7 +248,7 @@ the stage, macros excluded unless noted.
      - 0
      - 0
      - 8,517
-     - release.rst
+     - README, Status
    * - ECO 1 design trial, bench against the draft RTL
      - d6c7730
      - bench
@@ -288,7 +288,7 @@ the stage, macros excluded unless noted.
      - 
      - 0
      - 9,232
-     - release.rst
+     - README, Status
    * - derivative ipe_l6: trial synthesis, released egress
      - 94ad750
      - synthesis
@@ -359,6 +359,66 @@ the stage, macros excluded unless noted.
      - 0
      - ipe_l6: see record
      - l6_first_pass.rst
+   * - derivative ipe_l6: registered lane slot, placement at six draws
+     - working tree of 81c60ee with the change of bf6dddd
+     - placement
+     - -15.3 to +32.6 over six draws
+     - -189.8 at the own draw
+     - not timed
+     - none
+     - none
+     - 12,105.8 movable
+     - l6_frontier_slot.rst
+   * - derivative ipe_l6: scan chains along the clock tree, six draws
+     - working trees of bf6dddd, then 3d2faa1
+     - global route
+     - see record
+     - see record
+     - +14.59 FF after the tree's repair, own draw
+     - 10 to 50 edges after repair, 193 in all
+     - none
+     - see record
+     - l6_hold.rst
+   * - derivative ipe_l6: global route attempts on both netlists
+     - working trees of 81c60ee and 2ec42c8
+     - global route
+     - see record
+     - see record
+     - see record
+     - best 31 edges in all, not kept
+     - none
+     - see record
+     - l6_route_closure.rst
+   * - derivative ipe_l6: egress proof and jitter run
+     - 3e2c5d0
+     - proof, bench
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - l6_egress_proof.rst
+   * - derivative ipe_l6: proofs of the surviving mutants
+     - working tree of 81c60ee, then 3c011b9
+     - proof
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - l6_mutants.rst
+   * - closing run of release 2.0, three levels side by side: ipe, ipe_eco1, ipe_l6
+     - 3d2faa1
+     - sign-off, SIGNOFF PASS for ipe and ipe_eco1, FAIL for ipe_l6 (coverage error)
+     - see record
+     - 0
+     - see record
+     - ipe_l6: 10 edges after repair at global route
+     - 0
+     - ipe_l6: see record
+     - README, Status
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of
