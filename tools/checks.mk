@@ -83,3 +83,37 @@ check-targets: $(TECH_DIR)/asap7_tech_m7.lef
 	$(CHECKS_PYTHON) flow/check_targets.py $(addprefix --lef ,$< $(CHECKS_CELL_LEFS)) \
 	  --def $(TARGET_DEF) --floorplan $(TARGET_FLOORPLAN) --gds $(TARGET_GDS) --layer-map $(CHECKS_LAYER_MAP) \
 	  $(if $(NETLIST),--netlist $(NETLIST))
+
+# The derivative's jitter build in Poppy, one run a seed: $(call jitter_runs,
+# folder,files,verdict). A run counts only if every synchronizer reported
+# late captures; with verdict pass it must end with BENCH PASS and no
+# BENCH FAIL, and with verdict fail it must end with the bench's BENCH FAIL
+# of sync_jitter and no BENCH PASS. A build error or time-out counts for
+# neither.
+define jitter_runs
+	@mkdir -p $(1)
+	@printf '%s\n' +incdir+$(L6_SRC)/rtl $(2) > $(1)/files.f
+	@matched=0; missed=0; \
+	for seed in $(JITTER_SEEDS); do \
+	  log=$(1)/seed_$$seed.log; \
+	  timeout 600 poppy sim -f $(1)/files.f --top ipe_tb --timescale 1ns/1ps --threads $(THREADS) --seed $$seed \
+	    $(JITTER_RUN) > $$log 2>&1; status=$$?; \
+	  syncs=$$(grep -c '^SYNC JITTER ' $$log); late=$$(grep -cE '^SYNC JITTER .*: [1-9][0-9]* late captures' $$log); \
+	  passed=$$(grep -cx 'BENCH PASS' $$log); failed=$$(grep -c '^BENCH FAIL sync_jitter,' $$log); \
+	  if [ $$status -eq 124 ] || [ $$syncs -eq 0 ] || [ $$late -ne $$syncs ]; then verdict=none; \
+	  elif [ $$status -eq 0 ] && [ $$passed -eq 1 ] && [ $$failed -eq 0 ]; then verdict=pass; \
+	  elif [ $$passed -eq 0 ] && [ $$failed -eq 1 ]; then verdict=fail; \
+	  else verdict=none; fi; \
+	  echo "seed $$seed: $$verdict (exit $$status, $$late of $$syncs synchronizers late at times, $$(grep -m1 -E '^(BENCH|ERROR|Error|%Error)' $$log))"; \
+	  if [ $$verdict = $(3) ]; then matched=$$((matched + 1)); else missed=$$((missed + 1)); fi; \
+	done; \
+	echo "$(notdir $(1)): $$matched of $(words $(JITTER_SEEDS)) seeds $(3) as they must"; \
+	test $$missed -eq 0
+endef
+
+.PHONY: bench-jitter bench-jitter-control
+bench-jitter: l6-sources
+	$(call jitter_runs,$(JITTER_DIR)/design,$(JITTER_FILES),pass)
+
+bench-jitter-control: l6-sources $(FORMAL_CONTROL)
+	$(call jitter_runs,$(JITTER_DIR)/control,$(JITTER_CONTROL_FILES),fail)
