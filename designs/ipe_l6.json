@@ -65,11 +65,7 @@
       "+test=reset_oe+reset_oe@200+reset_oe@-200+reserve_reset_oe",
       "+test=reset_both+reset_both@200+reset_both@-200+reserve_reset_both",
       "+test=lead_pass+ack_pass+lead_burst+lead_reset+link_idle+link_idle@200+link_idle@-200",
-      "+test=random +seed=7",
-      "+test=sync_jitter +sync_jitter"
-    ],
-    "defines": [
-      "IPE_SYNC_JITTER"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

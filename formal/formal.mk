@@ -29,11 +29,16 @@ formal-egress: l6-sources
 # failure elsewhere fails this target.
 FORMAL_ORDER_LINE = $(shell grep -n 'assert (!lead_before_word || lead_left);' formal/ipe_egress_formal.sv | cut -d: -f1)
 
-formal-egress-control: l6-sources
-	@mkdir -p $(dir $(FORMAL_CONTROL))
-	sed 's/ & ~lead_pending & (fifo_count < CAP)/ \& (fifo_count < CAP)/' $(L6_SRC)/rtl/ipe_egress.v > $(FORMAL_CONTROL)
-	@test "$$(diff $(L6_SRC)/rtl/ipe_egress.v $(FORMAL_CONTROL) | grep -c '^>')" = 1 \
-	  || { echo "formal-egress-control: the wait on lead_pending was not found exactly once"; exit 1; }
+# The copy of the egress without the wait, which the jitter build's control
+# reads too.
+$(FORMAL_CONTROL): $(L6_SRC)/rtl/ipe_egress.v
+	@mkdir -p $(@D)
+	sed 's/ & ~lead_pending & (fifo_count < CAP)/ \& (fifo_count < CAP)/' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" = 1 \
+	  || { echo "$@: the wait on lead_pending was not found exactly once"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+formal-egress-control: l6-sources $(FORMAL_CONTROL)
 	$(call formal_run,control,$(FORMAL_DIR)/egress_control)
 	@grep -q 'DONE (FAIL, rc=2)' $(FORMAL_DIR)/egress_control.log && test -s $(FORMAL_DIR)/egress_control/engine_0/trace.vcd \
 	  || { echo "formal-egress-control: the proof did not fail with a counterexample"; exit 1; }
