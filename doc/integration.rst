@@ -912,7 +912,11 @@ Open items of the derivative
   detail over them with no violation (``signoff/pending``).
 * The timing models are up to 0.74 ps optimistic on eight output arcs
   (``out_data[42]`` and the scan outputs 9, 14 and 15) against the 0.5
-  ps that the models' comparison allows (``signoff/pending``).
+  ps that the models' comparison allows (``signoff/pending``). The
+  tables' load points lie on either side of the chip's load, and the
+  delay of these long output nets is concave in the load, so the
+  interpolation reads low (run records, Releases, Release 2.0). A chip
+  that times these outputs near zero slack keeps 1 ps of margin on them.
 * Each lead quote shuts the word feed for 5 to 6 cycles (L6E-6), and the
   mutants 14, 23 and 110 of the ranking are not proved unobservable on
   the release's RTL (run record Six-lane derivative: surviving mutants).

@@ -65,6 +65,12 @@ noted. The sign-off configuration is ``signoff/ipe_l6.toml`` unless noted.
      - commit b7f46b9, bound of two idle cycles in 1,000
      - ``signoff run CONFIG3 --only lock,design,bench,coverage,mutants --out /var/cache/ipe-bench7/out -j 4``
      - pass: bench 16 of 16 items, coverage, mutants (survivors 14, 23, 93, 110)
+   * - ``build/signoff/l6_function``
+     - commit 1db2dda (release 2.0): the jitter run moved out of the
+       signed-off bench into a build of its own, the RTL without a hook
+     - ``signoff run signoff/ipe_l6.toml --only lock,design,bench,coverage,mutants --out build/signoff/l6_function -j 8``
+     - pass: lock 3 of 3, design 14 of 14, bench 15 of 15 items (eleven
+       runs), coverage 3 of 3, mutants 2 of 2 (survivors 14, 23, 93, 110)
 
 For ``l6_bench0``, CONFIG was a copy of ``signoff/ipe_l6.toml`` outside
 the repository without the include of
@@ -336,23 +342,32 @@ Mutants and coverage
    * - result
      - ``l6_mutants``
      - ``l6_mutants2``
-     - ``l6_mutants4`` (final)
+     - ``l6_mutants4``
+     - ``l6_function`` (release 2.0)
    * - lines covered
      - 100% (509 of 509)
      - 100% (509 of 509)
      - 100% (509 of 509)
+     - 100% (503 of 503)
    * - branches covered
      - 99.47% (186 of 187)
      - 99.47% (186 of 187)
      - 99.47% (186 of 187)
+     - 99.46% (184 of 185)
    * - mutants caught, all modules (bar 85%)
      - 27 of 30
+     - 28 of 30
      - 28 of 30
      - 28 of 30
    * - mutants caught, control logic (bar 70%)
      - 18 of 20, 1 more proved equivalent
      - 18 of 20, 1 more proved equivalent
      - 18 of 20, 1 more proved equivalent
+     - 18 of 20, 1 more proved equivalent
+
+In ``l6_function`` the RTL has the registered lane slot and no
+synchronizer hook, so the counts of lines and branches differ from the
+earlier runs; the branch not reached and the four survivors are the same.
 
 The one branch not reached is the ``test_mode`` arm of
 ``ipe_reset_sync.v`` line 42, which the functional bench never takes.
@@ -470,7 +485,9 @@ Tests added with the closure
 ----------------------------
 
 Two tests joined the derivative's bench after its RTL freeze, and the run
-list stayed at 12 runs by chaining ``config+algebra`` with ``prune``.
+list stayed at 12 runs by chaining ``config+algebra`` with ``prune``. At
+release 2.0 (commit 1db2dda) the jitter run left the signed-off bench for
+a build of its own, and the bench list holds eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -478,15 +495,16 @@ list stayed at 12 runs by chaining ``config+algebra`` with ``prune``.
    * - test
      - what it checks
      - seen to fail
-   * - ``sync_jitter`` (its own run, with ``+sync_jitter``)
-     - every synchronizer of the bench build may capture a change one
-       cycle late, chosen at random at half of its edges, through a hook
-       in ``ipe_sync`` that only ``IPE_SYNC_JITTER`` builds (synthesis
-       gives the same netlist byte for byte); 300 updates of the dense
-       ring at random gaps, then random ``out_ready``, checked for order
+   * - ``sync_jitter`` (the jitter build's run, ``make bench-jitter``,
+       with ``+sync_jitter``, outside the signed-off bench)
+     - every synchronizer may capture a change one cycle late, chosen at
+       random at half of its edges, in the jitter model
+       ``tb/ipe_sync_jitter.sv`` that the jitter build takes in place of
+       ``rtl/ipe_sync.v``; 300 updates of the dense ring at random gaps,
+       then random ``out_ready``, checked for order, at seeds 1 to 6
      - on a copy of the egress without the wait on ``~lead_pending``, at
-       all six seeds tried ("unexpected quote"), which every other run
-       passes (run record Six-lane derivative: egress proof and
+       all six seeds (``make bench-jitter-control``, "unexpected quote"),
+       which every other run passes (run record Six-lane derivative: egress proof and
        synchronizer jitter)
    * - ``lead_rate`` (chained after ``egress_load``)
      - updates back to back, each of 72 live paths with 11 quotes and a

@@ -209,22 +209,44 @@ The counterexample of the order search, in steps of the global clock:
 Testbench with synchronizer jitter
 ----------------------------------
 
-With ``IPE_SYNC_JITTER`` defined, ``ipe_sync`` instantiates
-``ipe_sync_jitter``, a module of the testbench, and its first stage takes
-the input of the edge before wherever that module asks. A change then
-arrives one cycle later, never more. Synthesis does not define the macro,
-and the design check of the sign-off command passes with the hook in
-place. The bench's ``defines`` in
-``designs/ipe_l6.json`` sets it for the testbench build, and the plusarg
-``+sync_jitter`` turns the model on in a run, each synchronizer capturing
-late at half of its edges. ``l6/tb_jitter.patch``, applied after
-``l6/tb.patch``, holds the model and the test ``sync_jitter``: the dense
-ring of ``test=dense`` with 300 updates at random gaps of 0 to 24 cycles,
-``out_ready`` high for the first half and high in 70% of the cycles after.
-It checks order and completeness only, because every crossing may take an
-edge more than the bounds of the other runs allow. The bench list keeps
-twelve runs: ``test=prune`` now follows ``+test=config+algebra``, and
-``+test=sync_jitter +sync_jitter`` is the new run.
+The jitter run is a bench build of its own, outside the signed-off bench.
+``l6/tb_jitter.patch``, applied after ``l6/tb.patch``, adds the test
+``sync_jitter`` to the bench and the file ``tb/ipe_sync_jitter.sv``: a jitter
+model of the two-flop synchronizer with the module name and ports of
+``ipe_sync``. ``make bench-jitter`` builds the derivative's RTL with that
+file in place of ``rtl/ipe_sync.v``, as a bench swaps in a simulation model
+of a synchronizer cell, and runs ``+test=sync_jitter +sync_jitter`` in the
+simulator at seeds 1 to 6. With ``+sync_jitter`` each synchronizer's first
+stage takes, at random edges, the input of the edge before, as a capture in
+the metastable window would, so that a change arrives one cycle later,
+never more. The test is the dense ring of ``test=dense`` with 300 updates at
+random gaps of 0 to 24 cycles, ``out_ready`` high for the first half and
+high in 70% of the cycles after; it checks order and completeness only,
+because every crossing may take an edge more than the bounds of the other
+runs allow.
+
+The RTL has no hook and no define for the model, so the signed-off bench,
+synthesis, coverage and mutants build the RTL's synchronizer, and the
+bench's run list in ``designs/ipe_l6.json`` no longer holds the jitter run.
+An earlier form of this run, in the closing run of 3d2faa1, put the model
+behind a define in ``ipe_sync``; the sign-off command's coverage builds the
+RTL alone with the bench's defines, and failed on it.
+
+Each instance of the model draws from a random stream of its own, started
+from the simulator's seed and a hash of its instance name. In the first
+build of this form every instance drew ``$urandom_range`` from the same
+stream in the simulator (the five synchronizers reported equal counts of
+late captures), so the word and lead pointers always captured late
+together, and the copy without the wait passed at all six seeds. The model
+reports its late captures at the end of a run; a run counts only if every
+synchronizer reported some.
+
+``make bench-jitter-control`` runs the same build on the copy of
+``ipe_egress.v`` without ``~lead_pending`` in the word FIFO's write
+condition (the file that ``formal-egress-control`` proves against), and
+passes only if every seed ends in the bench's ``BENCH FAIL sync_jitter``;
+a build error or a time-out counts as neither a pass nor a failure. Both
+targets are steps of CI and own checks of the derivative's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -232,33 +254,35 @@ twelve runs: ``test=prune`` now follows ``+test=config+algebra``, and
    * - sources
      - run
      - result
-   * - with the changes of this record
-     - ``signoff run signoff/ipe_l6.toml --only lock,design,bench --out build/signoff/formal_bench -j 2``
-     - pass: lock 3 of 3, design 14 of 14, bench 16 of 16 items, 5 min
-       04 s in all; the twelve runs took 11.0 s of simulation, the jitter
-       run 0.3 s
-   * - copy without ``~lead_pending``
-     - ``+test=sync_jitter +sync_jitter`` at seeds 1 to 6
-     - fails at every seed, first error between 2,875 and 4,481 ns
-   * - copy without ``~lead_pending``
-     - the other eleven runs, without ``+sync_jitter``
-     - all pass
-   * - with the changes of this record
-     - every run with ``+sync_jitter`` added
-     - the functional runs pass; the rate and idle limits of
-       ``egress_load`` (0.974 words per cycle against 0.98) and
-       ``link_idle`` fail, as the extra edges must make them
+   * - commit 1db2dda
+     - ``make bench-jitter``
+     - pass at seeds 1 to 6; five synchronizers, at seed 1 the three on
+       ``clk`` late at 3,788 to 3,888 of 7,736 edges and the two on
+       ``oe_clk`` at 3,099 and 3,111 of 6,188; 317 updates, 453 words, 12
+       overtakings, 0 dropped, 9,656 ns a run
+   * - commit 1db2dda, copy without ``~lead_pending``
+     - ``make bench-jitter-control``
+     - fails at each of seeds 1 to 6 with 4 errors (``BENCH FAIL
+       sync_jitter, 4 errors``)
+   * - first build of the model, one random stream for all instances
+     - ``make bench-jitter-control``
+     - passes at all six seeds (the control did not fail, so the model
+       was changed)
+   * - commit 1db2dda
+     - ``signoff run signoff/ipe_l6.toml --only lock,design,bench,coverage,mutants --out build/signoff/l6_function -j 8``
+     - SIGNOFF PARTIAL (5 passed: lock 3 of 3, design 14 of 14, bench 15
+       of 15, coverage 3 of 3, mutants 2 of 2); lines 100% (503 of 503),
+       branches 99.46% (184 of 185); mutants 28 of 30, control 18 of 20
 
 The copy's failing run reports, at seed 1::
 
-   3128.437 ns: error: unexpected quote 167588042003a3d090000593 (target 103 bid 5800002 x 58 ask 4000000 x 89 tag 3), expected quote 166588046006c3d090000593 (target 102 bid 5800006 x 108 ask 4000000 x 89 tag 3) ...
+   3780.067 ns: error: unexpected quote 16958805c00823d090000fc1 (target 105 bid 5800028 x 130 ask 4000000 x 252 tag 1), expected quote 168588060002f3d090000fc1 (target 104 bid 5800032 x 47 ask 4000000 x 252 tag 1) (update 49)
    BENCH FAIL sync_jitter, 4 errors
 
-The copy was built in a scratch folder by Verilator (``--binary --timing``
-with ``-DIPE_SYNC_JITTER``, the behavioural cell and memory models of
-``sim/``), and is not kept.
-``make l6-synth THREADS=2`` on the hooked sources gave 66,530 cells and
-15,089 registers, and a netlist byte for byte equal to the one before.
+``make l6-synth THREADS=6`` on the sources without the hook gave a netlist
+byte for byte equal to that of the closing run of 3d2faa1 (SHA-256
+2016a0cb...). The jitter build runs in the project's simulator only; the
+sign-off command's Verilator does not build it.
 
 Not covered
 -----------
@@ -274,5 +298,4 @@ late capture, not a longer metastable settling, and the clock gates are
 the behavioural cell model rather than the netlist. The word bound leaves
 out passing lead quotes, since their number depends on the clock ratio.
 In the testbench the jitter is random, so its finding is a probability
-per run. The sign-off command's coverage, mutants and the checks on the
-final netlist were not run on the hooked sources.
+per run; the six seeds are fixed, so the runs repeat exactly.
