@@ -694,8 +694,8 @@ Release 2.0 is the derivative ``ipe_l6``: six pricing lanes and eight
 SRAM macros, one book update every 16 cycles at the shortest, with the
 ports, word formats, functions and port timing of release 1.2 and 33 scan
 chain ports (interface description, Six-lane derivative). Its figures
-are those of the closing run of commit 3d2faa1 (run record Releases,
-Release 2.0).
+are those of the closing run of commit 1db2dda, whose layout is that of
+commit 3d2faa1 byte for byte (run record Releases, Release 2.0).
 
 .. list-table::
    :header-rows: 1

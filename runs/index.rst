@@ -419,11 +419,22 @@ the stage, macros excluded unless noted.
      - 0
      - ipe_l6: see record
      - README, Status
+   * - closing run of release 2.0, three levels side by side: ipe, ipe_eco1, ipe_l6
+     - 1db2dda
+     - sign-off, SIGNOFF PASS for all three; ipe_l6 own checks 7 passed, 1 open (views-model-check)
+     - ipe_l6: +44.2 (SS)
+     - 0
+     - ipe_l6: +11.0 (FF)
+     - ipe_l6: 10 edges after repair at global route
+     - 0
+     - ipe_l6: die 47,516.6
+     - release.rst, Release 2.0
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of
 the placed and the routed block, and ``runs/ipe_eco1_final.png`` by ``make
 runs/ipe_eco1_final.png`` from the ECO's layout with its new cells marked. The routing record covers the stages
 between placement and sign-off, and ``own_checks.rst`` the project's own
-checks on bad inputs. ``signoff.csv`` holds the main figures of the last
+checks on bad inputs. ``release_2.0_ipe_l6_signoff.txt`` is an excerpt of
+the derivative's sign-off log in the closing run of 1db2dda. ``signoff.csv`` holds the main figures of the last
 whole sign-off, written by its ``--record``.

@@ -4,6 +4,115 @@ Releases
 Releases are named by commit, since a clone of the repository holds no
 tags.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 1db2dda, the six-lane derivative ``ipe_l6``. ``make
+signoff SIGNOFF_FLAGS=--record THREADS=6 SIGNOFF_J=4`` ran from a clean
+clone of 1db2dda with ``build/`` a link to an empty folder, and built and
+signed off the three levels side by side (``ipe``, ``ipe_eco1`` and
+``ipe_l6``) in 84 minutes, 14:14 to 15:38:
+
+::
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ipe own checks: 6 passed, 0 open, 0 failed
+   ipe: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   ipe_eco1 own checks: 6 passed, 0 open, 0 failed
+   ipe_eco1: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_l6: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff step open: ipe_l6, views-model-check, in signoff/pending
+   ipe_l6 own checks: 7 passed, 1 open, 0 failed
+   ipe_l6: 8 passed, 1 open, 0 failed
+   levels: 0 failed
+
+The release bars then ran on the same build, as two calls of ``make
+release``: ``RELEASE_LEVELS="ipe ipe_eco1"`` from 15:18, while the
+derivative was still being signed off, and ``RELEASE_LEVELS=ipe_l6`` once
+its sign-off had ended:
+
+The release bars were still running when this record was written, and
+their verdict lines are not yet here.
+
+Final DEFs: ``ipe`` 25effa4b... (release 1.1 byte for byte), ``ipe_eco1``
+cdc4bcc7... (as released), ``ipe_l6`` 5c148855... (as in the closing run
+of 3d2faa1); the derivative's synthesized netlist 2016a0cb... and GDS
+30b401cc.... The record check wrote the run's figures of the three levels
+to ``signoff.csv``; of the derivative's, ``die_area_um2`` is 47,516.6.
+
+Changes from the closing run of 3d2faa1, whose derivative failed on
+coverage alone:
+
+* The derivative's signed-off bench no longer defines ``IPE_SYNC_JITTER``,
+  and ``ipe_sync`` has no hook for a bench module, so coverage and
+  mutants build the RTL alone (coverage 3 of 3 items, mutants 2 of 2).
+* The jitter run is a bench build of its own (``make bench-jitter``),
+  with the jitter model ``tb/ipe_sync_jitter.sv`` in place of
+  ``rtl/ipe_sync.v``, at seeds 1 to 6; its control (``make
+  bench-jitter-control``) runs it on the egress copy without the wait on
+  ``~lead_pending`` and must fail at each seed. Both are steps of CI and
+  own checks of the derivative, and both passed in the sign-off
+  (``l6_egress_proof.rst``, Testbench with synchronizer jitter).
+* The derivative's bench list holds eleven runs; coverage is 100% of 503
+  lines and 99.46% of 185 branches, and mutants 28 of 30 and 18 of 20 of
+  control, with survivors 14, 23, 93 and 110 as before (``l6_bench.rst``).
+
+Models' optimism
+~~~~~~~~~~~~~~~~
+
+The one open own check, ``views-model-check``, finds the models up to
+0.74 ps optimistic on eight output arcs (SS: ``out_data[42]`` +0.58,
+``scan_out[9]`` +0.64, ``scan_out[15]`` +0.74 and +0.50; FF:
+``scan_out[14]`` and ``scan_out[15]``, up to +0.74). Its cause was read
+on the SS view of the working build (final DEF 5c148855..., the release's), with flat timing of the final netlist and
+parasitics in the layout tool (the setup of ``flow/views_compare.tcl``,
+then ``set_timing_derate -early 1.0`` and ``-late 1.0``, and for each load
+``set_load L [get_ports scan_out[15]]`` and the worst arrival at the
+port from ``find_timing_paths -rise_to``). The model's table for the arc
+has the load points 6.83 (the model pin's own capacitance), 11.52, 23.04,
+46.08 and 92.16 fF; the chip's 10 fF load makes 16.83 fF, between the
+second and the third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load on the port (fF)
+     - total (fF)
+     - flat arrival, rise (ps)
+     - model table (ps)
+   * - 0
+     - 6.83
+     - 533.47
+     - 533.75
+   * - 4.69
+     - 11.52
+     - 552.21
+     - 552.50
+   * - 10
+     - 16.83
+     - 569.97
+     - 569.48, interpolated
+   * - 16.21
+     - 23.04
+     - 589.04
+     - 589.33
+
+The delay is concave in the load on these long nets (3.34 ps/fF from
+11.52 to 16.83 fF, 3.07 beyond), so the chord between two table points
+lies 0.78 ps under flat timing at the chip's load, less the 0.29 ps by
+which the table's points lie above it: the model reads 0.49 ps low there,
+as the comparison found (+0.50 on this arc). The layout tool's
+``write_timing_model`` takes no load points. A fix would write these
+tables again with a point at the chip's load from flat timing, as the
+views' script already does for the reset arcs; it is not made in 2.0, and
+the row stays in ``signoff/pending``.
+
+Open in 2.0: the global-route overflow at all six placement draws
+(routed over, ``l6_route_closure.rst``), the models' optimism above, the
+word feed's stall at each lead quote (design review, L6E-6), and mutants
+14, 23 and 110 (``l6_mutants.rst``).
+
 Release 1.2
 -----------
 
