@@ -421,7 +421,7 @@ the stage, macros excluded unless noted.
      - README, Status
    * - closing run of release 2.0, three levels side by side: ipe, ipe_eco1, ipe_l6
      - 1db2dda
-     - sign-off, SIGNOFF PASS for all three; ipe_l6 own checks 7 passed, 1 open (views-model-check)
+     - sign-off, SIGNOFF PASS for all three; ipe_l6 own checks 7 passed, 1 open (views-model-check); release bars pass for ipe and ipe_eco1, unfinished for ipe_l6
      - ipe_l6: +44.2 (SS)
      - 0
      - ipe_l6: +11.0 (FF)

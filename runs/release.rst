@@ -32,8 +32,19 @@ release``: ``RELEASE_LEVELS="ipe ipe_eco1"`` from 15:18, while the
 derivative was still being signed off, and ``RELEASE_LEVELS=ipe_l6`` once
 its sign-off had ended:
 
-The release bars were still running when this record was written, and
-their verdict lines are not yet here.
+::
+
+   SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ipe_eco1: 31 passed; not applicable: antenna, levels, faults
+   levels: 0 failed
+
+The release bars of ``ipe`` and ``ipe_eco1`` passed (15:18 to 16:04).
+Those of ``ipe_l6`` did not end in time: started at 15:38, they had
+passed 15 checks (lock, rebuilt, placement, size, design, structure,
+grid, crossings, lvs, equiv, rtl, parasitics, electrical, slack and
+corners) with none failed at 16:15, and were stopped unfinished when the
+session had to land. Release 2.0's release bars are therefore not
+checked, and ``ipe_l6`` has no release verdict.
 
 Final DEFs: ``ipe`` 25effa4b... (release 1.1 byte for byte), ``ipe_eco1``
 cdc4bcc7... (as released), ``ipe_l6`` 5c148855... (as in the closing run
