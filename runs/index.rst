@@ -421,13 +421,23 @@ the stage, macros excluded unless noted.
      - README, Status
    * - closing run of release 2.0, three levels side by side: ipe, ipe_eco1, ipe_l6
      - 1db2dda
-     - sign-off, SIGNOFF PASS for all three; ipe_l6 own checks 7 passed, 1 open (views-model-check); release bars pass for ipe and ipe_eco1, unfinished for ipe_l6
+     - sign-off, SIGNOFF PASS for all three; ipe_l6 own checks 7 passed, 1 open (views-model-check); release bars pass for ipe and ipe_eco1, stopped unfinished for ipe_l6 (run of their own below)
      - ipe_l6: +44.2 (SS)
      - 0
      - ipe_l6: +11.0 (FF)
      - ipe_l6: 10 edges after repair at global route
      - 0
      - ipe_l6: die 47,516.6
+     - release.rst, Release 2.0
+   * - release bars of ipe_l6 for release 2.0, with make signoff-ipe_l6 side by side on one build
+     - 9e73bed (build inputs of 1db2dda)
+     - SIGNOFF PASS ipe_l6: 30 passed in both (record compared, 58 figures); own checks 7 passed, 1 open (views-model-check); 136 minutes
+     - ipe_l6: +44.2 (SS)
+     - 0
+     - ipe_l6: +11.0 (FF)
+     - ipe_l6: 10 edges after repair at global route
+     - 0
+     - ipe_l6: final DEF 5c148855...
      - release.rst, Release 2.0
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
@@ -436,5 +446,7 @@ the placed and the routed block, and ``runs/ipe_eco1_final.png`` by ``make
 runs/ipe_eco1_final.png`` from the ECO's layout with its new cells marked. The routing record covers the stages
 between placement and sign-off, and ``own_checks.rst`` the project's own
 checks on bad inputs. ``release_2.0_ipe_l6_signoff.txt`` is an excerpt of
-the derivative's sign-off log in the closing run of 1db2dda. ``signoff.csv`` holds the main figures of the last
+the derivative's sign-off log in the closing run of 1db2dda, and
+``release_2.0_ipe_l6_release.txt`` one of its release bars' log in their
+own run. ``signoff.csv`` holds the main figures of the last
 whole sign-off, written by its ``--record``.

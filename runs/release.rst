@@ -39,12 +39,28 @@ its sign-off had ended:
    levels: 0 failed
 
 The release bars of ``ipe`` and ``ipe_eco1`` passed (15:18 to 16:04).
-Those of ``ipe_l6`` did not end in time: started at 15:38, they had
-passed 15 checks (lock, rebuilt, placement, size, design, structure,
-grid, crossings, lvs, equiv, rtl, parasitics, electrical, slack and
-corners) with none failed at 16:15, and were stopped unfinished when the
-session had to land. Release 2.0's release bars are therefore not
-checked, and ``ipe_l6`` has no release verdict.
+Those of ``ipe_l6`` were stopped unfinished in that run, and ran to
+their end in a run of their own: from a clean checkout of commit
+9e73bed, whose build inputs are those of 1db2dda (the commits after it
+change records only), with ``build/`` a link to an empty folder, make
+built the derivative's sign-off inputs at ``THREADS=6`` (final DEF
+5c148855... again), and ``make signoff-ipe_l6`` and ``make release
+RELEASE_LEVELS=ipe_l6`` then ran side by side on that build at
+``SIGNOFF_J=4``, from 19:25 to 21:43 and 19:25 to 21:42 (excerpt
+``runs/release_2.0_ipe_l6_release.txt``):
+
+::
+
+   SIGNOFF PASS ipe_l6: 30 passed; not applicable: frozen, antenna, levels, faults
+   ipe_l6: 8 passed, 1 open, 0 failed
+
+   SIGNOFF PASS ipe_l6: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The first two lines are the sign-off with its record check compared
+against ``runs/signoff.csv`` (58 of 58 figures within their tolerance)
+and the own checks, with ``views-model-check`` open as before; the last
+is the release bars. Release 2.0 therefore has release verdicts at all
+three levels.
 
 Final DEFs: ``ipe`` 25effa4b... (release 1.1 byte for byte), ``ipe_eco1``
 cdc4bcc7... (as released), ``ipe_l6`` 5c148855... (as in the closing run
