@@ -18,7 +18,11 @@ VIEWS_STAMP   := 'generated-by:|^\#\s*libraries:'
 VIEWS_RC      := nominal
 VIEWS_TEXT    := ipe.lef ipe_SS.lib ipe_FF.lib ipe_func.sdc ipe_shift.sdc ipe_scan_chains.txt
 VIEWS_FILES   := $(addprefix $(VIEWS_DIR)/,ipe.gds ipe.v ipe_$(VIEWS_RC).spef $(VIEWS_TEXT))
-VIEWS_ARCS    := $(foreach corner,SS FF,$(VIEWS_WORK)/arcs_$(corner)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_model.txt)
+# output loads of the comparison in fF: the chip's own, which is a point of
+# the output tables, and one on either side that is not
+VIEWS_LOADS   := 5 10 20
+VIEWS_ARCS    := $(foreach corner,SS FF,$(foreach load,$(VIEWS_LOADS),\
+                   $(VIEWS_WORK)/arcs_$(corner)_$(load)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_$(load)_model.txt))
 VIEWS_LAYOUT  := $(addprefix $(VIEWS_FINAL).,odb spef)
 
 # a session writes its log, whose end is shown when it fails
@@ -38,7 +42,7 @@ $(LAYOUT_DIR)/ipe_final.odb $(LAYOUT_DIR)/ipe_final.v $(LAYOUT_DIR)/ipe_final.sp
 
 $(VIEWS_DIR)/inputs.stamp: flow/settings.tcl flow/corners.tcl flow/tool_defaults.tcl tools/layout_hooks.tcl \
                            flow/views_libraries.tcl flow/views_layout.tcl flow/views.tcl flow/views_reset_arcs.tcl \
-                           flow/views_abstract.tcl flow/views_sdc.tcl flow/views_compare.tcl flow/views.py flow/lef_reader.py \
+                           flow/views_output_arcs.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/views_compare.tcl flow/views.py flow/lef_reader.py \
                            flow/check_targets.py flow/power_sources.py flow/scan_shift/scan_chains.py
 	$(content_stamp)
 
@@ -101,19 +105,22 @@ $(VIEWS_DIR)/ipe.lef: $(VIEWS_WORK)/ipe_abstract.lef $(VIEWS_FINAL).def $(VIEWS_
 $(VIEWS_WORK)/wrapper.v: $(VIEWS_DIR)/ipe.v $(VIEWS_DIR)/inputs.stamp
 	$(VIEWS_PYTHON) flow/views.py wrapper $< $@
 
-$(VIEWS_WORK)/arcs_%_flat.txt: $(VIEWS_DIR)/ipe.v $(VIEWS_DIR)/ipe_$(VIEWS_RC).spef $(VIEWS_WORK)/model_constraints.sdc \
-                              $(VIEWS_DIR)/inputs.stamp
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SIDE=flat SDC_FILE=$(VIEWS_WORK)/model_constraints.sdc VIEWS_ARCS=$@ \
+define views_arcs
+$(VIEWS_WORK)/arcs_$(1)_%_flat.txt: $(VIEWS_DIR)/ipe.v $(VIEWS_DIR)/ipe_$(VIEWS_RC).spef $(VIEWS_WORK)/model_constraints.sdc \
+                                    $(VIEWS_DIR)/inputs.stamp
+	$(VIEWS_ENV) VIEWS_CORNER=$(1) VIEWS_LOAD=$$* VIEWS_SIDE=flat SDC_FILE=$(VIEWS_WORK)/model_constraints.sdc VIEWS_ARCS=$$@ \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/ipe.v VIEWS_SPEF=$(VIEWS_DIR)/ipe_$(VIEWS_RC).spef \
-	  $(call views_session,arcs_$*_flat,flow/views_compare.tcl)
+	  $$(call views_session,arcs_$(1)_$$*_flat,flow/views_compare.tcl)
 
-$(VIEWS_WORK)/arcs_%_model.txt: $(VIEWS_DIR)/ipe_%.lib $(VIEWS_DIR)/ipe.lef $(VIEWS_WORK)/wrapper.v
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SIDE=model SDC_FILE=$(VIEWS_WORK)/model_constraints.sdc VIEWS_ARCS=$@ \
-	  VIEWS_MODEL=$< VIEWS_ABSTRACT=$(VIEWS_DIR)/ipe.lef VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v \
-	  $(call views_session,arcs_$*_model,flow/views_compare.tcl)
+$(VIEWS_WORK)/arcs_$(1)_%_model.txt: $(VIEWS_DIR)/ipe_$(1).lib $(VIEWS_DIR)/ipe.lef $(VIEWS_WORK)/wrapper.v
+	$(VIEWS_ENV) VIEWS_CORNER=$(1) VIEWS_LOAD=$$* VIEWS_SIDE=model SDC_FILE=$(VIEWS_WORK)/model_constraints.sdc VIEWS_ARCS=$$@ \
+	  VIEWS_MODEL=$$< VIEWS_ABSTRACT=$(VIEWS_DIR)/ipe.lef VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v \
+	  $$(call views_session,arcs_$(1)_$$*_model,flow/views_compare.tcl)
+endef
+$(foreach corner,SS FF,$(eval $(call views_arcs,$(corner))))
 
 # an own check of the sign-off, judged anew at every call
 .PHONY: views-model-check
 views-model-check: $(VIEWS_ARCS)
-	$(VIEWS_PYTHON) flow/views.py compare $(VIEWS_DIR)/model_check.txt $(foreach corner,SS FF,\
-	  --pair $(corner) $(VIEWS_WORK)/arcs_$(corner)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_model.txt)
+	$(VIEWS_PYTHON) flow/views.py compare $(VIEWS_DIR)/model_check.txt $(foreach corner,SS FF,$(foreach load,$(VIEWS_LOADS),\
+	  --pair $(corner) $(load) $(VIEWS_WORK)/arcs_$(corner)_$(load)_flat.txt $(VIEWS_WORK)/arcs_$(corner)_$(load)_model.txt))
