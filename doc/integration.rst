@@ -605,11 +605,16 @@ block's checks (``set_timing_derate -cell_check`` stays at 1.0 for it).
 The check arcs leave out the clock uncertainty, which the chip adds as
 for its own registers. The block must be timed with propagated clocks,
 because with ideal clocks the timer takes its insertion delay off the
-clock-to-output arcs. Read back this way against flat timing of the
-netlist and SPEF, every port arc of both models, each clock of a port
-on its own, agreed within 0.7 ps at SS and 0.45 ps at FF or was
-pessimistic, and none gave more than 0.22 ps of slack above flat timing
-(run record Hand-off views).
+clock-to-output arcs. The clock-to-output tables are written again from
+flat timing of the block, with load points 3 fF apart up to 24 fF of
+external load and at the chip's 10 fF, because the writer's own points lie
+on either side of the chip's load and the delay is concave in the load.
+Read back this way against flat timing of the netlist and SPEF, with
+every output loaded with 5, 10 or 20 fF, every port arc of both models,
+each clock of a port on its own, agreed within 0.5 ps at SS and 0.3 ps
+at FF or was pessimistic, and none gave more than 0.08 ps of slack above
+flat timing (run records Hand-off views and Timing models of the six-lane
+derivative).
 
 The reset ports are bounded in ``views/ipe_func.sdc`` by a maximum delay
 of one period of their clock from the port to each register, without the
@@ -716,6 +721,12 @@ commit 3d2faa1 byte for byte (run record Releases, Release 2.0).
      - ``views/l6/ipe_func.sdc``, ``views/l6/ipe_shift.sdc``
    * - scan chains
      - ``views/l6/ipe_scan_chains.txt``
+
+The timing models are written as those of release 1.1 (Timing models,
+above). Read back with every output loaded with 5, 10 or 20 fF, each arc
+agrees with flat timing within 0.5 ps at SS and 0.3 ps at FF or is
+pessimistic, and none gives more than 0.35 ps of slack above it (run
+record Timing models of the six-lane derivative).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -910,13 +921,6 @@ Open items of the derivative
 * The route stage's global route keeps 10 to 50 gcell edges over capacity
   after repair at the six placement draws, and the layout is routed in
   detail over them with no violation (``signoff/pending``).
-* The timing models are up to 0.74 ps optimistic on eight output arcs
-  (``out_data[42]`` and the scan outputs 9, 14 and 15) against the 0.5
-  ps that the models' comparison allows (``signoff/pending``). The
-  tables' load points lie on either side of the chip's load, and the
-  delay of these long output nets is concave in the load, so the
-  interpolation reads low (run records, Releases, Release 2.0). A chip
-  that times these outputs near zero slack keeps 1 ps of margin on them.
 * Each lead quote shuts the word feed for 5 to 6 cycles (L6E-6), and the
   mutants 14, 23 and 110 of the ranking are not proved unobservable on
   the release's RTL (run record Six-lane derivative: surviving mutants).
@@ -974,8 +978,11 @@ Estimates, checks not run and open items
    * - parasitics
      - One extraction serves every corner.
    * - timing models
-     - The reset arcs are written from flat timing of the block, and the
-       chip-level read-back compared them only at zero slew. The models
+     - The reset arcs and the clock-to-output tables are written from flat
+       timing of the block, and the chip-level read-back compared them
+       only at zero slew, the output tables at 5, 10 and 20 fF. Above
+       40 fF of external load the output tables keep the writer's own
+       points, and interpolation there was not compared. The models
        were read back at SS and FF in the timing tool, but the abstract
        was not used in a chip-level route or DRC.
    * - scan

@@ -369,19 +369,20 @@ def compare_models(arguments):
     rows = []
     missing = []
     optimistic = []
-    for corner, flat_path, model_path in arguments.pair:
+    for corner, load, flat_path, model_path in arguments.pair:
+        case = f"{corner} {load} fF"
         flat = read_slacks(flat_path).get("derated", {})
         model_tables = read_slacks(model_path)
         for label in LABELS:
             model = model_tables.get(label, {})
             if not flat or not model:
-                missing.append(f"{corner} {label}: no table")
+                missing.append(f"{case} {label}: no table")
                 continue
             worst = {}
             for key in sorted(set(flat) | set(model)):
                 port, clock, kind, edge = key
                 if key not in flat or key not in model:
-                    missing.append(f"{corner} {label} {kind} {port} {clock} {edge}: "
+                    missing.append(f"{case} {label} {kind} {port} {clock} {edge}: "
                                    f"flat {flat.get(key)}, model {model.get(key)}")
                     continue
                 # model arc less flat arc; on the early side a longer arc gives more slack
@@ -389,7 +390,7 @@ def compare_models(arguments):
                 difference = model[key] - flat[key] if early else flat[key] - model[key]
                 optimism = model[key] - flat[key]
                 if label == JUDGED and optimism > TOLERANCE:
-                    optimistic.append(f"{corner} {kind} {port} {clock} {edge}: {optimism:+.2f}")
+                    optimistic.append(f"{case} {kind} {port} {clock} {edge}: {optimism:+.2f}")
                 entry = worst.setdefault(kind, {"ports": set(), "difference": (0.0, port), "optimism": (optimism, port)})
                 entry["ports"].add(port)
                 if abs(difference) > abs(entry["difference"][0]):
@@ -399,15 +400,16 @@ def compare_models(arguments):
             for kind in ARCS:
                 if kind not in worst:
                     if not kind.startswith("through"):
-                        missing.append(f"{corner} {label} {kind}: no port timed on both sides")
+                        missing.append(f"{case} {label} {kind}: no port timed on both sides")
                     continue
                 entry = worst[kind]
-                rows.append([corner, label, kind, str(len(entry["ports"])), f"{entry['difference'][0]:+.1f}",
+                rows.append([corner, load, label, kind, str(len(entry["ports"])), f"{entry['difference'][0]:+.1f}",
                              entry["difference"][1], f"{entry['optimism'][0]:+.1f}", entry["optimism"][1]])
 
-    columns = ["corner", "derates", "arc", "ports", "worst", "port", "optimism", "port"]
+    columns = ["corner", "load", "derates", "arc", "ports", "worst", "port", "optimism", "port"]
     widths = [max(len(row[index]) for row in [columns] + rows) for index in range(len(columns))]
-    lines = ["# each timing model at the chip level against flat timing of the final netlist and SPEF, in ps",
+    lines = ["# each timing model at the chip level against flat timing of the final netlist and SPEF, in ps,",
+             "# with every output loaded as the load column gives (fF)",
              "# worst: model arc less flat arc, largest in size; optimism: model slack less flat slack, largest",
              "# derates: chip applies the constraints' derates, bare leaves them off; through: port to port",
              f"# an arc of the derated rows may be at most {TOLERANCE} ps optimistic; the bare rows are not judged"]
@@ -455,7 +457,7 @@ def main():
     command.add_argument("--drop", help="pattern of the lines to leave out")
 
     command = step("compare", compare_models, "worst differences between the models and flat timing")
-    command.add_argument("--pair", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "MODEL"))
+    command.add_argument("--pair", nargs=4, action="append", required=True, metavar=("CORNER", "LOAD", "FLAT", "MODEL"))
 
     arguments = parser.parse_args()
     return arguments.run(arguments)

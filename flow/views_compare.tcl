@@ -24,6 +24,9 @@ if {$side eq "model"} {
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# every output at the load of this comparison, in place of the constraints' 10 fF
+set_load $::env(VIEWS_LOAD) [all_outputs]
+
 # worst slack of each port's arcs by edge at the port and clock at the
 # register; a path between two ports is listed with its input, as passing
 # through

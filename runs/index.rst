@@ -439,6 +439,16 @@ the stage, macros excluded unless noted.
      - 0
      - ipe_l6: final DEF 5c148855...
      - release.rst, Release 2.0
+   * - timing models with output tables from flat timing, compared at 5, 10 and 20 fF: ipe, ipe_eco1 and ipe_l6 on their final layouts
+     - working tree of 9e73bed
+     - views, views-model-check; release 2.0's derivative tables fail at every corner and load
+     -
+     -
+     -
+     -
+     -
+     -
+     - l6_models.rst
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of

@@ -68,6 +68,11 @@ kept.
      - a GDS with an M8 box, a pin off the edge, VSS as a signal, a model
        without the ``out_valid`` arcs, a broken scan chain
      - each view's check fails and leaves no file
+   * - models against flat timing (``make views-model-check``)
+     - the derivative's models of release 2.0, with the writer's output
+       tables, at 5, 10 and 20 fF
+     - 24 optimistic arcs, exit status 1 (record Timing models of the
+       six-lane derivative)
    * - bench runs in the simulator (``make bench``)
      - three simulator stand-ins: a failing exit, a bad last line,
        ``BENCH FAIL`` before ``BENCH PASS``
