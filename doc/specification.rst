@@ -798,7 +798,10 @@ Placement uses a target density of 0.56, and the cells of the egress
 queue and the FIFO keep one empty site on each side. At the placer's own
 draw these took the route stage's global route from 180 gcell edges over
 capacity to 62, and they lowered the overflow in five of six draws
-(run record Placement of the six-lane derivative). No region, fence or guide is set: a fence for the
+(run record Placement of the six-lane derivative). The ranking's cells
+keep one empty site on each side too, since most of the edges left after
+the change of the running books lay inside the ranking (run record Global
+route closure of the six-lane derivative, Attempts on the new netlist). No region, fence or guide is set: a fence for the
 egress and FIFO in the north-east corner took the same draw to 44,133
 edges over capacity, and the router's placement keeps every other cell
 out of an inclusive region too. Routability-driven placement is not used.
@@ -883,14 +886,17 @@ and the price tables' write bus now reaches six tables, so the top bands
 of P2, the adjacency pair and P3, which the lanes' and the frontier's wires
 cross as well, are the fullest cuts at up to 96%. The tables at the ends
 (P0, P5) carry almost nothing. The cuts beside the frontier stay under 75%
-in every draw. The global route still overflows locally on M2, M4 and M6
+in every draw. In release 2.0 the global route overflowed locally
 in every draw, at 10 to 50 gcell edges after repair (193 over the six
-draws), on M4 and M6 above the macro row, where the frontier's hop-one
-store and issue book (720 bits) reach the six lanes' book multiplexers,
-and on M6 over the tables, the only horizontal layer there (run records
-Global route closure of the six-lane derivative and Hold repair of the six-lane
-derivative). The floorplan is therefore not closed, and the derivative
-routes in detail over the overflow.
+draws), mostly on M4 and M6 above the macro row, where the frontier's
+hop-one store and issue book (720 bits) reached the six lanes' book
+multiplexers. With the running books taken from two words (see RTL freeze
+of the derivative below) and the ranking padded, 0 to 7 edges are left at
+a draw (21 over the six), over the ranking, the egress and FIFO, the
+frontier and the tables' edges, and none of them is crossed by the
+store's nets (run records Global route closure of the six-lane derivative
+and Hold repair of the six-lane derivative). The floorplan is therefore
+not closed, and the derivative routes in detail over the overflow.
 
 Clock
 ^^^^^
@@ -1043,3 +1049,19 @@ now registers each lane's slot (``path_slot``, 42 flops) beside
 ``issue_cycle``, from the slot that its issue stage already computes from
 the next cycle, so that the lanes' slot and group leave flops. The
 function is unchanged cycle for cycle, and the outline stays as frozen.
+
+A second change answers the global route's overflow. Release 2.0 kept
+gcell edges over capacity after repair at all six placement draws, and
+the nets from the hop-one store to the six lanes' book multiplexers were
+the largest class through them at every draw (run record Global route
+closure of the six-lane derivative, On the netlist of release 2.0). The
+slots of an issue cycle are consecutive with lane 0's the lowest, so they
+span lane 0's group and at most the next one. The frontier now decodes
+two words from lane 0's registered slot, ``running_low`` (the update's
+book for group 0, else the store's word for lane 0's group) and
+``running_high`` (the store's word for the next group), and a select bit
+for each lane (``path_high``, set where the lane's group differs from
+lane 0's). Each lane takes one of the two words, so 160 bits and six
+select bits reach the lanes in place of 720. No flop is added, the
+function and the schedule are unchanged cycle for cycle, and the outline
+stays as frozen.

@@ -12,6 +12,8 @@ set macro_row {{P0 P1} {P2 -} {A0 A1} {- P3} {P4 P5}}
 # placement
 # The egress queue and the FIFO are the densest logic of the derivative, and
 # the route stage's global route overflowed over them. A site of padding on
-# each side of their cells and a lower target density spread them.
+# each side of their cells and a lower target density spread them. Once the
+# lanes took their running books from two words of the frontier, most edges
+# left over capacity lay inside the ranking, whose cells are padded too.
 set place_density 0.56
-set place_padding {u_egress.* 1 u_fifo.* 1}
+set place_padding {u_egress.* 1 u_fifo.* 1 u_ranking.* 1}

@@ -389,6 +389,16 @@ the stage, macros excluded unless noted.
      - none
      - see record
      - l6_route_closure.rst
+   * - derivative ipe_l6: running books from two words, six draws
+     - working tree of 9e73bed with the new l6/rtl.patch
+     - global route, own draw to the final stage
+     - -48.6 to +19.8 placed over six draws (kept setting)
+     - not reported
+     - not timed
+     - 21 edges after repair in all (193 in release 2.0)
+     - none
+     - 21,389.1 synthesized
+     - l6_route_closure.rst
    * - derivative ipe_l6: egress proof and jitter run
      - 3e2c5d0
      - proof, bench

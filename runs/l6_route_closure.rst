@@ -680,3 +680,554 @@ so that placed setup holds at all six draws, and the overflow of 193
 edges stands open (``signoff/pending``). A lower density spread the cells
 but missed placed setup at two draws. The padding trials were stopped at
 two draws, both worse than the kept setting at the own draw.
+
+On the netlist of release 2.0
+-----------------------------
+
+Release 2.0 (commit 1db2dda) keeps the six lanes' running book
+multiplexers inside the lanes, since synthesis keeps the hierarchy and
+optimizes across its borders. Each lane takes ``issue_book`` or one of the
+eight words of ``hop_one_store`` (``running_book`` in ``ipe_lane.v``), so
+the 720 bits leave the frontier as broadcast nets to all six lanes. The
+record above counted the top-level multiplexers of the frozen netlist, and
+the 193 edges of 2.0 had not been mapped.
+
+All runs of this part are on the working tree of commit 9e73bed, whose
+build inputs equal those of 1db2dda, with 2.0's synthesized netlist
+(SHA-256 ``2016a0cb...``, copied from the release build, 67,920 cells).
+The placer's own draw is the release build's layout. Draws 2 to 6 were
+made with ``make l6-draws L6_DRAWS=N THREADS=2``, two at a time, and
+``flow/route_map.tcl`` ran on each draw's clock tree database as in the
+record's command above (``MAP_DIR=build/l6/analysis/draw_N``, two
+threads). The counts of both routes of the map equal those of the route
+stage at every draw.
+
+.. list-table:: Release 2.0, edges over capacity and what crosses them after repair
+   :header-rows: 1
+
+   * - draw
+     - first route
+     - after repair, by layer
+     - above the row (y 97 to 122 um)
+     - distinct nets
+     - from the store to the lanes
+     - lanes to lanes
+   * - own
+     - 19
+     - 10: M3 4, M4 5, M6 1
+     - 9
+     - 153
+     - 82
+     - 31
+   * - 2
+     - 52
+     - 50: M2 6, M3 2, M4 24, M5 3, M6 15
+     - 38
+     - 772
+     - 294
+     - 167
+   * - 3
+     - 40
+     - 35: M2 6, M3 6, M4 17, M5 4, M6 2
+     - 30
+     - 512
+     - 248
+     - 106
+   * - 4
+     - 34
+     - 31: M2 6, M4 22, M5 1, M6 2
+     - 29
+     - 484
+     - 227
+     - 124
+   * - 5
+     - 28
+     - 23: M2 1, M3 1, M4 14, M6 7
+     - 12
+     - 336
+     - 111
+     - 47
+   * - 6
+     - 69
+     - 44: M2 6, M3 3, M4 23, M5 2, M6 8, M7 2
+     - 37
+     - 682
+     - 239
+     - 219
+   * - sum
+     - 242
+     - 193
+     - 155
+     - 2,939
+     - 1,201
+     - 694
+
+The nets from the store to the lanes are those driven by the hop-one store
+or by the buffers of its broadcast trees, and they are the largest class
+at every draw. The edges lie in the band between the macro row and the
+ranking, over the lanes' upper logic, between x 97 and 166 um at every
+draw (155 of the 193 edges). The rest lie over the ranking (y above
+130 um) or at the edges of the tables. The cells within two gcells of the
+edges, by class:
+
+.. list-table:: Release 2.0, cells within two gcells of the edges after repair
+   :header-rows: 1
+
+   * - draw
+     - lanes' logic
+     - broadcast buffers and drivers
+     - repair buffers
+     - ranking
+     - egress and FIFO
+     - others
+     - all
+   * - own
+     - 298
+     - 70
+     - 24
+     - 2
+     - 13
+     - 6
+     - 413
+   * - 2
+     - 995
+     - 402
+     - 121
+     - 122
+     - 103
+     - 101
+     - 1,844
+   * - 3
+     - 932
+     - 425
+     - 61
+     - 3
+     - 79
+     - 25
+     - 1,525
+   * - 4
+     - 645
+     - 448
+     - 122
+     - 37
+     - 10
+     - 33
+     - 1,295
+   * - 5
+     - 233
+     - 106
+     - 78
+     - 79
+     - 145
+     - 77
+     - 718
+   * - 6
+     - 783
+     - 271
+     - 102
+     - 112
+     - 31
+     - 102
+     - 1,401
+
+Most of the cells near the edges are the lanes' own logic, which in 2.0
+holds the book multiplexers (which of them are multiplexer cells was not
+counted), and the buffers of the store's broadcast trees come next. Hold
+buffers are 0 to 11 of them. The overflow of 2.0 is therefore the
+broadcast of the running books, spread over the six lanes instead of
+being packed at the store as in the frozen netlist.
+
+Book selection from two words
+-----------------------------
+
+In issue cycle c lane L handles path slot 6c + L (hop one) or 6(c - 2) + L
+(hop two). The six slots of a cycle are consecutive, lane 0 holds the
+lowest, and six slots span at most two groups of eight, so every live
+path of a cycle is in lane 0's group or in the next one. The frontier
+therefore forms two words from lane 0's registered slot, and each lane
+takes one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``running_low``
+     - 80
+     - ``issue_book`` when lane 0's group is 0, else the hop-one store's
+       word for lane 0's group (word g - 1)
+   * - ``running_high``
+     - 80
+     - the store's word for the next group (word g)
+   * - ``path_high``
+     - 1 a lane
+     - the lane's group differs from lane 0's
+
+All three are decoded from ``path_slot``, which is registered at the end
+of the issue cycle, so the lanes see them in the same cycle as before and
+the schedule is unchanged. The schedule was listed for every issue cycle
+of six lanes (cycles 0 to 13). Cycle 1 has lanes 2 to 5 idle, with slots
+that wrap to 124 to 127 (group 15), and cycle 2 has all six idle. In
+cycle 3 lane 0 holds slot 6 (group 0, idle) and lanes 2 to 5 the slots 8
+to 11 of group 1, which take ``running_high``, the store's word 0. No slot
+lies past 71, and in cycle 13 all six lanes are in group 8, where
+``running_high`` is not used. An idle lane may take either word, since its
+result register loads only when ``path_live`` is set.
+
+The change replaces the frontier's ``issue_book`` and ``hop_one_store``
+outputs and the lanes' ``path_group`` input in ``l6/rtl.patch`` (files
+``ipe_frontier.v``, ``ipe_lane.v`` and ``ipe.v``). The broadcast falls from
+720 bits to 160 and six select bits. It adds no flop, and the cycles are
+those of 2.0.
+
+.. list-table:: Synthesis, same command
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - two words
+   * - cells
+     - 67,920
+     - 65,135
+   * - flops
+     - 15,131
+     - 15,131
+   * - area (um2)
+     - 21,692.7
+     - 21,389.1
+   * - lanes, all six (cells)
+     - 15,195
+     - 12,164
+   * - frontier (cells)
+     - 7,932
+     - 7,950
+   * - cells outside the units (``top``)
+     - 5,601
+     - 6,053
+   * - clock margin by synthesis's layout estimate
+     - 36 ps
+     - 5 ps
+
+The two 80-bit multiplexers were placed outside the frontier
+(``top``), and each lane lost about 500 cells. The estimate's latest path
+is now inside the ranking (``u_ranking.g_stage[1].word[98]`` to
+``u_ranking.quote_valid[1]``), not through the lanes. The ranking's RTL is
+unchanged, and why the estimate of that path fell was not traced.
+
+The derivative's bench (``signoff run signoff/ipe_l6.toml --only
+lock,design,bench -j 2``) passed 15 of 15 items, and all 43 of its figures
+equal those of 2.0's sign-off in ``runs/signoff.csv`` (update interval 15
+cycles, one-hop latency 10.91 cycles, lead latency at most 12 cycles). The
+lock check was not applicable.
+
+Attempts on the new netlist
+---------------------------
+
+Every attempt was synthesized once and judged at all six draws, each
+placed, given its clock tree and routed globally in a folder of its own
+(``make l6-global-route THREADS=2`` for the own draw, ``make l6-draws
+L6_DRAWS=N THREADS=2`` for the others, three or four at a time), on the
+working tree of 9e73bed with the new ``l6/rtl.patch``. Placed WNS is setup
+of ``clk`` at SS after placement, with the limit of -62 ps. Insertion is
+the latest ``clk`` sink at SS on estimated wires after the clock tree
+stage's repair, and on the global route after its repair. The release
+figure of 344.9 ps, against the limit of 350, is read after detailed
+routing and has no counterpart here. The longest ``clk`` chain is 469
+flops at every draw of every attempt. Instances are counted after the
+clock tree stage's repair.
+
+.. list-table:: Edges over capacity, first route and after repair
+   :header-rows: 1
+
+   * - attempt
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - sum after repair
+   * - release 2.0
+     - 19, 10
+     - 52, 50
+     - 40, 35
+     - 34, 31
+     - 28, 23
+     - 69, 44
+     - 193
+   * - two words
+     - 30, 20
+     - 14, 6
+     - 15, 10
+     - 8, 5
+     - 4, 3
+     - 8, 6
+     - 50
+   * - two words, ranking padded by one site (kept)
+     - 7, 6
+     - 6, 4
+     - 11, 7
+     - 1, 0
+     - 3, 3
+     - 4, 1
+     - 21
+   * - two words, two sites on the ranking, egress and FIFO
+     - 68, 56
+     - 33, 21
+     - 57, 42
+     - not run
+     - not run
+     - not run
+     - stopped
+
+.. list-table:: Placed WNS of ``clk`` at SS, ps
+   :header-rows: 1
+
+   * - attempt
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - release 2.0
+     - -15.3
+     - -13.3
+     - +24.7
+     - +32.6
+     - -0.1
+     - -23.7
+   * - two words
+     - -51.3
+     - -57.0
+     - -44.0
+     - -28.7
+     - -49.5
+     - -50.8
+   * - ranking padded by one site (kept)
+     - -48.6
+     - -12.8
+     - +12.5
+     - -44.6
+     - +4.4
+     - +19.8
+   * - two sites on the ranking, egress and FIFO
+     - -69.1
+     - -45.8
+     - +2.2
+     - not run
+     - not run
+     - not run
+
+.. list-table:: Insertion of ``clk`` at SS after the clock tree stage and on the global route, ps
+   :header-rows: 1
+
+   * - attempt
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - release 2.0
+     - 357.3, 339.3
+     - 350.0, 329.4
+     - 323.5, 307.0
+     - 331.0, 317.0
+     - 329.9, 313.6
+     - 318.6, 310.6
+   * - two words
+     - 324.9, 309.2
+     - 332.1, 317.9
+     - 313.9, 306.9
+     - 334.0, 317.1
+     - 330.0, 311.4
+     - 332.9, 316.2
+   * - ranking padded by one site (kept)
+     - 334.6, 322.0
+     - 329.6, 307.0
+     - 354.6, 336.8
+     - 347.9, 327.8
+     - 314.1, 302.3
+     - 315.5, 301.3
+   * - two sites on the ranking, egress and FIFO
+     - 334.3, 316.8
+     - 331.3, 315.7
+     - 320.1, 302.6
+     - not run
+     - not run
+     - not run
+
+.. list-table:: Instances after the clock tree stage's repair
+   :header-rows: 1
+
+   * - attempt
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - release 2.0
+     - 84,227
+     - 84,372
+     - 84,269
+     - 84,211
+     - 84,859
+     - 84,457
+   * - two words
+     - 81,742
+     - 81,778
+     - 81,920
+     - 81,723
+     - 81,418
+     - 81,595
+   * - ranking padded by one site (kept)
+     - 82,017
+     - 81,742
+     - 81,686
+     - 81,686
+     - 81,365
+     - 81,910
+
+Two words alone took the overflow from 193 edges to 50, and no edge of
+the own draw and of draws 2 and 4 is crossed by a net from the store
+any more (9 of 178 nets at draw 3, 5 of 34 at draw 5, 4 of 118 at draw
+6). Of the 50 edges, 29 lay over the ranking (y above 130 um), most in a
+cluster at x 91 to 106 um, y 137 to 148 um, and the ranking's own nets
+were 255 of the 280 distinct nets at the own draw, 73 of 118 at draw 2 and
+92 of 118 at draw 6. Placed setup got worse at every draw, by 27 to 69 ps,
+though it stayed within the limit. The worst paths run from
+``path_edge`` into the lanes' adders at the own draw and draw 3, and from
+lane 0's ``path_slot`` group through the two words' multiplexers into a
+lane at draws 2 and 4 (``u_frontier.path_slot[4]`` to
+``g_lane[4].u_lane.cand_book[46]`` at draw 2, reaching the lane's
+multiplexer at 375 ps).
+
+The ranking was then padded by one site on each side of its cells, as the
+egress and the FIFO already are (24,941 cells, ``place_padding`` in
+``flow/l6_settings.tcl``). That left 21 edges, with draw 4 clean. The map
+of each draw, after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - edges after repair
+     - where
+     - nets through them
+   * - own
+     - 6 (M4)
+     - 5 at x 194.9 um, y 148 to 152 um, over the egress and the FIFO,
+       one over the ranking
+     - egress and FIFO nets 65 of 110, clock nets 22, ranking nets 20
+   * - 2
+     - 4 (M3 1, M5 3)
+     - x 58 um, y 66 to 83 um, in the gap west of P2
+     - ranking nets 49 of 51
+   * - 3
+     - 7 (M2 2, M4 5)
+     - 5 at x 61 to 72 um, y 139 to 144 um, over the ranking, 2 over the
+       egress
+     - ranking nets 89 of 112
+   * - 4
+     - 0
+     -
+     -
+   * - 5
+     - 3 (M6)
+     - 2 at x 115 um, y 119 um, above the frontier, one at x 234 um
+     - frontier nets 17 of 39
+   * - 6
+     - 1 (M6)
+     - x 200.6 um, y 73.5 um, the east edge of P3
+     - top-level nets to macro pins and the frontier
+
+No edge of this setting is crossed by a net from the store. Placed setup
+recovered at draws 2, 3, 5 and 6, and the own draw and draw 4 stay within
+the limit by 13.4 and 17.4 ps.
+
+Every edge left lies inside padded logic or at a table's edge, so two
+sites on the ranking, the egress and the FIFO were tried next. The cells
+then needed more room, the placer pushed logic into the gaps beside the
+tables, and the own draw had 56 edges after repair, all below the row's
+top edge, 49 of them at the west edge of P2 (x 64 um) and the east edge
+of P3 (x 199 to 201 um), 40 on M6. These are the crossings of the tables
+that the record describes above for the gaps. Its placed setup missed
+the limit at -69.1 ps, so the attempt was stopped after three draws.
+
+.. figure:: l6_congestion_words.png
+
+   Draw 2 after repair, release 2.0 (top) and with two words and the
+   ranking padded by one site (bottom), horizontal edges only. The
+   release's 45 horizontal edges over capacity lie over the lanes' logic
+   above the adjacency pair and over the ranking. The four edges of the kept
+   setting are on M3 and M5 and do not show.
+
+Commands of the kept setting:
+
+::
+
+   make l6-synth THREADS=2
+   signoff run signoff/ipe_l6.toml --only lock,design,bench --out build/signoff/ci_l6 -j 2
+   make l6-global-route THREADS=2
+   make l6-draws L6_DRAWS=N THREADS=2            (N = 2 to 6, one call a draw)
+   <flow/route_map.tcl as above, LAYOUT_DIR=build/l6/draw_N>
+   python3 flow/congestion_picture.py --map .../route_map_repaired.txt --base plain.png --output ...
+   magick top.png bottom.png -append -resize 900x -colors 64 -strip runs/l6_congestion_words.png
+
+Detailed route of the kept own draw
+-----------------------------------
+
+The own draw of the kept setting was taken on through the route stage,
+the timing ECO and the final stage (``make l6-route THREADS=2``, then
+``make l6-final THREADS=4``, same working tree). The detailed router went
+over the 6 edges left and ended with no violation, and the antenna check
+found none. Slack of ``clk`` in the flow's own report, against 2.0's own
+draw after detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - kept setting
+   * - setup, SS
+     - +32.53 ps
+     - +27.13 ps
+   * - hold, SS
+     - +43.03 ps
+     - +41.82 ps
+   * - setup, FF
+     - +282.20 ps
+     - +275.88 ps
+   * - hold, FF
+     - +11.18 ps
+     - +12.87 ps
+   * - insertion, SS, latest sink
+     - 344.85 ps
+     - 326.24 ps
+   * - router violations
+     - 0
+     - 0
+
+The timing ECO changed nothing, and the final stage's figures equal those
+after detailed routing. Sign-off did not run on this layout.
+
+What is open
+------------
+
+The kept setting still leaves 21 gcell edges over capacity after repair,
+at five of the six draws, so ``ROUTE_OVERFLOW=allow`` and the pending row
+stay. Only the own draw went through detailed routing, and no layout of
+this change went through sign-off. Draws 3 and 4 of the kept setting read
+354.6 and 347.9 ps of insertion after the clock tree stage, and their
+insertion after routing, which the limit of 350 ps is read on, was not
+measured (2.0's own draw read 357.3 ps after the tree and 344.9 after
+routing, the kept own draw 334.6 and 326.2). The synthesized netlist was proved equal to
+the new RTL (``make equiv`` with the derivative's variables, eqcheck's
+verdict EQUIVALENT, exit 0, with ``scan_en`` held at 0), but the
+gate-level runs, coverage and mutants were not run on this change. The
+synthesis estimate's clock margin fell from 36 to 5 ps on a ranking path,
+which was not traced.
