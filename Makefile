@@ -48,14 +48,15 @@ help:
 # patched RTL and bench and its constraints on the patched synthesis; for
 # the six-lane derivative its function checks, its flow through global
 # placement, its constraints there, its jitter build and the proof of its
-# egress crossings, each with its control failing on a copy without the
-# write side's wait, and the proofs of the surviving mutants that close,
-# with their bad inputs
+# egress crossings, each with its control failing on a copy of the FIFO
+# without the hold of its shown write pointer, the proof's control on a copy
+# whose shown pointer jumps, and the proofs of the surviving mutants that
+# close, with their bad inputs
 CI_GROUPS    := ipe eco1 l6
 CI_STEPS_ipe  := ci-function place check-floorplan early equiv-placed
 CI_STEPS_eco1 := ci-eco1 early-eco1
 CI_STEPS_l6   := l6-place ci-l6 early-l6 bench-jitter bench-jitter-control formal-egress formal-egress-control \
-                 mutants-ranking mutants-ready mutants-bad
+                 formal-egress-jump mutants-ranking mutants-ready mutants-bad
 
 .PHONY: ci ci-prepare $(addprefix ci-group-,$(CI_GROUPS)) ci-function early equiv-placed ci-eco1 early-eco1 ci-l6 early-l6
 ci:
@@ -275,14 +276,15 @@ include formal/mutants/mutants.mk
 # ipe_sync.v. It stands outside the signed-off bench, since the model is no
 # RTL, and the signed-off bench, synthesis and every other check build the
 # RTL's synchronizer. bench-jitter must pass at each seed with late captures
-# in every synchronizer; bench-jitter-control builds the copy of the egress
-# without the write side's wait on lead_pending, which must fail at each seed.
+# in every synchronizer; bench-jitter-control builds the copy of the FIFO
+# whose shown write pointer does not stop at an unread lead quote, which must
+# fail at each seed.
 JITTER_DIR    := $(L6_DIR)/jitter
 JITTER_SEEDS  := 1 2 3 4 5 6
 JITTER_RUN    := +test=sync_jitter +sync_jitter
 JITTER_FILES  := $(filter-out %/ipe_sync.v,$(L6_RTL)) $(L6_SRC)/tb/ipe_sync_jitter.sv \
                  $(SIM_MODELS) model/ipe_model.sv $(L6_SRC)/tb/ipe_tb.sv
-JITTER_CONTROL_FILES := $(patsubst $(L6_SRC)/rtl/ipe_egress.v,$(FORMAL_CONTROL),$(JITTER_FILES))
+JITTER_CONTROL_FILES := $(patsubst $(L6_SRC)/rtl/ipe_async_fifo.v,$(FORMAL_CONTROL),$(JITTER_FILES))
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -307,8 +309,10 @@ $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sou
 SIGNOFF_J      ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_OWN    := clock-report check-targets check-floorplan sim-x scan-shift views-model-check
-# the derivative's own checks add its jitter build and that build's control
-SIGNOFF_OWN_ipe_l6_STEPS := $(SIGNOFF_OWN) bench-jitter bench-jitter-control
+# the derivative's own checks add its jitter build, the proof of its egress
+# crossings and the controls of both
+SIGNOFF_OWN_ipe_l6_STEPS := $(SIGNOFF_OWN) bench-jitter bench-jitter-control formal-egress formal-egress-control \
+                            formal-egress-jump
 SIGNOFF_LEVELS := ipe ipe_eco1 ipe_l6
 RELEASE_LEVELS := ipe ipe_eco1 ipe_l6
 ECO1_FINAL     := $(ECO1_DIR)/layout/ipe_eco1_final

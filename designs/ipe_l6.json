@@ -61,6 +61,7 @@
       "+test=ranking+fresh_start+close_prices",
       "+test=egress+egress@200+egress@-200+reserve_ready+reserve_edge+ack_full",
       "+test=heavy+egress_load+egress_load@200+egress_load@-200+lead_rate",
+      "+test=lead_rate +rate_quotes=12",
       "+test=reset_core+reset_core@200+reset_core@-200+reserve_reset_core",
       "+test=reset_oe+reset_oe@200+reset_oe@-200+reserve_reset_oe",
       "+test=reset_both+reset_both@200+reset_both@-200+reserve_reset_both",

@@ -401,14 +401,18 @@ with ``out_ready`` high.
        of ``oe_clk`` cycles while words wait), and 11 are. The interface
        stated 0.8 words a ``clk`` cycle under any quote load.
      - high
-     - Text: the interface and the specification give the rate with a
-       lead quote in every update (about 11 quotes an update at the
-       required interval) and the 0.8 words a cycle only with lead quotes
-       far apart. Not made: the RTL change that makes only words written
-       after an unread lead quote wait for it (a queue position kept for
-       each unread lead quote, at most three).
-     - ``test=lead_rate``: 11 quotes an update, each with a lead quote, at
-       15.00 cycles; at 12 (by plusarg) it fails at 16.67 cycles
+     - Closed in release 2.1. Words written after an unread lead quote
+       are stored in the word FIFO, and only they wait for it: the write
+       pointer shown to the read side stops at the position kept for each
+       unread lead quote (one for each of the two lead FIFO entries,
+       since words still wait while a lead quote is held) and catches up
+       one entry a cycle once it has been read (specification, Six-lane
+       derivative, Egress). In release 2.0 the text gave 11 quotes an
+       update and the change was not made.
+     - ``test=lead_rate`` at 11 quotes and at 12
+       (``+test=lead_rate +rate_quotes=12``), both runs of the bench: 15.00
+       cycles an update, and at 12 quotes one word an ``oe_clk`` cycle
+       (16.67 cycles in release 2.0); ``make formal-egress``
    * - L6E-7
      - The minimum reset lengths are counted in one clock's periods but
        derived at the nominal ratio. With ``oe_clk`` at 300 ps an
@@ -434,3 +438,48 @@ with ``out_ready`` high.
      - The column is marked as the released egress at six lanes and points
        to the derivative's section.
      - read in the interface description
+
+Release 2.1
+-----------
+
+Rows R21-2 and R21-3 concern the egress change of release 2.1, which
+closes L6E-6. The runs named under "covered by" are make targets of the
+derivative, which CI and the derivative's own checks run, and the run
+record Six-lane derivative: egress proof and synchronizer jitter gives
+their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21-2
+     - The controls of the egress proof and of the jitter build delete
+       `` & ~lead_pending & (fifo_count < CAP)`` from the egress's
+       ``queue_open``, which no longer waits on ``lead_pending``. They
+       would test a wait that is gone and leave the new hold without a
+       control.
+     - high
+     - Each control is the release 2.1 FIFO with its hold removed by one
+       changed line (``& ~write_held`` deleted from the shown pointer's
+       enable). The proof's copy must fail at the order assertion, and the
+       jitter build's copy at each of seeds 1 to 6.
+     - ``make formal-egress-control``, ``make bench-jitter-control``
+   * - R21-3
+     - A shown pointer held at an unread lead quote's position and
+       released at once jumps 5 or 6 entries, several Gray bits in one
+       edge, the hazard of DR-1. The proof's synchronizer model takes a
+       late capture as a value that the pointer held, which is sound only
+       for one Gray step per source edge, and nothing checked that.
+     - high
+     - The shown pointer catches up one entry a ``clk`` cycle. The proof's
+       synchronizer model asserts that its input changes in at most one
+       bit per step, which holds at most one source edge, at every
+       crossing pointer, and a copy that releases the held pointer at once
+       fails that assertion.
+     - ``make formal-egress`` (the assertion in every task),
+       ``make formal-egress-jump``

@@ -801,9 +801,12 @@ rules, resets and port timing given above, at ``LANES`` = 6 with 33 scan
 chain ports. Its egress differs. Lead quotes cross to ``oe_clk`` in a
 FIFO of two entries of their own, which the order-entry side serves ahead
 of the word FIFO. Queued quotes and acknowledgements enter the 8-entry
-word FIFO whenever its write side counts fewer than 8 words and no lead
-quote is unread, so a word is written only after every earlier lead quote
-has been loaded into the output register. Where the sections above speak
+word FIFO whenever its write side counts fewer than 8 words, except in the
+cycle in which a lead quote arrives and while one waits in the lead
+register. A word written while an earlier lead quote is unread is held
+back from the order-entry side until that lead quote has been loaded into
+the output register, so every word leaves after every earlier lead quote.
+Where the sections above speak
 of the FIFO, the derivative holds its words in both FIFOs and the lead
 register. Both FIFOs are emptied together by each reset.
 
@@ -827,7 +830,7 @@ register. Both FIFOs are emptied together by each reset.
    * - quotes an update sustained at the required interval, with a lead
        quote in every update
      - not measured
-     - 11 (``test=lead_rate``), 12 take 16.67 cycles
+     - 12 (``test=lead_rate`` at 12 quotes, 15.00 cycles an update)
    * - update interval in ``test=egress_load`` (72 quotes an update)
      - 135 cycles
      - 90 cycles
@@ -838,20 +841,18 @@ register. Both FIFOs are emptied together by each reset.
      - 0 (slots 0 to 3) and 1 (slots 4 to 7)
      - 0 (slots 0 to 5) and 1 (slots 6 and 7)
 
-Each lead quote stops the word feed for one round trip of the lead
-pointers, 5 to 6 ``clk`` cycles, and the feed then refills the word FIFO
-at only 0.2 words a ``clk`` cycle above the link's rate. Where lead
-quotes are far apart, as in ``test=egress_load`` (one in 90 cycles), the
-words already in the FIFO cover the round trip at the nominal clocks, and
+Each lead quote holds back the words written after it for one round trip
+of the lead pointers, 5 to 6 ``clk`` cycles, while the word FIFO goes on
+filling behind it. The held words are then shown to the order-entry side
+one a ``clk`` cycle, faster than the link takes them. Where lead quotes
+are far apart, as in ``test=egress_load`` (one in 90 cycles), the words
+ahead of the lead quote cover the round trip at the nominal clocks, and
 under quote load ``out_valid`` is then high in every ``oe_clk`` cycle
-while ``out_ready`` is high. Where every update of a 16-cycle interval
-has a lead quote, the FIFO does not refill between them, and the egress
-carries 11 quotes an update, not the 12.8 of the link's rate.
-``test=lead_rate`` offers updates back to back, each of 72 live paths
-with 11 quotes and a lead quote among them, and measures 15.00 cycles an
-update and 0.917 words an ``oe_clk`` cycle, with ``out_valid`` low once an
-update while words wait. With 12 quotes an update the interval grows to
-16.67 cycles (design review of the derivative, L6E-6). With the clocks
+while ``out_ready`` is high. ``test=lead_rate`` offers updates back to
+back, each of 72 live paths with a lead quote among its quotes. At 12
+quotes an update it measures 15.00 cycles an update and one word an
+``oe_clk`` cycle, with ``out_valid`` never low while words wait, and at 11
+quotes 15.00 cycles and 0.917 words an ``oe_clk`` cycle. With the clocks
 200 ppm apart the round trip can take one synchronizer edge more, and the
 link can then stay idle for an ``oe_clk`` cycle after a lead quote. How
 often that happens follows the phase of the two clocks, which drifts at

@@ -718,7 +718,8 @@ Parameters
      - queued quotes and acknowledgements
    * - lead FIFO
      - 2 entries
-     - lead quotes, served first on the ``oe_clk`` side
+     - lead quotes, served first on the ``oe_clk`` side, each entry with
+       the word FIFO's write pointer at its write
 
 The derivative's netlist has 15,089 flops, of which 123 are on
 ``oe_clk`` and 8 are the asynchronous-clear pairs of the reset
@@ -740,21 +741,34 @@ took 16.36 cycles an update with that egress.
 The derivative moves words at the link's rate. Lead quotes cross in a
 lead FIFO of two entries with Gray pointers of their own, and the
 ``oe_clk`` side loads a visible lead quote ahead of the word FIFO's head.
-Queued quotes and acknowledgements fill the word FIFO to its depth, but
-the egress writes a word only when no lead quote is unread, as seen
-through the lead read pointer's synchronizer, and never in the cycle in
-which a lead quote arrives or while one is held. Every word is therefore
-loaded after every earlier lead quote, whatever the two crossings'
-delays, while later lead quotes may pass it. Each lead quote stops the
-word feed for about one pointer round trip (3 ``clk`` and 3 ``oe_clk``
-periods, about 7 ``clk`` cycles), which the 8 words in the FIFO cover
-only where lead quotes are far apart. With a lead quote in every update
-the egress carries 11 quotes an update within the interval, and 12 take
-16.67 cycles (design review of the derivative, L6E-6, and
-``test=lead_rate``).
-A lead quote that finds the lead FIFO full waits in the lead register as
-in release 1.2, and a quote is marked as a lead only while that register
-is empty.
+Queued quotes and acknowledgements fill the word FIFO to its depth, except
+in the cycle in which a lead quote arrives and while one is held. The
+order is kept on the write side by the word write pointer that crosses to
+``oe_clk`` (the shown pointer), which is kept apart from the pointer of
+the stored words. Each lead FIFO entry also holds the word write pointer
+at its lead quote's write. While a lead quote is unread, as seen through
+the lead read pointer's synchronizer, the shown pointer stops at the
+position held for the oldest such lead quote, and the words written
+behind it are stored but not visible. Once the lead quote has been read, the shown pointer
+catches up by one entry a ``clk`` cycle, faster than the link's 0.8 words
+a cycle, so that it moves one Gray step per edge as the synchronizers
+require (design review, DR-1). Every word is therefore loaded after every
+earlier lead quote, whatever the two crossings' delays, while later lead
+quotes may pass it. The read side reads no tag. A lead quote that finds
+the lead FIFO full waits in the lead register as in release 1.2, and a
+quote is marked as a lead only while that register is empty.
+
+The hold lasts one round trip of the lead pointers, 5 to 6 ``clk``
+cycles. The words stored ahead of the lead quote keep the link busy over
+it, and the write side fills the FIFO behind it. With a lead quote in
+every update the egress carries 12 quotes an update at 15.00 cycles an
+update, the link's rate within the interval (design review of the
+derivative, L6E-6, and ``test=lead_rate`` at 12 quotes). The change of
+release 2.1 adds 8 ``clk`` flops (the two positions) and changes no
+latency in cycles: a word with no unread lead quote before it is shown in
+the edge of its write, a word behind a lead quote in the first edge at
+which release 2.0 could have written it, and lead quotes take the same
+path.
 
 A first design tagged each word with the lead write pointer and let the
 read side load a word only when its tag equalled the lead read pointer.

@@ -5,6 +5,7 @@
 
 module ipe_egress_formal #(
     parameter WORD_BOUND = 12,
+    parameter HOLD_BOUND = 11,
     parameter LEAD_BOUND = 6
 ) (
     input wire       clk,
@@ -138,6 +139,8 @@ module ipe_egress_formal #(
     reg [1:0] leads_written = 2'd0;
     reg       word_picked = 1'b0;
     reg [3:0] word_position = 4'd0;
+    reg [1:0] word_lead_mark = 2'd0;
+    reg       word_behind_lead = 1'b0;
     reg       lead_before_word = 1'b0;
     reg       lead_picked = 1'b0;
     reg       lead_held = 1'b0;
@@ -157,6 +160,8 @@ module ipe_egress_formal #(
         if (mark_word_now) begin
             word_picked <= 1'b1;
             word_position <= words_written;
+            word_lead_mark <= leads_written;
+            word_behind_lead <= leads_loaded != leads_written;
             lead_before_word <= lead_picked | pick_lead_now;
         end
 
@@ -174,6 +179,17 @@ module ipe_egress_formal #(
         end
     end
 
+    // the write pointer shown to the read side, probed in every task by the
+    // proof's script; the marked word is shown once it passes the word
+    wire [3:0] write_gray;
+    wire [3:0] write_shown = `BINARY_4(write_gray);
+    reg        word_shown_before = 1'b0;
+    wire       word_shown = word_picked & (word_shown_before | (write_shown == word_position + 4'd1));
+
+    always @($global_clock) begin
+        word_shown_before <= word_shown;
+    end
+
     // read side of the scoreboard
     wire transfer = out_valid & out_ready;
     wire out_lead = out_data[LEAD_BIT];
@@ -182,6 +198,34 @@ module ipe_egress_formal #(
 
     reg [3:0] words_left = 4'd0;
     reg [1:0] leads_left = 2'd0;
+
+    // lead quotes loaded into the output register, and whether every lead
+    // quote written before the marked word has been loaded, with the count
+    // of those loaded since (up to 3)
+    wire [1:0] leads_loaded = leads_left + {1'b0, out_valid & out_lead};
+    reg  [1:0] leads_loaded_before = 2'd0;
+    reg        leads_done_before = 1'b0;
+    reg  [1:0] leads_beyond_before = 2'd0;
+    wire       leads_done = word_picked & (leads_done_before | (leads_loaded == word_lead_mark));
+    wire       lead_loaded_now = leads_loaded != leads_loaded_before;
+    wire [1:0] leads_beyond = !leads_done_before ? 2'd0 :
+                              leads_beyond_before + {1'b0, lead_loaded_now && leads_beyond_before != 2'd3};
+
+    always @($global_clock) begin
+        leads_loaded_before <= leads_loaded;
+        leads_done_before <= leads_done;
+        leads_beyond_before <= leads_beyond;
+    end
+
+    // clk cycles in which the marked word stays hidden after every lead
+    // quote before it has been loaded
+    reg [3:0] hold_wait = 4'd0;
+
+    always @(posedge clk) begin
+        if (leads_done && !word_shown && hold_wait != 4'hf) begin
+            hold_wait <= hold_wait + 4'd1;
+        end
+    end
     reg       word_left = 1'b0;
     reg       lead_left = 1'b0;
     reg [3:0] word_wait = 4'd0;
@@ -205,9 +249,9 @@ module ipe_egress_formal #(
             end
         end
 
-        // oe_clk cycles after the write, without those in which a lead
-        // quote leaves for the word
-        if (word_waiting && !(transfer && out_lead) && word_wait != 4'hf) begin
+        // oe_clk cycles after the word is shown, without those in which a
+        // lead quote leaves
+        if (word_waiting && word_shown && !(transfer && out_lead) && word_wait != 4'hf) begin
             word_wait <= word_wait + 4'd1;
         end
         if (lead_waiting && lead_wait != 4'hf) begin
@@ -255,14 +299,21 @@ module ipe_egress_formal #(
             assert (word_wait <= WORD_BOUND);
             assert (lead_wait <= LEAD_BOUND);
         end
+        assert (hold_wait <= HOLD_BOUND);
     end
 
-    // reached by the cover task: both bounds are met exactly, and a marked
-    // word leaves behind a marked lead quote that came before it
+    // reached by the cover task: the three bounds are met exactly, a marked
+    // word leaves behind a marked lead quote that came before it, and a marked
+    // word written while a lead quote before it was unread leaves
     always @(posedge oe_clk) begin
         cover (check_bound && transfer && out_word_mark && word_wait == WORD_BOUND - 1);
         cover (check_bound && transfer && out_lead_mark && lead_wait == LEAD_BOUND - 1);
         cover (transfer && out_word_mark && lead_before_word);
+        cover (transfer && out_word_mark && word_behind_lead);
+    end
+
+    always @(posedge clk) begin
+        cover (leads_done && !word_shown && hold_wait == HOLD_BOUND - 1);
     end
 
 `ifndef PROPERTIES_ONLY
@@ -270,7 +321,6 @@ module ipe_egress_formal #(
     // The probes below are tied to the units' own registers by the proof's
     // script after flattening.
     wire [3:0]   write_pointer;
-    wire [3:0]   write_gray;
     wire [3:0]   read_pointer;
     wire [3:0]   read_gray;
     wire [1:0]   lead_write_pointer;
@@ -279,6 +329,7 @@ module ipe_egress_formal #(
     wire [1:0]   lead_read_gray;
     wire [751:0] storage;
     wire [183:0] lead_storage;
+    wire [7:0]   lead_positions;
     wire         output_full;
     wire [93:0]  output_word;
     wire         egress_lead_held;
@@ -298,6 +349,7 @@ module ipe_egress_formal #(
     // pointers as seen through each synchronizer, counted from the pointer
     // that the far side moves
     wire [3:0] words_stored = write_pointer - read_pointer;
+    wire [3:0] words_shown = write_shown - read_pointer;
     wire [3:0] write_seen_2 = `BINARY_4(write_sync_stage_2) - read_pointer;
     wire [3:0] write_seen_1 = `BINARY_4(write_sync_stage_1) - read_pointer;
     wire [3:0] write_seen_0 = `BINARY_4(write_sync_window) - read_pointer;
@@ -332,6 +384,74 @@ module ipe_egress_formal #(
                             (lead_ahead < lead_write_seen_0) ? 4'd2 : 4'd3;
     wire [3:0] lead_remaining = lead_delay + {2'd0, lead_ahead} + 4'd2;
 
+    // Lead quotes that the write side still counts as unread, oldest first,
+    // with the word positions kept for them. The shown pointer stands at or
+    // before each, and each lies within the stored words.
+    wire [1:0] lead_read_sync_pointer = `BINARY_2(lead_read_sync_stage_2);
+    wire [3:0] marked_lead_position = lead_positions[4*lead_position[0] +: 4] - read_pointer;
+
+    genvar pending;
+
+    generate
+        for (pending = 0; pending < 2; pending = pending + 1) begin : g_pending
+            wire [1:0] index = lead_read_sync_pointer + pending;
+            wire       live = pending < lead_read_seen_2;
+            wire [3:0] position = lead_positions[4*index[0] +: 4] - read_pointer;
+
+            always @* begin
+                if (live) begin
+                    assert (words_shown <= position);
+                    assert (position <= words_stored);
+                end
+            end
+        end
+    endgenerate
+
+    always @* begin
+        if (g_pending[0].live && g_pending[1].live) begin
+            assert (g_pending[0].position <= g_pending[1].position);
+        end
+    end
+
+    // Hold of the marked word: up to three edges until the write side sees
+    // every lead quote before it loaded, then one step of the shown pointer
+    // an edge. Until then, the lead quotes that the write side counts as
+    // unread are those before the word, at or before its position, followed
+    // by those after it.
+    wire [1:0] lead_lag_2 = lead_read_pointer - `BINARY_2(lead_read_sync_stage_2);
+    wire [1:0] lead_lag_1 = lead_read_pointer - `BINARY_2(lead_read_sync_stage_1);
+    wire [1:0] lead_lag_0 = lead_read_pointer - `BINARY_2(lead_read_sync_window);
+    wire [1:0] leads_unloaded = word_lead_mark - leads_loaded;
+    wire [1:0] leads_before = !leads_done ? leads_unloaded + lead_lag_2 :
+                              (lead_lag_2 > leads_beyond) ? lead_lag_2 - leads_beyond : 2'd0;
+    wire [3:0] hold_delay = !leads_done ? 4'd3 :
+                            (leads_beyond >= lead_lag_2) ? 4'd0 :
+                            (leads_beyond >= lead_lag_1) ? 4'd1 :
+                            (leads_beyond >= lead_lag_0) ? 4'd2 : 4'd3;
+    wire [3:0] hold_remaining = hold_delay + word_ahead + 4'd1 - words_shown;
+    wire       word_hidden = word_picked & ~word_shown;
+
+    always @* begin
+        assert (leads_loaded == lead_read_pointer);
+        if (word_picked && !leads_done) begin
+            assert (leads_unloaded != 2'd0);
+            assert (leads_unloaded <= leads_stored);
+            assert (hold_wait == 4'd0);
+        end
+        if (word_hidden) begin
+            assert (word_in_fifo);
+            assert (hold_wait + hold_remaining <= HOLD_BOUND);
+        end else if (!word_picked) begin
+            assert (hold_wait == 4'd0);
+        end
+        if (word_hidden && g_pending[0].live) begin
+            assert ((g_pending[0].position <= word_ahead) == (leads_before != 2'd0));
+        end
+        if (word_hidden && g_pending[1].live) begin
+            assert ((g_pending[1].position <= word_ahead) == (leads_before == 2'd2));
+        end
+    end
+
     // marks in the storage
     genvar entry;
 
@@ -363,14 +483,14 @@ module ipe_egress_formal #(
 
     always @* begin
         // pointers and their synchronizers
-        assert (write_gray == `GRAY_4(write_pointer));
+        assert (words_shown <= words_stored);
         assert (read_gray == `GRAY_4(read_pointer));
         assert (lead_write_gray == `GRAY_2(lead_write_pointer));
         assert (lead_read_gray == `GRAY_2(lead_read_pointer));
         assert (words_stored <= 4'd8);
         assert (write_seen_2 <= write_seen_1);
         assert (write_seen_1 <= write_seen_0);
-        assert (write_seen_0 <= words_stored);
+        assert (write_seen_0 <= words_shown);
         assert (read_seen_2 <= 4'd8);
         assert (read_seen_1 <= read_seen_2);
         assert (read_seen_0 <= read_seen_1);
@@ -419,13 +539,30 @@ module ipe_egress_formal #(
             assert (lead_in_fifo || lead_ahead == 2'd3);
         end
 
-        // a marked lead quote ahead of the marked word is in the output register
+        // A marked lead quote ahead of the marked word that has not left is
+        // in the output register, or still in the lead FIFO with the word
+        // stored behind its position and not shown.
+        if (lead_before_word && word_picked) begin
+            assert (lead_written);
+        end
         if (lead_before_word && word_waiting && !lead_left) begin
-            assert (lead_picked && lead_in_output && word_in_fifo);
+            assert (word_in_fifo);
+            assert (lead_in_output || (lead_in_fifo && marked_lead_position <= word_ahead && !word_shown));
+        end
+
+        // the marked word is shown once the shown pointer passes it
+        if (word_in_fifo) begin
+            assert (word_shown == (word_ahead < words_shown));
+        end
+        if (word_in_output) begin
+            assert (word_shown);
+        end
+        if (!word_shown) begin
+            assert (word_wait == 4'd0);
         end
 
         // work left for the bounded response
-        if (check_bound && word_in_fifo) begin
+        if (check_bound && word_in_fifo && word_shown) begin
             assert (word_wait + word_remaining <= WORD_BOUND);
         end
         if (check_bound && word_in_output) begin

@@ -42,4 +42,13 @@ module ipe_sync #(
 
     assign sync_out = stage_2;
 
+    // Every crossing pointer moves at most one Gray step per source edge. The
+    // source registers change only in the step of their clock's edge, so one
+    // step of the global clock holds at most one source edge.
+    wire [WIDTH-1:0] step_bits = async_in ^ input_before;
+
+    always @* begin
+        assert (step_bits == 0 || (step_bits & (step_bits - 1'b1)) == 0);
+    end
+
 endmodule

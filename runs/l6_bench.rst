@@ -71,6 +71,13 @@ noted. The sign-off configuration is ``signoff/ipe_l6.toml`` unless noted.
      - ``signoff run signoff/ipe_l6.toml --only lock,design,bench,coverage,mutants --out build/signoff/l6_function -j 8``
      - pass: lock 3 of 3, design 14 of 14, bench 15 of 15 items (eleven
        runs), coverage 3 of 3, mutants 2 of 2 (survivors 14, 23, 93, 110)
+   * - ``build/signoff/l6_function`` in ``/work/h2``
+     - working tree over commit 9e73bed (release 2.1 egress, the
+       12-quote run of ``lead_rate`` in the list)
+     - ``signoff run signoff/ipe_l6.toml --only lock,design,bench,coverage,mutants --out build/signoff/l6_function -j 2``
+     - SIGNOFF PARTIAL, 5 passed: lock 3 of 3, design 14 of 14, bench 16
+       of 16 items (twelve runs), coverage 3 of 3, mutants 2 of 2
+       (survivors 14, 23, 92, 109)
 
 For ``l6_bench0``, CONFIG was a copy of ``signoff/ipe_l6.toml`` outside
 the repository without the include of
@@ -456,7 +463,11 @@ Misses and weaknesses
   on the ``oe_clk`` side before it, and the read side's priority alone
   keeps the order. A copy of the RTL without the wait passed all twelve
   runs of the bench. The bad input that fails the order checks has the
-  priority removed as well. A mutant of that wait would survive.
+  priority removed as well. A mutant of that wait would survive. The same
+  holds for the hold of release 2.1: the copy of the FIFO without it
+  (``build/formal/control/ipe_async_fifo.v``) passed all twelve runs of
+  the release 2.1 list in the simulator, and only the jitter build and
+  the proof fail on it.
 * The stream of ``ack_pass`` checks delivery only once the stream stops.
   How long an acknowledgement waits while leads keep coming is printed
   (258 cycles after the stop) and not bounded. Its checks were seen to
@@ -506,20 +517,130 @@ a build of its own, and the bench list holds eleven runs.
        all six seeds (``make bench-jitter-control``, "unexpected quote"),
        which every other run passes (run record Six-lane derivative: egress proof and
        synchronizer jitter)
-   * - ``lead_rate`` (chained after ``egress_load``)
-     - updates back to back, each of 72 live paths with 11 quotes and a
-       lead quote among them, ``out_ready`` high, 300 updates, the last
-       200 measured: 15.00 cycles an update, 11.00 quotes, 0.917 words an
-       ``oe_clk`` cycle; it fails above 16 cycles an update
-     - with ``+rate_quotes=12`` on the sign-off's bench build: "update
-       interval 16.67 cycles at 12 quotes an update with a lead quote
-       each, limit 16"; 13 quotes take 17.50 cycles
+   * - ``lead_rate`` (chained after ``egress_load``, and from release 2.1
+       a run of its own with ``+rate_quotes=12``)
+     - updates back to back, each of 72 live paths with 11 (or 12) quotes
+       and a lead quote among them, ``out_ready`` high, 300 updates, the
+       last 200 measured; it fails above 16 cycles an update. The run at
+       12 quotes names its figures with ``_12_quotes``
+     - at 12 quotes on release 2.0's egress: "update interval 16.67
+       cycles at 12 quotes an update with a lead quote each, limit 16";
+       13 quotes take 17.50 cycles
 
-``lead_rate`` answers design review row L6E-6: each lead quote shuts the
-word feed for 5 to 6 cycles, so with a lead quote in every update the
-egress carries 11 quotes an update within the interval, not the 12.8 of
-the link's rate. It counts the ``oe_clk`` cycles in which ``out_valid``
-is low while words wait (200 of 2,388 at 11 quotes, 267 of 2,653 at 12),
-but only prints them, and it runs at the nominal clocks and one seed.
-Its figures at 10 and 13 quotes came from a scratch build of the bench,
-not from the sign-off's.
+``lead_rate`` answers design review row L6E-6. In release 2.0 each lead
+quote shut the word feed for 5 to 6 cycles, so with a lead quote in every
+update the egress carried 11 quotes an update within the interval, not
+the 12.8 of the link's rate. The test counts the ``oe_clk`` cycles in
+which ``out_valid`` is low while words wait, but only prints them, and it
+runs at the nominal clocks and one seed. Its release 2.0 figures at 10 and
+13 quotes came from a scratch build of the bench, not from the sign-off's.
+
+Lead rate of release 2.1
+------------------------
+
+In release 2.1 the egress writes words behind an unread lead quote, and
+the word FIFO holds them back from the ``oe_clk`` side until the lead
+quote has been read (specification, Six-lane derivative, Egress). The
+bench list gains ``+test=lead_rate +rate_quotes=12``, beside the 11-quote
+run chained after ``egress_load``, and ``l6/tb_rate.patch`` names the
+figures of a run at another quote count with the count (for example
+``lead_rate_update_interval_cycles_12_quotes``), so that the two runs do
+not report figures of the same name.
+
+The table compares both egresses on the whole bench list, run in the
+project's simulator with the bench's file list, one run a job: release
+2.0's sources as ``make l6-sources`` writes them at commit 9e73bed, and
+the working tree over 9e73bed with the change. The 12-quote run was added
+to release 2.0's list for the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - release 2.0
+     - release 2.1
+   * - ``lead_rate``, 11 quotes: cycles an update, words an ``oe_clk``
+       cycle
+     - 16
+     - 15.00, 0.917
+     - 15.00, 0.917
+   * - ``lead_rate``, 12 quotes: cycles an update, words an ``oe_clk``
+       cycle
+     - 16
+     - 16.67 (fails), 0.900
+     - 15.00, 1.000
+   * - ``oe_clk`` cycles with ``out_valid`` low while words waited, 11 and
+       12 quotes
+     -
+     - 200 of 2,388, 267 of 2,653
+     - 200 of 2,388, 0 of 2,388
+   * - ``update_interval_cycles``, ``dense_update_interval_cycles``
+     - 16
+     - 15.00, 15.00
+     - 15.00, 15.00
+   * - ``one_hop_latency_cycles`` (workload)
+     - 15
+     - 10.91
+     - 10.91
+   * - ``egress_load_lead_latency_cycles``, nominal, +200, -200 ppm
+     - 15, and 11.1 (bench)
+     - 10.85, 11.00, 11.00
+     - 10.85, 11.00, 10.98
+   * - ``egress_load_cycle_1_lead_latency_cycles``, nominal, +200, -200
+       ppm
+     - 15, and 12.1 (bench)
+     - 11.85, 12.00, 11.91
+     - 11.85, 11.98, 11.91
+   * - ``egress_load_quotes_per_oe_cycle``, nominal, +200, -200 ppm
+     - 0.98 (bench)
+     - 1.000, 1.000, 0.999
+     - 1.000, 1.000, 0.999
+   * - idle ``oe_clk`` cycles in ``link_idle``, nominal, +200, -200 ppm
+     - 0, then 2 in 1,000 at 200 ppm (bench)
+     - 0 of 3,600, 1 of 3,601, 3 of 3,603
+     - 0 of 3,600, 1 of 3,601, 3 of 3,603
+
+Every run of the list passed on release 2.1, and on release 2.0 every run
+but the 12-quote one. The 2.1 run at 12 quotes, on the sources of the
+final bench patch, logs::
+
+   FIGURE lead_rate_update_interval_cycles_12_quotes 15.00
+   FIGURE lead_rate_quotes_per_update_12_quotes 12.00
+   FIGURE lead_rate_words_per_oe_cycle_12_quotes 1.000
+   200 updates of 12 quotes: 2388 words left in 2985 cycles (2388 oe_clk cycles), 0.800 a cycle
+   0 oe_clk cycles with out_valid low while words waited, 0 with out_valid low at all, of 2388
+
+At 12 quotes the updates come at the shortest interval of 15 cycles and
+the link carries a word in every ``oe_clk`` cycle, so 12 is the most that
+an interval of 16 cycles can take with a lead quote in every update.
+Outside the list, on the same sources and in the same simulator, the
+12-quote run passed at +200 and -200 ppm (15.00 and 15.01 cycles an
+update, 0 of 2,387 and 2 of 2,390 ``oe_clk`` cycles with ``out_valid`` low
+while words waited) and at start phases ``+seed=1`` to ``3`` (15.00 cycles,
+none idle). At 13 quotes the run fails at 16.67 cycles an update (0.975
+words an ``oe_clk`` cycle), against 17.50 on release 2.0, because 13 words
+take 16.25 cycles at the link's rate.
+
+The sign-off command's run of the list in Verilator
+(``build/signoff/l6_function``, table above) gave the same figures as the
+simulator for every run, among them ``bench_lead_rate_update_interval_cycles_12_quotes=15``,
+``bench_lead_rate_words_per_oe_cycle_12_quotes=1``,
+``bench_lead_rate_update_interval_cycles=15``,
+``bench_one_hop_latency_cycles=10.91``,
+``bench_egress_load_lead_latency_cycles_oe_minus_200ppm=10.98`` and
+``bench_egress_load_cycle_1_lead_latency_cycles_oe_plus_200ppm=11.98``.
+Coverage was 100% of lines (508 of 508) and 99.47% of branches (188 of
+189, the ``test_mode`` arm of ``ipe_reset_sync.v`` line 42 as before).
+Mutants were caught 28 of 30 in all modules and 18 of 20 in control
+logic, one more proved equivalent; the survivors are the ranking's three
+and the frontier's ``~active`` of before, under new numbers. None of the
+30 mutants was drawn in the new hold, and a mutant there would survive
+the bench (Misses and weaknesses). The counts of lines and branches grow
+with the hold's logic.
+
+The lead latencies under egress load move by at most 0.02
+cycles and stay within 11.1 and 12.1 cycles. The link's idle cycles in ``link_idle`` are those of release
+2.0: under that load a lead quote comes once in 90 cycles and the words
+ahead of it cover the round trip, as before, so the hold does not change
+them.
