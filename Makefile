@@ -50,13 +50,15 @@ help:
 # placement, its constraints there, its jitter build and the proof of its
 # egress crossings, each with its control failing on a copy of the FIFO
 # without the hold of its shown write pointer, the proof's control on a copy
-# whose shown pointer jumps, and the proofs of the surviving mutants that
-# close, with their bad inputs
-CI_GROUPS    := ipe eco1 l6
+# whose shown pointer jumps, its reset tests at two far clock ratios with
+# their bad inputs, and the proofs of the surviving mutants that close, with
+# their bad inputs; the proofs run as a group of their own
+CI_GROUPS    := ipe eco1 l6 l6-proofs
 CI_STEPS_ipe  := ci-function place check-floorplan early equiv-placed
 CI_STEPS_eco1 := ci-eco1 early-eco1
-CI_STEPS_l6   := l6-place ci-l6 early-l6 bench-jitter bench-jitter-control formal-egress formal-egress-control \
-                 formal-egress-jump mutants-ranking mutants-ready mutants-bad
+CI_STEPS_l6   := l6-place ci-l6 early-l6 bench-jitter bench-jitter-control bench-ratio bench-ratio-bad
+CI_STEPS_l6-proofs := formal-egress formal-egress-control formal-egress-jump mutants-ranking mutants-frontier-own \
+                      mutants-ready mutants-bad
 
 .PHONY: ci ci-prepare $(addprefix ci-group-,$(CI_GROUPS)) ci-function early equiv-placed ci-eco1 early-eco1 ci-l6 early-l6
 ci:
@@ -152,7 +154,7 @@ $(eval $(call patched_sources,$(ECO1_DIR),$(ECO1_SRC),$(ECO1_PATCHES),$(ECO1_RTL
 # derivative's own patches
 L6_DIR       := $(BUILD)/l6
 L6_SRC       := $(L6_DIR)/src
-L6_PATCHES   := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch l6/tb_jitter.patch l6/tb_rate.patch l6/constraints.patch
+L6_PATCHES   := $(ECO1_PATCHES) l6/rtl.patch l6/tb.patch l6/tb_jitter.patch l6/tb_rate.patch l6/tb_ratio.patch l6/constraints.patch
 L6_RTL       := $(call patched_rtl,$(L6_SRC),eco/rtl.patch l6/rtl.patch)
 L6_HEADERS   := $(addprefix $(L6_SRC)/,$(filter rtl/%.vh,$(RELEASED_SOURCES)))
 L6_SDC_FUNC  := $(L6_SRC)/constraints/ipe_func.sdc
@@ -269,6 +271,9 @@ $(ECO1_DIR)/cones/released.stamp: $(ECO1_DIR)/released_def.checked
 
 include flow/tech.mk
 include formal/formal.mk
+
+# the FIFO copy that two CI groups read is made before they start
+ci-prepare: $(FORMAL_CONTROL)
 include formal/mutants/mutants.mk
 
 # The derivative's jitter build: its bench with the synchronizer's jitter
@@ -285,6 +290,27 @@ JITTER_RUN    := +test=sync_jitter +sync_jitter
 JITTER_FILES  := $(filter-out %/ipe_sync.v,$(L6_RTL)) $(L6_SRC)/tb/ipe_sync_jitter.sv \
                  $(SIM_MODELS) model/ipe_model.sv $(L6_SRC)/tb/ipe_tb.sv
 JITTER_CONTROL_FILES := $(patsubst $(L6_SRC)/rtl/ipe_async_fifo.v,$(FORMAL_CONTROL),$(JITTER_FILES))
+
+# The derivative's reset tests at two far clock ratios, with oe_clk at 300 ps
+# and at four times the clk period, each reset lasting 8 periods of the slower
+# clock. A small offset sweeps the phase of the two clocks, which a whole ratio
+# would fix. They stand outside the signed-off bench, which holds twelve runs
+# at most. bench-ratio must pass both; bench-ratio-bad must fail both, at 300 ps
+# with the resets of the interface's table, and at four times with a bench
+# copy whose rst_n lasts 2 clk periods.
+RATIO_DIR   := $(L6_DIR)/ratio
+RATIO_TESTS := reset_core reset_oe reset_both lead_reset reserve_reset_core reserve_reset_oe reserve_reset_both
+RATIO_FAST  := +test=$(subst $(eval) ,+,$(addsuffix @200,$(RATIO_TESTS))) +oe_period_ns=0.3
+RATIO_SLOW  := +test=$(subst $(eval) ,+,$(addsuffix @1000,$(RATIO_TESTS))) +oe_period_ns=4.9648
+RATIO_FILES := $(L6_RTL) $(SIM_MODELS) model/ipe_model.sv $(L6_SRC)/tb/ipe_tb.sv
+RATIO_SHORT := $(RATIO_DIR)/short_reset/ipe_tb.sv
+
+$(RATIO_SHORT): $(L6_SRC)/tb/ipe_tb.sv
+	@mkdir -p $(@D)
+	sed 's/localparam int CORE_RESET_CYCLES = 8;/localparam int CORE_RESET_CYCLES = 2;/' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" = 1 \
+	  || { echo "$@: the core reset length was not found exactly once"; rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -310,9 +336,10 @@ SIGNOFF_J      ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_OWN    := clock-report check-targets check-floorplan sim-x scan-shift views-model-check
 # the derivative's own checks add its jitter build, the proof of its egress
-# crossings and the controls of both
+# crossings, the controls of both and the far-ratio runs with their bad
+# inputs
 SIGNOFF_OWN_ipe_l6_STEPS := $(SIGNOFF_OWN) bench-jitter bench-jitter-control formal-egress formal-egress-control \
-                            formal-egress-jump
+                            formal-egress-jump bench-ratio bench-ratio-bad
 SIGNOFF_LEVELS := ipe ipe_eco1 ipe_l6
 RELEASE_LEVELS := ipe ipe_eco1 ipe_l6
 ECO1_FINAL     := $(ECO1_DIR)/layout/ipe_eco1_final

@@ -422,8 +422,12 @@ with ``out_ready`` high.
      - low
      - Text: the interface says that the lengths hold at the nominal
        periods and that at other ratios each reset should last 8 periods
-       of the slower clock.
-     - not run: the testbench runs the nominal periods and 200 ppm apart
+       of the slower clock, and names the two ratios that were run.
+     - ``make bench-ratio``: the reset tests with ``oe_clk`` at 300 ps and
+       at 4.9648 ns pass with those lengths; ``make bench-ratio-bad``: at
+       300 ps the lengths of the interface's table fail (acknowledgement
+       sent twice), and at 4.9648 ns an ``rst_n`` of 2 ``clk`` periods
+       fails. Run and passing, in CI and the derivative's own checks.
    * - L6E-8
      - The specification's parameter table of the derivative gave 15 issue
        cycles; floor(71 / 6) + 3 is 14, as the rest of the text says.

@@ -725,11 +725,14 @@ The minimum lengths are derived at the nominal clock periods, where 8
 periods of either clock cover the other domain's two assertion edges and
 the pointer reset behind them. At a ratio far from the nominal one they
 do not: with ``oe_clk`` at 300 ps an ``oe_rst_n`` of 8 ``oe_clk``
-periods released the read side before the core had reset the FIFO's
-write pointer, and quotes were sent twice (design review of the
-derivative, L6E-7). A chip that runs the clocks at other periods should
-hold each reset for 8 periods of the slower clock. This was not run in
-the testbench, which runs the nominal periods and 200 ppm apart.
+periods releases the read side before the core has reset the FIFO's
+write pointer, and quotes and acknowledgements are sent twice (design
+review of the derivative, L6E-7). A chip that runs the clocks at other
+periods should hold each reset for 8 periods of the slower clock. This
+rule has been run with ``clk`` at its nominal period and ``oe_clk`` at
+300 ps and at 4.9648 ns (four ``clk`` periods), lengthened by 200 and
+1,000 ppm so that the phase of the two clocks is swept, and holds there.
+Other ratios, and ``clk`` at another period, are not checked.
 
 .. list-table::
    :header-rows: 1

@@ -459,6 +459,26 @@ the stage, macros excluded unless noted.
      -
      -
      - l6_models.rst
+   * - derivative ipe_l6: reset tests at far clock ratios, and their bad inputs
+     - working tree of 9e73bed
+     - RTL simulation, pass at both ratios; bad inputs fail
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - l6_bench.rst, Far clock ratios
+   * - derivative ipe_l6: frontier proofs with the registered slot's invariant
+     - working tree of 9e73bed
+     - proof, own and lower proved, hits undecided
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - l6_mutants.rst, Release 2.1
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of

@@ -644,3 +644,123 @@ cycles and stay within 11.1 and 12.1 cycles. The link's idle cycles in ``link_id
 2.0: under that load a lead quote comes once in 90 cycles and the words
 ahead of it cover the round trip, as before, so the hold does not change
 them.
+
+Far clock ratios
+----------------
+
+The interface description (Resets) asks for each reset to last 8 periods
+of the slower clock where the clocks run far from their nominal ratio
+(design review of the derivative, L6E-7). Two runs check this with
+``clk`` at its nominal 1.2412 ns, one with ``oe_clk`` faster and one
+with it slower. Each chains the seven reset tests, ``reset_core``,
+``reset_oe``, ``reset_both``, ``lead_reset`` and the three
+``reserve_reset`` tests. ``oe_clk`` is lengthened by a small offset
+(the test suffix ``@200`` or ``@1000``), so that its edges sweep the
+``clk`` period, and every test fails if a gap of more than 10 ps is left.
+A whole ratio of 4 left one phase only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``oe_clk``
+     - ``rst_n`` and ``oe_rst_n``
+     - phases swept
+     - result
+   * - ``build/l6/ratio/fast`` (``make bench-ratio``)
+     - 300 ps, +200 ppm
+     - 9.93 ns each (8 ``clk`` periods)
+     - 1,241 of 1,241 ps steps in every test
+     - pass, 15,220 transfers, 8 acknowledgements sent again as
+       expected
+   * - ``build/l6/ratio/slow`` (``make bench-ratio``)
+     - 4.9648 ns, +1,000 ppm
+     - 39.7 ns each (8 ``oe_clk`` periods)
+     - 448 to 455 offsets, largest gap 5 ps
+     - pass, 14,028 transfers
+   * - ``build/l6/ratio/fast_own`` (``make bench-ratio-bad``)
+     - 300 ps, +200 ppm
+     - the interface's table: ``rst_n`` 9.93 ns, ``oe_rst_n`` 2.4 ns
+     - 1,241
+     - fails in ``reset_oe``, as it must
+   * - ``build/l6/ratio/slow_short`` (``make bench-ratio-bad``)
+     - 4.9648 ns, +1,000 ppm
+     - ``rst_n`` 2.48 ns (2 ``clk`` periods), ``oe_rst_n`` 39.7 ns
+     -
+     - fails in ``reset_core``, as it must
+
+The runs were made in ``/work/h4`` on the RTL of commit 9e73bed with the
+bench patch ``l6/tb_ratio.patch``, in the simulator of ``tools/``. They
+take about 5 s each. The failing runs printed::
+
+   25412.069 ns: error: unexpected ack 2c93cfcd00018f1a00000000 (instrument 201 slot 1 tag c78d), expected ack 2d33d9d70001bd4000000000 (instrument 211 slot 1 tag dea0) (update -1)
+   570.779 ns: error: unexpected ack 2c81c9cd0000246800000000 (instrument 200 slot 0 tag 1234), expected quote 1c900050d000300052100033 (target 201 bid 1293 x 3 ask 1313 x 3 tag 3) (update 3, droppable)
+
+With ``oe_clk`` at 300 ps, an ``oe_rst_n`` of 2.4 ns lets the read side
+leave its reset 0.6 ns after the rise, while the core's copy of the reset
+reaches the write pointer only at the third ``clk`` edge after the fall,
+up to 3.7 ns. The read pointer is then 0 and the synchronized write pointer
+still the old one, so the read side sends again the words left in the
+FIFO's storage, here acknowledgements of earlier edge writes. In scratch
+copies of the bench an ``oe_rst_n`` of 12 ``oe_clk`` periods (3.6 ns)
+already passed, so the rule's 9.93 ns has a margin of about 6 ns.
+
+With ``oe_clk`` at four times the ``clk`` period the rule lengthens only
+``rst_n``, and nothing needs it: the same run with the table's lengths
+(``rst_n`` of 8 ``clk`` periods) passes, and so did an ``rst_n`` of 3
+``clk`` periods in a scratch copy. The read side stops on its copy of
+``rst_n`` by the second ``oe_clk`` edge, before its synchronizer can show
+the write pointer's return to 0. The bad input of that run is therefore a
+reset shorter than both lengths. An ``rst_n`` of 2 ``clk`` periods ends
+before the write side's 4-cycle delay lets the core reset reach the write
+pointer, so the read pointer returns to 0 and the write pointer does not,
+and the stored words are sent again. It fails at the nominal clocks as
+well, so it shows that the run catches a reset fault, not a fault of the
+ratio.
+
+The bench changes of ``l6/tb_ratio.patch`` are these:
+
+* ``+oe_period_ns=N`` sets the nominal ``oe_clk`` period, to which the
+  test suffix's offset applies.
+* ``+reset_clock=slower`` raises every reset to 8 periods of the slower
+  clock, the power-up reset included. ``+reset_clock=own``, the default,
+  keeps the lengths of the interface's table.
+* With ``oe_clk`` slower than nominal, the lead bound of 15 cycles grows
+  by four ``oe_clk`` periods less the nominal ones (to 26.0 cycles at
+  4.9648 ns), as the bound's last part is four ``oe_clk`` periods
+  (interface description, Six-lane derivative). The bench took this from
+  the bound's parts, and no document gives a lead bound at another ratio.
+* In ``reset_oe`` the long ``oe_rst_n`` that three updates must fall
+  into waits for the reset before it to end, and lasts 40 periods of the
+  slower clock. At a far ratio the earlier 8-period reset was still low
+  when it was started, so the long one was lost, and at 300 ps 40
+  ``oe_clk`` periods were too short for three updates.
+
+The runs stand outside ``designs/ipe_l6.json``. Its bench list holds
+eleven runs and the sign-off command takes twelve at most, while the two
+ratios need two runs, since ``+oe_period_ns`` is given once a run and
+cannot join an existing one. Each added run would also be repeated for
+every mutant and in every gate-level start. ``make bench-ratio`` and ``make
+bench-ratio-bad`` run in CI and in the derivative's own checks. The
+signed-off bench with the patch still passes:
+``signoff run CONFIG --only lock,design,bench --out build/signoff/ratio_bench -j 2``
+gave lock 2 of 2, design 14 of 14 and bench 15 of 15 items, with the
+figures of ``l6_function`` (for example ``one_hop_latency_cycles`` 10.91
+and ``lead_rate_update_interval_cycles`` 15). CONFIG was a copy of
+``signoff/ipe_l6.toml`` without the include of the layout's power
+sources, which were not built in this clone.
+
+Misses and weaknesses of these runs:
+
+* The runs are made in the simulator of ``tools/`` only, not in
+  Verilator, and they do not count for coverage or mutants.
+* Only two ratios were run, each with ``clk`` at its nominal period. The
+  interface's rule is stated for these two.
+* A first slow run at exactly four ``clk`` periods, without the offset,
+  failed in ``reserve_reset_oe`` with "out_valid high while oe_rst_n is
+  asserted". ``oe_rst_n`` fell in the same time step as an ``oe_clk``
+  rise (185,426.320 ns), and the bench's monitor read the old
+  ``out_valid`` there. This is a race of the monitor at coincident edges,
+  not of the RTL, and the monitor is unchanged.
+* The latency bounds at the slow ratio are the bench's own derivation,
+  and ``lead_reset`` there checks leads against 26.0 cycles.

@@ -338,3 +338,96 @@ that the frontier now registers. Those three mutants stay open on the
 release's RTL. The proofs of the ranking and of mutant 93 and the bad
 inputs run in CI (about 1.5 minutes). The frontier's proof does not,
 since it fails.
+
+Release 2.1: the invariant of the registered slot
+-------------------------------------------------
+
+The frontier's ``own`` task failed on the release's RTL because the
+frontier now loads each lane's path slot into ``path_slot`` on the issue
+clock, beside ``issue_cycle``, where the earlier RTL computed the slot
+from ``issue_cycle``. In the induction step the register was free, so a
+lane could carry the first flag on any slot. Both registers are loaded
+from the same cycle count at every issue cycle, so the task file now
+states, for every live lane, that ``path_slot`` equals the slot that
+``slot_position`` gives for ``issue_cycle`` and the lane. This is proved
+with the other invariants of every task, and it closes ``own``.
+
+The frontier's tasks were run again on the RTL of commit 9e73bed in
+``/work/h4``, with ``run_proof.sh`` and a limit of 900 s a task unless
+noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - time
+     - result
+   * - ``own``
+     - 6 s (7 s in ``make mutants-frontier-own``)
+     - proved
+   * - ``pairs_0`` to ``pairs_4``
+     - 192, 88, 69, 89 and 29 s
+     - proved
+   * - ``hits``
+     - 18.5 minutes, Z3
+     - undecided: base case passed, the induction step was stopped by the
+       limit of 1,200 s
+   * - ``hits``, second half with the first as a one-hot check on each
+       lane's ``hit``
+     - 15 minutes, Yices
+     - undecided, stopped by the limit
+   * - ``hits``, first half as that one-hot check, second half given
+     - 17 minutes, Yices
+     - undecided, stopped by hand
+   * - ``lower``
+     - 81 s
+     - proved, with ``hits`` given
+   * - ``kill``
+     - 15 minutes, Yices
+     - undecided: base case passed, the induction step timed out at the
+       limit
+   * - ``mutants-frontier-bad``, ``own``
+     - 11 s
+     - fails in the base case at step 7, at the own-slot assertion, as it
+       must
+
+The first half of ``hits`` is a fact about the known entries alone: if
+the valid entries hold different targets, a target matches at most one of
+them. A module of only those 72 entries and one 8-bit target, with the
+distinct targets assumed, was proved with Z3 at a depth of 1 step in under
+a minute, with the check written as one assertion a pair. The same module
+with the one-hot check was not decided in 5 minutes by Yices, nor by ABC's
+PDR engine, and with the assertions a pair Yices had not finished after 2
+minutes when it was stopped. Inside the frontier the same fact, checked in
+its induction step with every register free, stays undecided with
+either solver.
+
+Two trial tasks then split ``hits`` in a scratch copy of the task files,
+each at a depth of 1 step with Z3, with the invariants of ``own`` and the
+distinct targets of the pairs tasks taken as given, both proved without
+``hits``. The second half alone (no valid known entry on the number of a
+live path) was proved in 15 s. The first half alone (one assertion a
+pair of entries for each lane) was not decided: its base case passed
+and its induction step was stopped by the limit of 1,200 s. The
+split is not in the project's task files, since its first half does not
+close.
+
+Mutant 14 is therefore again proved unable to change an output from the
+first reset edge on, on the release's RTL: its chain is ``own`` of the
+ranking (``make mutants-ranking``) and ``own`` of the frontier (``make
+mutants-frontier-own``), and both run in CI. The power-up exception
+stays, since ``kill`` is undecided. Mutants 23 and 110 stay open: their
+chain needs ``lower`` of the frontier, which is proved only with ``hits``
+given, and ``hits`` is undecided. The undecided step is the induction
+step of ``hits``, that every lane's ``g_rank[].hit`` has at most one bit
+set and that no valid known entry has the number of a live path of the
+cycle, with the distinct targets of the pairs tasks taken as given.
+``make mutants-frontier`` still fails at ``hits``.
+
+The sign-off command counts mutants from its own bench runs and its own
+proof of about a minute a mutant, which does not decide these four, so
+its counts stay at 28 of 30 and 18 of 20 with the survivors 14, 23, 93
+and 110, as in ``l6_function``. The project's proofs change only this
+record's verdicts: 93 proved, 14 proved from the first reset edge on,
+23 and 110 open. The sign-off's mutant check was not run again in this
+clone.

@@ -47,6 +47,7 @@
             always @* begin
                 if (formal_checked && path_live[lane]) begin
                     assert (slot_position(issue_cycle, lane) & 9'h180);
+                    assert (path_slot[7*lane +: 7] == slot_position(issue_cycle, lane) % 128);
                 end
             end
         end

@@ -33,7 +33,7 @@ define mutants_edit
 	! cmp -s $(1) $(1).before
 endef
 
-.PHONY: mutants-proofs mutants-bad mutants-ranking mutants-frontier mutants-ready \
+.PHONY: mutants-proofs mutants-bad mutants-ranking mutants-frontier mutants-frontier-own mutants-ready \
         mutants-ranking-bad mutants-frontier-bad mutants-ready-bad
 
 mutants-proofs: mutants-ranking mutants-frontier mutants-ready
@@ -58,6 +58,12 @@ mutants-frontier: l6-sources
 	for task in $(FRONTIER_TASKS); do \
 	  $(MUTANTS_RUN) $(MUTANTS_DIR)/frontier frontier_slots.sby pass $(MUTANTS_SECONDS) $$task || exit 1; \
 	done
+
+# the own-slot rule alone, which closes the chain of mutant 14
+mutants-frontier-own: l6-sources
+	$(call mutants_folder,$(MUTANTS_DIR)/frontier_own,$(FRONTIER_INPUTS))
+	$(call mutants_checked,$(MUTANTS_RTL)/ipe_frontier.v,frontier_slots.svh,$(MUTANTS_DIR)/frontier_own/ipe_frontier_props.v)
+	$(MUTANTS_RUN) $(MUTANTS_DIR)/frontier_own frontier_slots.sby pass $(MUTANTS_SECONDS) own
 
 # no book update waits at the ingress while the frontier is active (mutant 93)
 mutants-ready: l6-sources
