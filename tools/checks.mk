@@ -117,3 +117,30 @@ bench-jitter: l6-sources
 
 bench-jitter-control: l6-sources $(FORMAL_CONTROL)
 	$(call jitter_runs,$(JITTER_DIR)/control,$(JITTER_CONTROL_FILES),fail)
+
+# The derivative's far-ratio runs in Poppy: $(call ratio_run,folder,files,
+# plusargs,verdict). With verdict pass the run must end with BENCH PASS and
+# no BENCH FAIL, and with verdict fail with the bench's BENCH FAIL and no
+# BENCH PASS. A build error or time-out counts for neither.
+define ratio_run
+	@mkdir -p $(1)
+	@printf '%s\n' +incdir+$(L6_SRC)/rtl $(2) > $(1)/files.f
+	@log=$(1)/run.log; \
+	timeout 600 poppy sim -f $(1)/files.f --top ipe_tb --timescale 1ns/1ps --threads $(THREADS) $(3) > $$log 2>&1; \
+	status=$$?; passed=$$(grep -cx 'BENCH PASS' $$log); failed=$$(grep -c '^BENCH FAIL ' $$log); \
+	if [ $$status -eq 124 ]; then verdict=none; \
+	elif [ $$status -eq 0 ] && [ $$passed -eq 1 ] && [ $$failed -eq 0 ]; then verdict=pass; \
+	elif [ $$passed -eq 0 ] && [ $$failed -eq 1 ]; then verdict=fail; \
+	else verdict=none; fi; \
+	echo "$(notdir $(1)): $$verdict, $(4) required (exit $$status, $$(grep -m1 -E 'error:|^BENCH|^ERROR|^%Error' $$log))"; \
+	test $$verdict = $(4)
+endef
+
+.PHONY: bench-ratio bench-ratio-bad
+bench-ratio: l6-sources
+	$(call ratio_run,$(RATIO_DIR)/fast,$(RATIO_FILES),$(RATIO_FAST) +reset_clock=slower,pass)
+	$(call ratio_run,$(RATIO_DIR)/slow,$(RATIO_FILES),$(RATIO_SLOW) +reset_clock=slower,pass)
+
+bench-ratio-bad: l6-sources $(RATIO_SHORT)
+	$(call ratio_run,$(RATIO_DIR)/fast_own,$(RATIO_FILES),$(RATIO_FAST) +reset_clock=own,fail)
+	$(call ratio_run,$(RATIO_DIR)/slow_short,$(patsubst $(L6_SRC)/tb/ipe_tb.sv,$(RATIO_SHORT),$(RATIO_FILES)),$(RATIO_SLOW) +reset_clock=own,fail)
