@@ -446,11 +446,13 @@ with ``out_ready`` high.
 Release 2.1
 -----------
 
-Rows R21-2 and R21-3 concern the egress change of release 2.1, which
-closes L6E-6. The runs named under "covered by" are make targets of the
-derivative, which CI and the derivative's own checks run, and the run
-record Six-lane derivative: egress proof and synchronizer jitter gives
-their results.
+The plan of release 2.1 (book selection at the frontier, the egress's
+word feed past an unread lead quote, the timing models) was reviewed
+against the requirements and release 2.0's documents, RTL and run
+records, which gave R21-1 to R21-5. Rows R21-2 and R21-3 concern the
+egress change, which closes L6E-6. The runs named under "covered by" are
+make targets of the derivative, which CI and the derivative's own checks
+run, or the run records named.
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +489,36 @@ their results.
        fails that assertion.
      - ``make formal-egress`` (the assertion in every task),
        ``make formal-egress-jump``
+   * - R21-1
+     - Six 80-bit operand registers for the lanes' running books add 480
+       ``clk`` flops, while 32 chains of at most 480 flops behind the
+       frozen scan ports hold 15,360 and release 2.0 has about 15,000.
+     - high
+     - The lanes take their running books from two 80-bit words that the
+       frontier forms from the lanes' registered slots, with no new
+       register. The egress change adds 8 ``clk`` flops, so release 2.1
+       adds 8 in all.
+     - chain lengths and ``clk`` insertion at SS in the route closure
+       record's attempts and in the closing run of release 2.1
+   * - R21-4
+     - The route cause (1,132 nets into 7,133 top-level cells) was counted
+       on the frozen netlist, whose book multiplexers stood at the top
+       level, and the 193 edges of release 2.0's six draws were never
+       mapped.
+     - medium
+     - The six draws of release 2.0 were mapped first, and the nets from
+       the hop-one store to the lanes were the largest class at every draw.
+       The two-word form was chosen from that map.
+     - run record Global route closure of the six-lane derivative,
+       release 2.0's map
+   * - R21-5
+     - A table point written from flat timing at the comparison's own load
+       of 10 fF makes the models' comparison pass by construction, while
+       the 0.5 ps allowance is for interpolation.
+     - medium
+     - The comparison keeps 10 fF as a check of the table writer and runs
+       at 5 and 20 fF, which are not table points, against the 0.5 ps
+       allowance. A point at 10 fF alone failed there, and points 3 fF
+       apart pass.
+     - ``make views-model-check`` at SS and FF; run record Timing models
+       of the six-lane derivative
