@@ -199,7 +199,8 @@ L6_STAGE_FILES := synth:$(L6_SYNTH_DIR)/ipe.v floorplan:$(L6_LAYOUT_DIR)/ipe_flo
 L6_STAGES      := $(foreach entry,$(L6_STAGE_FILES),$(firstword $(subst :, ,$(entry))))
 L6_REPORTS     := global-route track-count clock-report check-floorplan
 L6_DONE        := $(L6_DIR)/done
-L6_INPUTS      := $(RELEASED_SOURCES) $(L6_PATCHES) Makefile flow/tech.mk $(sort $(wildcard tools/*.mk tools/*.tcl flow/*.tcl flow/*.py))
+L6_INPUTS      := $(RELEASED_SOURCES) $(L6_PATCHES) Makefile flow/tech.mk flow/l6_pins.txt \
+                  $(sort $(wildcard tools/*.mk tools/*.tcl flow/*.tcl flow/*.py))
 
 $(L6_DIR)/inputs.stamp: $(L6_INPUTS)
 	$(content_stamp)
@@ -255,6 +256,12 @@ l6-draws: $(L6_DONE)/synth
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the derivative's pin table, from the committed LEF, whose pins are those of
+# release 2.0 (commit 1db2dda)
+.PHONY: l6-pin-table
+l6-pin-table:
+	python3 flow/pin_table.py views/l6/ipe.lef flow/l6_pins.txt --source "views/l6/ipe.lef, the pins of release 2.0 (commit 1db2dda)"
 
 # the small picture of the routed derivative
 runs/ipe_l6_final.png: $(L6_DONE)/final-picture

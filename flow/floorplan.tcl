@@ -179,10 +179,29 @@ foreach port [get_ports *] {
     error "port $name has no edge"
   }
 }
-place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$die_y1 / 2}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names $west_ports -region left:$pin_low-$pin_high
-set_io_pin_constraint -pin_names $east_ports -region right:$pin_low-$pin_high
-place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2
+# A level with a pin table keeps the pins of its released views, so that a
+# new netlist does not move them under the chip's floorplan.
+if {[info exists pin_table]} {
+  set handle [open $pin_table]
+  set placed 0
+  foreach line [split [read -nonewline $handle] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $handle
+  if {$placed != [llength [get_ports *]]} {
+    error "pin table $pin_table places $placed pins of [llength [get_ports *]] ports"
+  }
+} else {
+  place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$die_y1 / 2}]] -force_to_die_boundary
+  set_io_pin_constraint -pin_names $west_ports -region left:$pin_low-$pin_high
+  set_io_pin_constraint -pin_names $east_ports -region right:$pin_low-$pin_high
+  place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2
+}
 
 source [file join [file dirname [info script]] power_grid.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]

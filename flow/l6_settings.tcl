@@ -9,6 +9,10 @@ set frozen_rows 646
 # to it stand alone, each facing a channel on its side toward the pair.
 set macro_row {{P0 P1} {P2 -} {A0 A1} {- P3} {P4 P5}}
 
+# pins
+# at the places of release 2.0's views, whose LEF the chip's floorplan reads
+set pin_table [file join [file dirname [info script]] l6_pins.txt]
+
 # placement
 # The egress queue and the FIFO are the densest logic of the derivative, and
 # the route stage's global route overflowed over them. A site of padding on
