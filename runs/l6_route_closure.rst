@@ -1226,7 +1226,7 @@ this change went through sign-off. Draws 3 and 4 of the kept setting read
 insertion after routing, which the limit of 350 ps is read on, was not
 measured (2.0's own draw read 357.3 ps after the tree and 344.9 after
 routing, the kept own draw 334.6 and 326.2). The synthesized netlist was proved equal to
-the new RTL (``make equiv`` with the derivative's variables, eqcheck's
+the new RTL (``make equiv`` with the derivative's variables, the equivalence checker's
 verdict EQUIVALENT, exit 0, with ``scan_en`` held at 0), but the
 gate-level runs, coverage and mutants were not run on this change. The
 synthesis estimate's clock margin fell from 36 to 5 ps on a ranking path,
