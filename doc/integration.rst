@@ -857,16 +857,21 @@ declaration of the clocks as asynchronous groups would drop them. The
 order of words on the east link (every word after every earlier lead
 quote) holds whatever the synchronizers' delays, which a proof of the
 egress with both clocks free shows (run record Six-lane derivative:
-egress proof and synchronizer jitter).
+egress proof and synchronizer jitter). From release 2.1 the word FIFO
+stores words written after an unread lead quote and shows the
+``oe_clk`` side a write pointer that stops at the lead quote's place
+until it has been read, then catches up one entry a ``clk`` cycle, so
+every pointer that crosses moves by one Gray step at a time.
 
 Resets
 ~~~~~~
 
 The resets are those of release 1.2 (Resets, above), with both FIFOs
 emptied by either reset. Their minimum lengths hold at the nominal clock
-periods. A chip that runs the clocks at another ratio should hold each
-reset for 8 periods of the slower clock (design review of the derivative,
-L6E-7).
+periods. At ``oe_clk`` periods of 300 ps and 4.9648 ns, with ``clk`` at
+its nominal period, the testbench's reset tests pass with each reset held
+for 8 periods of the slower clock, and at 300 ps the table's lengths fail
+(design review of the derivative, L6E-7). Other ratios were not run.
 
 Scan
 ~~~~
@@ -902,12 +907,17 @@ Rates and bounds
      - one per ``oe_clk`` cycle
      - testbench (``test=egress_load``)
    * - quotes an update within the required interval, a lead quote in each
-     - 11 (12 take 16.67 cycles)
-     - testbench (``test=lead_rate``)
+     - 12, one word each ``oe_clk`` cycle (release 2.0: 11, and 12 took
+       16.67 cycles)
+     - testbench (``test=lead_rate``, 11 and 12 quotes)
    * - idle ``oe_clk`` cycles under load at 200 ppm
      - at most 2 in 1,000, a characterization
      - testbench (``test=link_idle``)
-   * - a word leaves after its write, ``out_ready`` high
+   * - a word behind an unread lead quote is shown to the ``oe_clk`` side
+     - within 11 ``clk`` cycles once the lead quotes before it have been
+       loaded for output
+     - proof of the egress
+   * - a word leaves after it is shown, ``out_ready`` high
      - within 12 ``oe_clk`` cycles, cycles in which a lead quote leaves
        not counted
      - proof of the egress
