@@ -1215,12 +1215,92 @@ draw after detailed routing:
 The timing ECO changed nothing, and the final stage's figures equal those
 after detailed routing. Sign-off did not run on this layout.
 
+Pins held at release 2.0's places
+---------------------------------
+
+The attempts above ran with the pins where the pin placer put them, and
+the pin placer places them from the netlist, so every new netlist had
+moved them: the merged netlist of release 2.1 (the two words and the
+egress's shown pointer) moved most signal pins of the LEF against 2.0's,
+which the chip's floorplan cannot take. On that netlist with its own pin
+places the placer's own draw kept 295 edges over capacity after repair
+(356 on the first route), and ``flow/route_map.tcl`` found 1,510 of the
+nets through them joining ranking cells only, with the ranking placed
+between the frontier and the egress above the macro row.
+
+From release 2.1 the derivative's floorplan places every signal pin from
+a table of 2.0's places (``flow/l6_pins.txt``, written by
+``flow/pin_table.py`` from 2.0's committed LEF with ``make
+l6-pin-table``), and the LEF of 2.1 has the pins of 2.0 byte for byte.
+With the pins held, the same netlist and settings gave these figures at
+the route stage's global route. The own draw is the closing run's layout
+(``make l6-gds THREADS=6`` in a clean checkout of commit 9bf7e16), draws 2
+to 6 were made on the same netlist with ``make global-route`` and the
+derivative's variables, ``LAYOUT_DIR=build/l6/draw_N PLACE_SEED=N
+THREADS=2``. Insertion is the latest ``clk`` arrival at SS in the clock
+tree stage's report, before routing.
+
+.. list-table:: Release 2.1, pins at 2.0's places
+   :header-rows: 1
+
+   * - draw
+     - first route
+     - after repair
+     - placed setup WNS at SS
+     - ``clk`` insertion after the tree
+   * - own
+     - 85
+     - 47
+     - +7.5 ps
+     - 358.1 ps
+   * - 2
+     - 15
+     - 8
+     - -29.4 ps
+     - 348.6 ps
+   * - 3
+     - 8
+     - 6
+     - -46.1 ps
+     - 356.2 ps
+   * - 4
+     - 14
+     - 10
+     - +8.3 ps
+     - 370.8 ps
+   * - 5
+     - 12
+     - 9
+     - +8.1 ps
+     - 338.1 ps
+   * - 6
+     - 4
+     - 2
+     - -43.1 ps
+     - 330.6 ps
+   * - sum
+     - 138
+     - 82
+     -
+     -
+
+Against 2.0's 193 edges after repair (242 on the first route), the six
+draws keep 82, and no draw is free of overflow, so ``ROUTE_OVERFLOW=allow``
+and the pending row stay. Every draw is placed within the limit of -62
+ps. The own draw routed in detail with no violation. The insertion after
+the tree stands above 350 ps at four draws; the limit is read on the
+routed layout (run record Releases, Release 2.1, for the own draw), and
+draws 2 to 6 were not routed. The own draw's 47 edges were not mapped
+with ``flow/route_map.tcl``, and the figures of the attempts above, with
+their moved pins, are not comparable with these.
+
 What is open
 ------------
 
-The kept setting still leaves 21 gcell edges over capacity after repair,
-at five of the six draws, so ``ROUTE_OVERFLOW=allow`` and the pending row
-stay. Only the own draw went through detailed routing, and no layout of
+With the pins held at 2.0's places, release 2.1 keeps 82 gcell edges
+over capacity after repair over the six draws (47 at the own draw), so
+``ROUTE_OVERFLOW=allow`` and the pending row stay. The paragraph below is
+of the kept setting with moved pins. Only the own draw went through detailed routing, and no layout of
 this change went through sign-off. Draws 3 and 4 of the kept setting read
 354.6 and 347.9 ps of insertion after the clock tree stage, and their
 insertion after routing, which the limit of 350 ps is read on, was not
