@@ -695,12 +695,14 @@ spacing of the straps and shapes.
 Six-lane derivative
 -------------------
 
-Release 2.0 is the derivative ``ipe_l6``: six pricing lanes and eight
-SRAM macros, one book update every 16 cycles at the shortest, with the
-ports, word formats, functions and port timing of release 1.2 and 33 scan
-chain ports (interface description, Six-lane derivative). Its figures
-are those of the closing run of commit 1db2dda, whose layout is that of
-commit 3d2faa1 byte for byte (run record Releases, Release 2.0).
+The derivative ``ipe_l6`` has six pricing lanes and eight SRAM macros,
+one book update every 16 cycles at the shortest, with the ports, word
+formats, functions and port timing of release 1.2 and 33 scan chain ports
+(interface description, Six-lane derivative). Release 2.0 is commit
+1db2dda. Release 2.1, built from commit 9bf7e16 and not yet signed off,
+keeps 2.0's outline, pins, ports, clocks, modes and constraints, and its
+figures below are those of its closing run where they are marked so (run
+record Releases, Release 2.1); the others are 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +812,7 @@ Clocks and crossings
 buffers, ``oe_clk`` enters on the east edge. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin with the
 5% late derate, and the skew the spread of those arrivals (``make
-l6-clock-report``, the layout of commit 3d2faa1):
+l6-clock-report``, release 2.1's layout of commit 9bf7e16):
 
 .. list-table::
    :header-rows: 1
@@ -823,28 +825,28 @@ l6-clock-report``, the layout of commit 3d2faa1):
      - skew
    * - ``clk``
      - SS
-     - 15,012
-     - 290.0 ps
-     - 344.9 ps
-     - 54.9 ps
+     - 15,020
+     - 263.0 ps
+     - 329.6 ps
+     - 66.6 ps
    * - ``clk``
      - FF
-     - 15,012
-     - 194.6 ps
-     - 224.3 ps
-     - 29.8 ps
+     - 15,020
+     - 176.6 ps
+     - 217.6 ps
+     - 41.0 ps
    * - ``oe_clk``
      - SS
      - 127
-     - 141.6 ps
-     - 146.9 ps
-     - 5.3 ps
+     - 171.2 ps
+     - 182.3 ps
+     - 11.1 ps
    * - ``oe_clk``
      - FF
      - 127
-     - 84.2 ps
-     - 94.0 ps
-     - 9.8 ps
+     - 104.4 ps
+     - 112.5 ps
+     - 8.1 ps
 
 The clocks are asynchronous, and two FIFOs cross between them inside the
 block: the word FIFO of 8 entries and the lead FIFO of 2 entries, both
@@ -877,7 +879,7 @@ Scan
 ~~~~
 
 The derivative has 33 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 31 hold the ``clk`` flops, 468 or 469 each, and chain 32 the 123
+0 to 31 hold the ``clk`` flops, 469 each in release 2.1 (468 or 469 in 2.0), and chain 32 the 123
 ``oe_clk`` flops. Every flop is on a chain except the eight cleared flops
 of the reset synchronizers, and no chain ends on a synchronizer's first
 stage. The chains are formed along the clock tree after it is built, so
@@ -928,12 +930,17 @@ Rates and bounds
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The route stage's global route keeps 10 to 50 gcell edges over capacity
-  after repair at the six placement draws, and the layout is routed in
-  detail over them with no violation (``signoff/pending``).
-* Each lead quote shuts the word feed for 5 to 6 cycles (L6E-6), and the
-  mutants 14, 23 and 110 of the ranking are not proved unobservable on
-  the release's RTL (run record Six-lane derivative: surviving mutants).
+* The route stage's global route keeps 2 to 47 gcell edges over capacity
+  after repair at the six placement draws of release 2.1 (10 to 50 in
+  2.0), and the layout is routed in detail over them with no violation
+  (``signoff/pending``).
+* In release 2.1 the timing models' arcs of ``out_data[89]`` read 8 to
+  11 ps later than flat timing, so its hold arcs are up to 13.3 ps
+  optimistic (``signoff/pending``). A chip that times ``out_data[89]``
+  for hold keeps 15 ps of margin on it.
+* The mutants 23 and 110 of the ranking are not proved unobservable
+  (run record Six-lane derivative: surviving mutants).
+* Release 2.1 is not yet signed off, and its release bars have not run.
 
 Estimates, checks not run and open items
 ----------------------------------------

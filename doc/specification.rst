@@ -721,9 +721,9 @@ Parameters
      - lead quotes, served first on the ``oe_clk`` side, each entry with
        the word FIFO's write pointer at its write
 
-The derivative's netlist has 15,089 flops, of which 123 are on
-``oe_clk`` and 8 are the asynchronous-clear pairs of the reset
-synchronizers. The 14,958 core scan flops make 32 chains of at most 468,
+The derivative's netlist had 15,089 flops at the RTL freeze, of which 123
+are on ``oe_clk`` and 8 are the asynchronous-clear pairs of the reset
+synchronizers. Release 2.1 puts 15,131 flops on the chains, longest 469. The 14,958 core scan flops make 32 chains of at most 468,
 so a later ECO can add about 12 flops a chain within the 480 planned for
 the derivative and 370 more within the 500 of the specification.
 

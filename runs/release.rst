@@ -4,6 +4,112 @@ Releases
 Releases are named by commit, since a clone of the repository holds no
 tags.
 
+Release 2.1
+-----------
+
+Release 2.1 is the build inputs of commit 9bf7e16, the derivative with
+the lanes' running books taken from two words of the frontier, the
+egress's word feed past an unread lead quote, the timing models' output
+tables from flat timing, and the pins held at release 2.0's places. The
+closing run started from a clean clone of commit d9bf029 with ``build/``
+a link to an empty folder, at ``THREADS=6`` for the derivative and
+``THREADS=4`` for ``ipe`` and ``ipe_eco1``, the levels built side by
+side (21:58 to 22:19).
+
+The first build of the derivative kept 295 gcell edges over capacity after
+repair at the placer's own draw, and its LEF showed that the pin placer
+had moved the signal pins with the new netlist. The pin table was then
+added (commit 9bf7e16), the checkout brought to it, and the derivative
+built again (22:34 to 22:47): its LEF has the signal pins of 2.0 byte for
+byte, and its own draw keeps 47 edges after repair (run record Global
+route closure of the six-lane derivative). The derivative's final DEF is
+292f282e...; those of ``ipe`` and ``ipe_eco1`` came out as released,
+25effa4b... and cdc4bcc7..., in this build and again in a clean checkout
+of 9bf7e16 (``/var/cache`` build of its own, 23:17 to 23:37), since the
+floorplan script changed for every level.
+
+The derivative's sign-off, ``make signoff-ipe_l6 SIGNOFF_FLAGS=--record
+THREADS=6 SIGNOFF_J=4`` on that build from 22:48, had passed 17 checks
+with none failed when these records were written (lock, rebuilt, size,
+placement, structure, design, grid, crossings, lvs, parasitics,
+electrical, slack, corners, equiv, macros, bench and routing) and had not
+ended. Its slack reports give setup at SS, TT and FF of +44.8, +237.9 and
++299.1 ps and hold of +41.8, +25.1 and +12.0 ps, shift setup of +6,490 ps
+(SS) and +6,728 ps (FF). Its bench gave ``lead_rate`` 15.00 cycles an
+update at 11 and at 12 quotes, one-hop latency 10.91 cycles and leads
+under egress load of 10.85, 11.00 and 10.98 cycles (issue cycle 1: 11.85,
+11.98 and 11.91). The derivative's own checks ran on a copy of the same
+build (a clean checkout of 9bf7e16 with the build folder copied, 23:28 to
+23:45): clock report, targets, floorplan, scan shift, the jitter build and
+its control, the egress proof and both of its controls, and the far-ratio
+runs and their bad inputs passed, and ``views-model-check`` failed (Misses
+below)::
+
+   clk     slow    15020     263.0     329.6      66.6   pass
+   clk     fast    15020     176.6     217.6      41.0   pass
+   scan chains: 33 chains, longest 469 (at most 480), 15131 of 15131 flops on a chain
+   ipe_l6 own checks: 12 passed, 0 open, 1 failed
+
+``make signoff-ipe`` and ``make signoff-ipe_eco1`` were started on the
+first build and stopped when the checkout moved to 9bf7e16 under them.
+They were started again in the clean checkout of 9bf7e16 (23:37) and had
+not ended when these records were written.
+
+The release bars of ``ipe`` and ``ipe_eco1`` ran on the first build
+(``make release RELEASE_LEVELS="ipe ipe_eco1" SIGNOFF_J=3``, 22:20 to
+23:50), whose final DEFs are those of 9bf7e16. Those of ``ipe`` passed::
+
+   SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Those of ``ipe_eco1`` had passed 28 checks with none failed when the
+kernel's out-of-memory killer ended the sign-off command (8.5 GB), with
+three sign-off runs, the derivative's own checks and a build side by
+side. The release bars of the derivative were not started, since its
+record had not been written.
+
+Changes from release 2.0 and their runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run
+   * - each lane takes its running book from two 80-bit words that the
+       frontier forms, in place of the 720-bit broadcast (no new flops)
+     - ``l6_route_closure.rst``: 2.0's six draws mapped, then the
+       attempts; global route of 2.1 at six draws, 82 edges after repair
+       against 193
+   * - words behind an unread lead quote are stored, and the shown write
+       pointer stops at the lead quote and catches up one entry a
+       ``clk`` cycle (8 new ``clk`` flops)
+     - ``l6_egress_proof.rst`` and ``l6_bench.rst``: ``lead_rate`` at 12
+       quotes in 15.00 cycles, the one-step assertion and its failing
+       copy, the controls of the proof and the jitter build
+   * - the models' clock-to-output tables written from flat timing, the
+       comparison at 5, 10 and 20 fF
+     - ``l6_models.rst`` on 2.0's layout; on 2.1's layout the check
+       fails at ``out_data[89]`` (open)
+   * - reset tests at ``oe_clk`` of 300 ps and 4.9648 ns
+     - ``l6_bench.rst``, Far clock ratios
+   * - the frontier proof's invariant of the registered lane slot
+     - ``l6_mutants.rst``, Release 2.1: mutant 14 closes from the first
+       reset edge on, 23 and 110 stay undecided at the step ``hits``
+   * - the derivative's pins placed from a table of 2.0's places
+     - this section and ``l6_route_closure.rst``
+
+Misses of the closing run:
+
+* The views-model-check own check failed on the 2.1 layout at one
+  output, ``out_data[89]``, whose model arcs read 8 to 11 ps later than
+  flat timing at SS, so its hold arcs are up to 13.3 ps optimistic. The
+  check had passed on 2.0's layout with the same table writer, and the
+  cause was not found. Its pending row was put back after the run that
+  found it (an own-check run on a copy of the closing build, 23:28 to
+  23:45, which ended ``ipe_l6 own checks: 12 passed, 0 open, 1 failed``).
+* The global route still overflows at every draw, the own draw worst.
+* The ``clk`` insertion after the clock tree stage read more than 350 ps
+  at four draws before routing. The routed own draw reads 329.6 ps.
+
 Release 2.0
 -----------
 
