@@ -699,7 +699,7 @@ The derivative ``ipe_l6`` has six pricing lanes and eight SRAM macros,
 one book update every 16 cycles at the shortest, with the ports, word
 formats, functions and port timing of release 1.2 and 33 scan chain ports
 (interface description, Six-lane derivative). Release 2.0 is commit
-1db2dda. Release 2.1, built from commit 9bf7e16 and not yet signed off,
+1db2dda. Release 2.1, commit 9bf7e16, signed off without its release bars yet,
 keeps 2.0's outline, pins, ports, clocks, modes and constraints, and its
 figures below are those of its closing run where they are marked so (run
 record Releases, Release 2.1); the others are 2.0's.
@@ -940,7 +940,7 @@ Open items of the derivative
   for hold keeps 15 ps of margin on it.
 * The mutants 23 and 110 of the ranking are not proved unobservable
   (run record Six-lane derivative: surviving mutants).
-* Release 2.1 is not yet signed off, and its release bars have not run.
+* Release 2.1's release bars have not run for the derivative.
 
 Estimates, checks not run and open items
 ----------------------------------------

@@ -451,12 +451,12 @@ the stage, macros excluded unless noted.
      - release.rst, Release 2.0
    * - closing run of release 2.1: three levels built side by side, ipe_l6 sign-off with --record, ipe and ipe_eco1 release bars
      - 9bf7e16 (first build d9bf029)
-     - ipe_l6 sign-off unfinished at 17 checks passed; own checks 12 passed, 1 failed (views-model-check, row put back); ipe release bars PASS; ipe_eco1 release bars killed (out of memory)
+     - ipe_l6 SIGNOFF PASS (29 passed, record written); own checks on a copy 12 passed, 1 failed (views-model-check, row put back); ipe release bars PASS; ipe_eco1 release bars killed (out of memory)
      - ipe_l6: +44.8 (SS)
      - 0
      - ipe_l6: +12.0 (FF)
      - ipe_l6: 47 edges after repair (82 over six draws)
-     - not run
+     - 0
      - ipe_l6: final DEF 292f282e...
      - release.rst, Release 2.1
    * - timing models with output tables from flat timing, compared at 5, 10 and 20 fF: ipe, ipe_eco1 and ipe_l6 on their final layouts

@@ -29,11 +29,12 @@ of 9bf7e16 (``/var/cache`` build of its own, 23:17 to 23:37), since the
 floorplan script changed for every level.
 
 The derivative's sign-off, ``make signoff-ipe_l6 SIGNOFF_FLAGS=--record
-THREADS=6 SIGNOFF_J=4`` on that build from 22:48, had passed 17 checks
-with none failed when these records were written (lock, rebuilt, size,
-placement, structure, design, grid, crossings, lvs, parasitics,
-electrical, slack, corners, equiv, macros, bench and routing) and had not
-ended. Its slack reports give setup at SS, TT and FF of +44.8, +237.9 and
+THREADS=6 SIGNOFF_J=4`` on that build, ran from 22:48 to 00:54 and
+ended ``SIGNOFF PASS ipe_l6: 29 passed; not applicable: frozen, antenna,
+levels, faults, record``, writing 59 figures to ``signoff.csv``
+(power 65.0 mW, IR drop 2.03%, 77,118 placed cells, 66,600 synthesized,
+15,139 registers, DRC 0 beyond 89,395 stock markers, lines 100%, branches
+99.48%, mutants 93.3% and 90.0% of control). Its slack reports give setup at SS, TT and FF of +44.8, +237.9 and
 +299.1 ps and hold of +41.8, +25.1 and +12.0 ps, shift setup of +6,490 ps
 (SS) and +6,728 ps (FF). Its bench gave ``lead_rate`` 15.00 cycles an
 update at 11 and at 12 quotes, one-hop latency 10.91 cycles and leads
@@ -64,8 +65,9 @@ The release bars of ``ipe`` and ``ipe_eco1`` ran on the first build
 Those of ``ipe_eco1`` had passed 28 checks with none failed when the
 kernel's out-of-memory killer ended the sign-off command (8.5 GB), with
 three sign-off runs, the derivative's own checks and a build side by
-side. The release bars of the derivative were not started, since its
-record had not been written.
+side. The release bars of the derivative were not started, since its record
+was written only at 00:54, and the own checks that make runs after the
+sign-off command had not ended when these records were written.
 
 Changes from release 2.0 and their runs:
 

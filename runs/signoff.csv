@@ -94,9 +94,9 @@ ipe_l6,bench_dense_quotes_per_update,8.83
 ipe_l6,bench_dense_update_interval_cycles,15
 ipe_l6,bench_egress_load_cycle_1_lead_latency_cycles,11.85
 ipe_l6,bench_egress_load_cycle_1_lead_latency_cycles_oe_minus_200ppm,11.91
-ipe_l6,bench_egress_load_cycle_1_lead_latency_cycles_oe_plus_200ppm,12
+ipe_l6,bench_egress_load_cycle_1_lead_latency_cycles_oe_plus_200ppm,11.98
 ipe_l6,bench_egress_load_lead_latency_cycles,10.85
-ipe_l6,bench_egress_load_lead_latency_cycles_oe_minus_200ppm,11
+ipe_l6,bench_egress_load_lead_latency_cycles_oe_minus_200ppm,10.98
 ipe_l6,bench_egress_load_lead_latency_cycles_oe_plus_200ppm,11
 ipe_l6,bench_egress_load_quotes_per_cycle,0.8
 ipe_l6,bench_egress_load_quotes_per_cycle_oe_minus_200ppm,0.799
@@ -105,15 +105,18 @@ ipe_l6,bench_egress_load_quotes_per_oe_cycle,1
 ipe_l6,bench_egress_load_quotes_per_oe_cycle_oe_minus_200ppm,0.999
 ipe_l6,bench_egress_load_quotes_per_oe_cycle_oe_plus_200ppm,1
 ipe_l6,bench_egress_load_update_interval_cycles,90
-ipe_l6,bench_egress_load_update_interval_cycles_oe_minus_200ppm,90.06
+ipe_l6,bench_egress_load_update_interval_cycles_oe_minus_200ppm,90.08
 ipe_l6,bench_egress_load_update_interval_cycles_oe_plus_200ppm,90.04
 ipe_l6,bench_egress_quotes_per_cycle_oe_minus_200ppm,0.375
 ipe_l6,bench_egress_quotes_per_cycle_oe_plus_200ppm,0.367
-ipe_l6,bench_egress_update_interval_cycles_oe_minus_200ppm,80.64
-ipe_l6,bench_egress_update_interval_cycles_oe_plus_200ppm,81.27
+ipe_l6,bench_egress_update_interval_cycles_oe_minus_200ppm,80.46
+ipe_l6,bench_egress_update_interval_cycles_oe_plus_200ppm,81.24
 ipe_l6,bench_lead_rate_quotes_per_update,11
+ipe_l6,bench_lead_rate_quotes_per_update_12_quotes,12
 ipe_l6,bench_lead_rate_update_interval_cycles,15
+ipe_l6,bench_lead_rate_update_interval_cycles_12_quotes,15
 ipe_l6,bench_lead_rate_words_per_oe_cycle,0.917
+ipe_l6,bench_lead_rate_words_per_oe_cycle_12_quotes,1
 ipe_l6,bench_link_idle_quotes_per_cycle_oe_minus_200ppm,0.676
 ipe_l6,bench_link_idle_quotes_per_cycle_oe_plus_200ppm,0.677
 ipe_l6,bench_link_idle_update_interval_cycles_oe_minus_200ppm,87.36
@@ -133,16 +136,16 @@ ipe_l6,bench_reset_oe_quotes_per_cycle_oe_plus_200ppm,0.128
 ipe_l6,bench_reset_oe_update_interval_cycles_oe_minus_200ppm,25.4
 ipe_l6,bench_reset_oe_update_interval_cycles_oe_plus_200ppm,25.18
 ipe_l6,bench_update_interval_cycles,15
-ipe_l6,cell_area_um2,12640.2
+ipe_l6,cell_area_um2,12617.2
 ipe_l6,core_area_um2,45614.7
 ipe_l6,die_area_um2,47516.6
-ipe_l6,excepted_endpoints,34426
+ipe_l6,excepted_endpoints,34434
 ipe_l6,exceptions,20
-ipe_l6,hold_slack_ns,0.011012
+ipe_l6,hold_slack_ns,0.012043
 ipe_l6,max_delays_ns,12.7927
 ipe_l6,period_ns,1.2412
-ipe_l6,power_mw,65.1338
-ipe_l6,setup_slack_ns,0.044224
-ipe_l6,synth_cells,67912
-ipe_l6,timed_endpoints,62962
-ipe_l6,wire_length_um,855584
+ipe_l6,power_mw,65.0208
+ipe_l6,setup_slack_ns,0.044769
+ipe_l6,synth_cells,66600
+ipe_l6,timed_endpoints,62996
+ipe_l6,wire_length_um,955988
