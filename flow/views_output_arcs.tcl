@@ -213,6 +213,44 @@ set steps [tcl::mathfunc::max {*}[lmap arc $written_arcs {llength [dict get $arc
 set delays {}
 set timed {}
 set transitions {}
+
+proc time_arc {arc step slew} {
+  set pin [dict get $arc pin]
+  set delay [expr {[dict get $arc early] ? "min" : "max"}]
+  set clock [dict get $arc clock]
+  set launch [lindex [[get_clocks $clock] waveform] 0]
+  foreach edge {rise fall} {
+    if {$slew ni [dict get $arc slews $edge]} {
+      continue
+    }
+    set end [output_end $clock $pin $edge $delay]
+    if {$end eq ""} {
+      error "$pin $edge: the model has an arc from $clock, flat timing has no such path"
+    }
+    set key [list $pin $clock $delay $edge]
+    dict lappend ::delays [concat $key $slew] [expr {([$end data_arrival_time] - $launch) * 1e12}]
+    dict set ::timed $key 1
+    dict lappend ::transitions [concat $key $step] [get_property [get_ports $pin] slew_${delay}_$edge]
+  }
+}
+
+# An output whose path runs through the net of another output port depends
+# on that port's load, which an arc of the model cannot take. Such an output
+# is timed apart, with those ports at the same external load as its own,
+# which is how the chip's constraints load every output.
+set sharing {}
+foreach port [all_outputs] {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {![llength $loads]} {
+    continue
+  }
+  foreach end [get_fanout -from $loads -endpoints_only -flat] {
+    if {[get_property $end is_port] && [get_full_name $end] ne [get_full_name $port]} {
+      dict lappend sharing [get_full_name $end] [get_full_name $port]
+    }
+  }
+}
+
 foreach slew $slews {
   foreach clock [all_clocks] {
     set_input_transition $slew [get_property $clock sources]
@@ -224,28 +262,35 @@ foreach slew $slews {
       set_load [expr {$load - [dict get $capacitances $pin]}] [get_ports $pin]
     }
     foreach arc $written_arcs {
-      set pin [dict get $arc pin]
-      if {$step >= [llength [dict get $arc loads]]} {
-        continue
-      }
-      set delay [expr {[dict get $arc early] ? "min" : "max"}]
-      set clock [dict get $arc clock]
-      set launch [lindex [[get_clocks $clock] waveform] 0]
-      foreach edge {rise fall} {
-        if {$slew ni [dict get $arc slews $edge]} {
-          continue
-        }
-        set end [output_end $clock $pin $edge $delay]
-        if {$end eq ""} {
-          error "$pin $edge: the model has an arc from $clock, flat timing has no such path"
-        }
-        set key [list $pin $clock $delay $edge]
-        dict lappend delays [concat $key $slew] [expr {([$end data_arrival_time] - $launch) * 1e12}]
-        dict set timed $key 1
-        dict lappend transitions [concat $key $step] [get_property [get_ports $pin] slew_${delay}_$edge]
+      if {$step < [llength [dict get $arc loads]] && ![dict exists $sharing [dict get $arc pin]]} {
+        time_arc $arc $step $slew
       }
     }
   }
+}
+
+dict for {pin ports} $sharing {
+  set pin_arcs [lmap arc $written_arcs {expr {[dict get $arc pin] eq $pin ? $arc : [continue]}}]
+  if {![llength $pin_arcs]} {
+    continue
+  }
+  set loads [dict get [lindex $pin_arcs 0] loads]
+  foreach slew $slews {
+    foreach clock [all_clocks] {
+      set_input_transition $slew [get_property $clock sources]
+    }
+    for {set step 0} {$step < [llength $loads]} {incr step} {
+      set external [expr {[lindex $loads $step] - [dict get $capacitances $pin]}]
+      set_load $external [get_ports $pin]
+      foreach port [lsort -unique $ports] {
+        set_load $external [get_ports $port]
+      }
+      foreach arc $pin_arcs {
+        time_arc $arc $step $slew
+      }
+    }
+  }
+  puts "output tables from flat timing: $pin timed with [join [lsort -unique $ports] {, }] at its own external load"
 }
 
 # every flat output path from a clock has a model arc
