@@ -196,6 +196,97 @@ same way before the change (``build/views_1.1``), also passed, with at
 most +0.34 ps at SS and 5 fF (``scan_out[0]``) and +0.13 ps at FF, since
 its output nets are shorter.
 
+An output behind another output's net
+-------------------------------------
+
+On release 2.1's layout (build inputs of commit 9bf7e16, final DEF
+292f282e...) the check failed at one output only. The early arcs of
+``out_data[89]`` were optimistic by 2.87, 9.98 and 13.32 ps at SS and by
+1.03, 3.67 and 12.47 ps at FF (5, 10 and 20 fF, fall edge), while every
+other arc stayed within 0.5 ps.
+
+The path reports of the table writer's entry and of flat timing name the
+cause. ``flow/views_arc_report.tcl`` writes three reports of one output at
+one corner and load: flat timing as the comparison times it, the same
+without derates (as the writer times), and the writer's setting of one
+step, in which other outputs carry the loads that the step gave them. At
+SS and 10 fF, ``out_data[89]``'s point 10.30 fF is step 6 of its table,
+and at step 6 ``scan_out[32]`` stood at 12 fF external, one point further
+along its own list (7.90 fF of its own, then 3, 3.62, 6, 9, 10, 12 fF and
+so on). The reports agree up to the register's output and first differ
+at the slew buffer that drives net ``_00090_``:
+
+::
+
+   flat timing, all outputs at 10 fF (late path)
+        2   17.90  145.28   78.80  295.81 ^ load_slew11000/Y (BUFx2_ASAP7_75t_R)
+                   147.17    9.45  305.27 ^ _16340_/A (INVx1_ASAP7_75t_R)
+                                  432.69   data arrival time
+   table writer, step 6 (scan_out[32] at 12 fF)
+        2   19.90  161.43   84.00  301.01 ^ load_slew11000/Y (BUFx2_ASAP7_75t_R)
+                   163.58   10.64  311.66 ^ _16340_/A (INVx1_ASAP7_75t_R)
+                                  443.22   data arrival time
+
+Net ``_00090_`` is the output of ``u_fifo.output_word[89]`` after a slew
+buffer. It drives the port ``scan_out[32]`` directly, because the oe_clk
+chain ends on that register, and it drives ``out_data[89]`` through an
+inverter and the port buffer. The load on ``scan_out[32]`` therefore moves
+``out_data[89]``, by 3.9 ps a fF early and 5.1 to 5.7 ps a fF late at SS
+(flat timing with ``scan_out[32]`` at 6, 10, 12 and 24 fF). The writer set
+every output to its own point of the same step, and the two lists do not
+line up, because each holds the writer's own points above the pin's
+capacitance. The old table entries at step 6 (414.49 ps early rise, 443.22
+ps late fall) are exactly the arrivals of the writer's setting, and the
+flat arrivals without derates are 406.32 and 432.69 ps. The cause is in
+the table writer, not in the layout or the comparison.
+
+The writer now looks for outputs whose port net also drives logic, and
+for the outputs in that logic's fan-out. Each such output is timed on its
+own after the main pass, with the outputs whose nets it runs through at
+the same external load as its own, which is how the constraints load
+every output (10 fF). On the derivative this finds ``out_data[89]`` behind
+``scan_out[32]`` and nothing else, and on release 1.1 and 1.2 it finds
+nothing, so their models are written byte for byte as before. The new
+tables hold the flat arrivals (406.32 and 432.69 ps at step 6).
+
+.. list-table:: Worst optimism of the derated arcs on release 2.1's layout, ps
+   :header-rows: 1
+
+   * - corner, load
+     - tables of the 2.1 closing run
+     - tables written again
+   * - SS, 5 fF
+     - +2.87 (out_data[89])
+     - +0.20
+   * - SS, 10 fF
+     - +9.98 (out_data[89])
+     - +0.00
+   * - SS, 20 fF
+     - +13.32 (out_data[89])
+     - +0.10
+   * - FF, 5 fF
+     - +1.03 (out_data[89])
+     - +0.10
+   * - FF, 10 fF
+     - +3.67 (out_data[89])
+     - +0.00
+   * - FF, 20 fF
+     - +12.47 (out_data[89])
+     - +0.20
+
+The old tables' comparison exits with an error and lists the twelve
+optimistic arcs, and the new ones pass, with the flat side of the same
+closing build. A model arc still cannot follow another pin's load: a chip
+that loads ``scan_out[32]`` more than ``out_data[89]`` gets a later
+``out_data[89]`` than its model gives, at the rates above.
+
+::
+
+   VIEWS_REPORT_PORT='out_data[89]' VIEWS_LOAD=10 VIEWS_REPORT_LOADS='scan_out[32]=12' \
+     VIEWS_REPORT_DIR=<folder> VIEWS_CORNER=SS VIEWS_FINAL=build/l6/layout/ipe_final \
+     SDC_FILE=build/l6/views/work/model_constraints.sdc LAYOUT_SETTINGS=flow/l6_settings.tcl \
+     <the router in batch, as tools/views.mk runs a view session> flow/views_arc_report.tcl
+
 Not checked
 -----------
 
