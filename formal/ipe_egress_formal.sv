@@ -56,7 +56,6 @@ module ipe_egress_formal #(
     wire [3:0]  fifo_count;
     wire        lead_write;
     wire        lead_full;
-    wire        lead_pending;
     wire        lead_empty;
     wire        ack_done_toggle;
     wire        out_valid;
@@ -89,7 +88,6 @@ module ipe_egress_formal #(
         .lead_write      (lead_write),
         .lead_write_data (),
         .lead_full       (lead_full),
-        .lead_pending    (lead_pending),
         .ack_done_toggle (ack_done_toggle)
     );
 
@@ -110,7 +108,6 @@ module ipe_egress_formal #(
         .lead_write      (lead_write),
         .lead_write_data (lead_data),
         .lead_full       (lead_full),
-        .lead_pending    (lead_pending),
         .oe_clk          (oe_clk),
         .oe_reset_n      (1'b1),
         .oe_peer_reset   (1'b0),
