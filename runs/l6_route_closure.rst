@@ -1285,29 +1285,221 @@ tree stage's report, before routing.
      -
 
 Against 2.0's 193 edges after repair (242 on the first route), the six
-draws keep 82, and no draw is free of overflow, so ``ROUTE_OVERFLOW=allow``
-and the pending row stay. Every draw is placed within the limit of -62
-ps. The own draw routed in detail with no violation. The insertion after
-the tree stands above 350 ps at four draws; the limit is read on the
-routed layout (run record Releases, Release 2.1, for the own draw), and
-draws 2 to 6 were not routed. The own draw's 47 edges were not mapped
-with ``flow/route_map.tcl``, and the figures of the attempts above, with
-their moved pins, are not comparable with these.
+draws keep 82, and no draw is free of overflow. Every draw is placed
+within the limit of -62 ps, and the own draw routed in detail with no
+violation. The insertions of draws 3 and 4 in the table are read before
+the tree stage's repair; after it they are 356.0 and 370.4 ps.
+
+Map with the pins held
+----------------------
+
+``flow/route_map.tcl`` ran on the own draw (the closing run's clock tree
+database of 9bf7e16) and on draw 4, the worst of draws 2 to 6, at four
+threads each. Its counts equal the route stage's (own draw 85 and 48,
+draw 4 14 and 10), and its repaired congestion reports are the stage's
+byte for byte. The stage reports 47 at the own draw because one gcell at
+(162.45, 139.65) um is over capacity on both M2 and M4.
+
+.. list-table:: Own draw after repair, by place
+   :header-rows: 1
+
+   * - place
+     - edges
+     - layers
+     - nets through them
+   * - east edge of P3, x 196.7 to 200.6 um, y 38 to 78 um
+     - 26
+     - M6
+     - 54 at the main group: egress gated clock 25 (10 trunk, 15 leaf),
+       egress and FIFO 17, top level to the macros 8, macros to lanes 3
+   * - west edge of P3, x 184.1 um, y 48 to 52 um
+     - 2
+     - M6
+     - egress clock 4, macro to lanes 1
+   * - over the ranking, x 137 to 167 um, y 129 to 142 um
+     - 11
+     - M2 4, M4 3, M6 4
+     - 148, of which 117 join ranking cells only
+   * - west of the adjacency pair, x 76 to 108 um, y 108 to 121 um
+     - 7
+     - M2 2, M4 5
+     - 110: lanes to ranking and store 36, top level 18, store to top
+       level 13
+   * - gap west of A0 (x 103.7 um) and P2's west edge (x 63.8 um)
+     - 2
+     - M5, M6
+     - top level and frontier to the lanes and macros
+
+On the first route 61 of the 85 edges lie at P3. Over a price table only
+M6 runs east and west, and the route's reserve leaves 6 of its 9 tracks.
+Every edge over capacity at P3 carries 7. The nets across P3 join egress
+and FIFO cells that the placer put low in the gaps on both sides of the
+table, 1,859 egress cells (242 to 284 from each of the six queue banks)
+and 861 FIFO cells. The banks' rows are clock-gated, so the egress's gated
+clock trees cross the table too, and a trunk net (one that reaches only
+tree buffers) takes three M6 tracks under the trunk rule. At 24 of the 28
+edges at P3 one or two of them are present.
+
+The queue was split at the own draw only. There the ranking settled east
+(its centre at x 167 um, against 62 to 63 um at draws 2 to 6 and 59 um in
+2.0's own draw) and took the field above the east tables. Every 12 um band
+above the row is at 46 to 51% cell area, about the target of 0.56 once the
+padding is counted, so the area that does not fit goes into the gaps.
+Release 2.0's own draw had its low egress cells in one gap (514 east of P3
+and 14 west of it), and none of its 10 edges lay below the row's top.
+
+Draw 4 has the same shape at another table. Of its 10 edges, 6 are M6
+edges at P2's west edge (x 63.8 to 68.4 um, y 73 to 77 um), crossed by 15
+of the frontier's own nets and 9 top-level nets to the macros, with 2,750
+and 3,234 frontier cells in the gaps beside P2. None carries a trunk net.
+
+The pins are not a cause. The pin table holds 2.0's places exactly (none
+of 270 differs), no pin lies within 20 um of the P3 or P2 groups, and the
+pins that the egress drives are within 10 um of the pin placer's places
+for this netlist.
+
+.. figure:: l6_congestion_held.png
+
+   Release 2.1's own draw with the pins held, first global route (top)
+   and after repair (bottom), horizontal edges only. The M6 tracks over
+   P3 are full over the table's height, with the overflow at its east
+   edge.
+
+Attempts with the pins held
+---------------------------
+
+Two attempts were judged at all six draws (``make l6-global-route
+THREADS=2`` and ``make l6-draws L6_DRAWS=N THREADS=2``, six side by side,
+on the working tree of 0dbefac). Neither changes the synthesized netlist
+(a1a9ef92...).
+
+1. The trunk rule on M7 only (``set clock_trunk_layers M7`` in the
+   derivative's route settings), so that the egress's gated trunks take
+   one M6 track over P3. Placement and the tree are unchanged.
+2. A target density of 0.60 in place of 0.56, so that the field above the
+   row takes the area that spills into the gaps beside the tables.
+
+.. list-table:: Edges over capacity, first route and after repair
+   :header-rows: 1
+
+   * - setting
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - sum after repair
+   * - release 2.1
+     - 85, 47
+     - 15, 8
+     - 8, 6
+     - 14, 10
+     - 12, 9
+     - 4, 2
+     - 82
+   * - trunk rule on M7 only
+     - 51, 26
+     - 8, 4
+     - 12, 5
+     - 19, 10
+     - 8, 6
+     - 4, 4
+     - 55
+   * - density 0.60
+     - 276, 212
+     - 9, 6
+     - 2, 1
+     - 69, 48
+     - 11, 6
+     - 10, 6
+     - 279
+
+.. list-table:: Placed WNS of ``clk`` at SS, ps (limit -62)
+   :header-rows: 1
+
+   * - setting
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - release 2.1 and trunk rule on M7 only
+     - +7.5
+     - -29.4
+     - -46.1
+     - +8.3
+     - +8.1
+     - -43.1
+   * - density 0.60
+     - +26.2
+     - -21.6
+     - -36.9
+     - -94.8
+     - -0.9
+     - -25.9
+
+.. list-table:: Latest ``clk`` arrival at SS after the tree stage's repair and on the repaired global route, ps
+   :header-rows: 1
+
+   * - setting
+     - own
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - release 2.1
+     - 358.1, 346.7
+     - 348.6, 331.6
+     - 356.0, 338.9
+     - 370.4, 348.9
+     - 338.1, 316.0
+     - 330.6, 314.7
+   * - trunk rule on M7 only
+     - 358.1, 351.2
+     - 348.6, 335.6
+     - 356.0, 343.4
+     - 370.4, 357.5
+     - 338.1, 319.8
+     - 330.6, 319.5
+   * - density 0.60
+     - 373.4, 366.6
+     - 359.9, 338.1
+     - 337.4, 320.3
+     - 344.7, 330.2
+     - 332.4, 314.1
+     - 350.7, 334.1
+
+The longest ``clk`` chain is 469 flops at every draw of both attempts.
+Instances after the tree stage's repair are 84,121, 83,207, 83,360,
+83,318, 83,089 and 83,518 for release 2.1 and the first attempt, and
+83,672, 82,715, 83,490, 83,112, 82,537 and 82,758 for the second.
+
+The trunk rule on M7 only cleared 24 of the 28 edges at P3 and left 26 at
+the own draw and 55 in all, but no draw is free of overflow, and it raises
+the insertion on the global route by 3.8 to 8.6 ps at every draw. It also
+takes the rule off the trunk's M6 nets, which the specification
+(Six-lane derivative, Clock) places under double spacing on M6 and M7, so
+it is not kept. The higher density put the own draw's ranking and egress
+in one crowd (212 edges after repair), and draw 4 missed the placed setup
+limit at -94.8 ps, so it is not kept either. Release 2.1's setting stays.
 
 What is open
 ------------
 
-With the pins held at 2.0's places, release 2.1 keeps 82 gcell edges
-over capacity after repair over the six draws (47 at the own draw), so
-``ROUTE_OVERFLOW=allow`` and the pending row stay. The paragraph below is
-of the kept setting with moved pins. Only the own draw went through detailed routing, and no layout of
-this change went through sign-off. Draws 3 and 4 of the kept setting read
-354.6 and 347.9 ps of insertion after the clock tree stage, and their
-insertion after routing, which the limit of 350 ps is read on, was not
-measured (2.0's own draw read 357.3 ps after the tree and 344.9 after
-routing, the kept own draw 334.6 and 326.2). The synthesized netlist was proved equal to
-the new RTL (``make equiv`` with the derivative's variables, the equivalence checker's
-verdict EQUIVALENT, exit 0, with ``scan_en`` held at 0), but the
-gate-level runs, coverage and mutants were not run on this change. The
-synthesis estimate's clock margin fell from 36 to 5 ps on a ranking path,
-which was not traced.
+With the pins held at 2.0's places, release 2.1 keeps 82 gcell edges over
+capacity after repair over the six draws (47 at the own draw, 28 of them
+at P3), so ``ROUTE_OVERFLOW=allow`` and the pending row stay. The cause at
+the own draw is a queue split across P3, whose nets and gated trunks
+cross the table on the only east-west layer there. A fix needs the
+placement to keep the egress and FIFO out of the gaps beside the tables.
+On the frozen netlist a region held the queue in a box but kept every
+other cell out of it, and soft blockages over the gaps crowded the band
+above the row instead (Attempts), so the target is not attempted again in
+2.1, whose attempts together with 2.0's are more than three. The
+synthesis estimate's clock margin fell from 36 to 5 ps on a ranking path
+with the two words, which was not traced. Only the own
+draw is routed in detail, and its router leaves no violation (run record
+Releases, Release 2.1).
