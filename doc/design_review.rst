@@ -450,7 +450,8 @@ The plan of release 2.1 (book selection at the frontier, the egress's
 word feed past an unread lead quote, the timing models) was reviewed
 against the requirements and release 2.0's documents, RTL and run
 records, which gave R21-1 to R21-5. Rows R21-2 and R21-3 concern the
-egress change, which closes L6E-6. The runs named under "covered by" are
+egress change, which closes L6E-6. Rows R21-6 to R21-8 were found in the
+closing run of release 2.1 and in the map of its global route. The runs named under "covered by" are
 make targets of the derivative, which CI and the derivative's own checks
 run, or the run records named.
 
@@ -522,3 +523,34 @@ run, or the run records named.
        apart pass.
      - ``make views-model-check`` at SS and FF; run record Timing models
        of the six-lane derivative
+   * - R21-6
+     - The table writer set every output to its own load point of each
+       step, and the lists of two outputs differ. ``out_data[89]`` runs
+       through the net that drives ``scan_out[32]``, since the ``oe_clk``
+       chain ends on its register, so its tables were written with
+       ``scan_out[32]`` 1 to 4 fF heavier than the chip's constraints put
+       on it, and its early arcs were up to 13.3 ps optimistic.
+     - high
+     - An output whose path runs through another output port's net is
+       timed apart, with that port at the same external load as its own.
+     - ``make views-model-check`` at SS and FF; run record Timing models
+       of the six-lane derivative, An output behind another output's net
+   * - R21-7
+     - With the pins held at 2.0's places, the placer's own draw split the
+       egress and FIFO across price table P3, and 28 of its 47 edges over
+       capacity lie over P3's edges, where M6 is the only east-west layer.
+     - medium
+     - Not fixed in 2.1. The trunk rule on M7 only and a density of 0.60
+       were judged at six draws and not kept, and the derivative routes
+       over the edges with ``ROUTE_OVERFLOW=allow``.
+     - run record Global route closure of the six-lane derivative, Map
+       with the pins held; ``signoff/pending``
+   * - R21-8
+     - The egress's input ``lead_pending`` is no longer read, which the
+       linter reports.
+     - low
+     - The input, the FIFO's output that fed it and the wire between them
+       are removed. The FIFO keeps the signal inside, and the synthesized
+       netlist is unchanged byte for byte.
+     - ``make equiv`` with the derivative's variables, ``make
+       formal-egress`` and its controls

@@ -725,10 +725,19 @@ record Releases, Release 2.1); the others are 2.0's.
      - ``views/l6/ipe_scan_chains.txt``
 
 The timing models are written as those of release 1.1 (Timing models,
-above). Read back with every output loaded with 5, 10 or 20 fF, each arc
-agrees with flat timing within 0.5 ps at SS and 0.3 ps at FF or is
-pessimistic, and none gives more than 0.35 ps of slack above it (run
-record Timing models of the six-lane derivative).
+above). Read back on release 2.1's layout with every output loaded with 5,
+10 or 20 fF, no arc gives more than 0.2 ps of slack above flat timing at
+SS or FF (run record Timing models of the six-lane derivative).
+
+``out_data[89]`` is the one output whose timing depends on another port's
+load. Its register drives ``scan_out[32]`` directly, since the ``oe_clk``
+chain ends there, and ``out_data[89]`` through an inverter and its port
+buffer. Its model arcs assume that ``scan_out[32]`` carries the same
+external load as ``out_data[89]``, as the constraints' 10 fF on every
+output does. Each fF more on ``scan_out[32]`` makes ``out_data[89]`` later
+than its model by about 3.9 ps early and 5.1 to 5.7 ps late at SS, so the
+chip must load ``scan_out[32]`` no more than ``out_data[89]``, or time the
+pair flat.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -933,11 +942,11 @@ Open items of the derivative
 * The route stage's global route keeps 2 to 47 gcell edges over capacity
   after repair at the six placement draws of release 2.1 (10 to 50 in
   2.0), and the layout is routed in detail over them with no violation
-  (``signoff/pending``).
-* In release 2.1 the timing models' arcs of ``out_data[89]`` read 8 to
-  11 ps later than flat timing, so its hold arcs are up to 13.3 ps
-  optimistic (``signoff/pending``). A chip that times ``out_data[89]``
-  for hold keeps 15 ps of margin on it.
+  (``signoff/pending``). At the own draw 28 of the 47 lie at the edges of
+  price table P3, where the egress and FIFO are split across the table.
+* The model of ``out_data[89]`` holds only while ``scan_out[32]`` carries
+  no more external load than ``out_data[89]`` (Six-lane derivative,
+  above).
 * The mutants 23 and 110 of the ranking are not proved unobservable
   (run record Six-lane derivative: surviving mutants).
 * Release 2.1's release bars have not run for the derivative.
