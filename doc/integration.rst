@@ -699,8 +699,8 @@ The derivative ``ipe_l6`` has six pricing lanes and eight SRAM macros,
 one book update every 16 cycles at the shortest, with the ports, word
 formats, functions and port timing of release 1.2 and 33 scan chain ports
 (interface description, Six-lane derivative). Release 2.0 is commit
-1db2dda. Release 2.1, commit 9bf7e16, signed off without its release bars yet,
-keeps 2.0's outline, pins, ports, clocks, modes and constraints, and its
+1db2dda. Release 2.1, the build inputs of commit a07c62d, signed off at
+its three levels (run record Releases, Release 2.1), keeps 2.0's outline, pins, ports, clocks, modes and constraints, and its
 figures below are those of its closing run where they are marked so (run
 record Releases, Release 2.1); the others are 2.0's.
 
@@ -821,7 +821,7 @@ Clocks and crossings
 buffers, ``oe_clk`` enters on the east edge. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin with the
 5% late derate, and the skew the spread of those arrivals (``make
-l6-clock-report``, release 2.1's layout of commit 9bf7e16):
+l6-clock-report``, release 2.1's layout of commit a07c62d):
 
 .. list-table::
    :header-rows: 1

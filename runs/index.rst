@@ -449,7 +449,7 @@ the stage, macros excluded unless noted.
      - 0
      - ipe_l6: final DEF 5c148855...
      - release.rst, Release 2.0
-   * - closing run of release 2.1: three levels built side by side, ipe_l6 sign-off with --record, ipe and ipe_eco1 release bars
+   * - first closing run of release 2.1: three levels built side by side, ipe_l6 sign-off with --record, ipe and ipe_eco1 release bars
      - 9bf7e16 (first build d9bf029)
      - ipe_l6 SIGNOFF PASS (29 passed, record written); own checks on a copy 12 passed, 1 failed (views-model-check, row put back); ipe release bars PASS; ipe_eco1 release bars killed (out of memory)
      - ipe_l6: +44.8 (SS)
@@ -458,6 +458,36 @@ the stage, macros excluded unless noted.
      - ipe_l6: 47 edges after repair (82 over six draws)
      - 0
      - ipe_l6: final DEF 292f282e...
+     - release.rst, Release 2.1
+   * - timing models of release 2.1's derivative layout: out_data[89] timed with scan_out[32] at its own external load, path reports of the table writer's step and of flat timing
+     - working tree of cbeac62 on the first closing run's build
+     - views, views-model-check; the old tables fail (up to +13.32 ps), the new ones pass (+0.2 ps at most); ipe and ipe_eco1 models byte for byte
+     -
+     -
+     -
+     -
+     -
+     -
+     - l6_models.rst, An output behind another output's net
+   * - derivative ipe_l6: global route of the own draw and draw 4 mapped with the pins held; trunk rule on M7 only and density 0.60 at six draws
+     - working tree of 0dbefac
+     - global route at six draws; neither attempt kept
+     - placed: +7.5 to -46.1 (M7 rule), down to -94.8 (density 0.60)
+     - not reported
+     - not timed
+     - 55 (M7 rule) and 279 (density 0.60) edges after repair over six draws, against 82
+     - none
+     - none
+     - l6_route_closure.rst, Map with the pins held
+   * - closing run of release 2.1: ipe and ipe_eco1 signed off from 0a18f47, ipe_l6 from a07c62d, each with --record, then the release bars of each level
+     - 0a18f47 (ipe, ipe_eco1), a07c62d (ipe_l6)
+     - ipe, ipe_eco1, ipe_l6 SIGNOFF PASS, own checks pass with none open (ipe_l6 13 of 13); release bars ipe and ipe_eco1 PASS, ipe_l6 running at this record
+     - ipe_l6: +44.8 (SS)
+     - 0
+     - ipe_l6: +12.0 (FF)
+     - ipe_l6: 47 edges after repair (82 over six draws)
+     - 0
+     - final DEFs 25effa4b..., cdc4bcc7..., 292f282e...
      - release.rst, Release 2.1
    * - timing models with output tables from flat timing, compared at 5, 10 and 20 fF: ipe, ipe_eco1 and ipe_l6 on their final layouts
      - working tree of 9e73bed
@@ -498,5 +528,7 @@ between placement and sign-off, and ``own_checks.rst`` the project's own
 checks on bad inputs. ``release_2.0_ipe_l6_signoff.txt`` is an excerpt of
 the derivative's sign-off log in the closing run of 1db2dda, and
 ``release_2.0_ipe_l6_release.txt`` one of its release bars' log in their
-own run. ``signoff.csv`` holds the main figures of the last
+own run. ``release_2.1_ipe_l6_signoff.txt`` is the derivative's sign-off
+log in the closing run of release 2.1 with its worst setup and hold
+paths, printed by ``runs/worst_path.py``. ``signoff.csv`` holds the main figures of the last
 whole sign-off, written by its ``--record``.

@@ -7,67 +7,71 @@ tags.
 Release 2.1
 -----------
 
-Release 2.1 is the build inputs of commit 9bf7e16, the derivative with
-the lanes' running books taken from two words of the frontier, the
-egress's word feed past an unread lead quote, the timing models' output
-tables from flat timing, and the pins held at release 2.0's places. The
-closing run started from a clean clone of commit d9bf029 with ``build/``
-a link to an empty folder, at ``THREADS=6`` for the derivative and
-``THREADS=4`` for ``ipe`` and ``ipe_eco1``, the levels built side by
-side (21:58 to 22:19).
+Release 2.1 is the build inputs of commit a07c62d: the derivative with the
+lanes' running books taken from two words of the frontier, the egress's
+word feed past an unread lead quote, the timing models' output tables from
+flat timing with an output timed apart where it runs through another
+output port's net, the egress's unused ``lead_pending`` input removed, and
+the pins held at release 2.0's places.
 
-The first build of the derivative kept 295 gcell edges over capacity after
-repair at the placer's own draw, and its LEF showed that the pin placer
-had moved the signal pins with the new netlist. The pin table was then
-added (commit 9bf7e16), the checkout brought to it, and the derivative
-built again (22:34 to 22:47): its LEF has the signal pins of 2.0 byte for
-byte, and its own draw keeps 47 edges after repair (run record Global
-route closure of the six-lane derivative). The derivative's final DEF is
-292f282e...; those of ``ipe`` and ``ipe_eco1`` came out as released,
-25effa4b... and cdc4bcc7..., in this build and again in a clean checkout
-of 9bf7e16 (``/var/cache`` build of its own, 23:17 to 23:37), since the
-floorplan script changed for every level.
+The closing run built each level from a clean checkout with ``build/`` a
+link to an empty folder, at ``THREADS=6`` and ``SIGNOFF_J=4``. ``ipe`` and
+``ipe_eco1`` were built and signed off from commit 0a18f47 (``make signoff
+SIGNOFF_LEVELS="ipe ipe_eco1" SIGNOFF_GROUPS=ipe,ipe_eco1
+SIGNOFF_FLAGS=--record``, 01:45 to 03:27), since the later commits change
+only the derivative's patch, the egress proof's harness, report scripts
+and records, which their builds and sign-off do not read. The derivative
+was built and signed off from a07c62d (``make signoff-ipe_l6
+SIGNOFF_FLAGS=--record``, 02:02 to 04:44, built by 02:17). Final DEFs:
+``ipe`` 25effa4b... and ``ipe_eco1`` cdc4bcc7..., as released, and
+``ipe_l6`` 292f282e..., as in the first closing run of 2.1 (synthesized
+netlist a1a9ef92..., the same with and without ``lead_pending``).
 
-The derivative's sign-off, ``make signoff-ipe_l6 SIGNOFF_FLAGS=--record
-THREADS=6 SIGNOFF_J=4`` on that build, ran from 22:48 to 00:54 and
-ended ``SIGNOFF PASS ipe_l6: 29 passed; not applicable: frozen, antenna,
-levels, faults, record``, writing 59 figures to ``signoff.csv``
-(power 65.0 mW, IR drop 2.03%, 77,118 placed cells, 66,600 synthesized,
-15,139 registers, DRC 0 beyond 89,395 stock markers, lines 100%, branches
-99.48%, mutants 93.3% and 90.0% of control). Its slack reports give setup at SS, TT and FF of +44.8, +237.9 and
-+299.1 ps and hold of +41.8, +25.1 and +12.0 ps, shift setup of +6,490 ps
-(SS) and +6,728 ps (FF). Its bench gave ``lead_rate`` 15.00 cycles an
-update at 11 and at 12 quotes, one-hop latency 10.91 cycles and leads
-under egress load of 10.85, 11.00 and 10.98 cycles (issue cycle 1: 11.85,
-11.98 and 11.91). The derivative's own checks ran on a copy of the same
-build (a clean checkout of 9bf7e16 with the build folder copied, 23:28 to
-23:45): clock report, targets, floorplan, scan shift, the jitter build and
-its control, the egress proof and both of its controls, and the far-ratio
-runs and their bad inputs passed, and ``views-model-check`` failed (Misses
-below)::
+::
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ipe own checks: 6 passed, 0 open, 0 failed
+   ipe: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   ipe_eco1 own checks: 6 passed, 0 open, 0 failed
+   ipe_eco1: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_l6: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ipe_l6 own checks: 13 passed, 0 open, 0 failed
+   ipe_l6: 14 passed, 0 open, 0 failed
+
+The record check wrote 59 figures of the derivative and those of ``ipe``
+and ``ipe_eco1`` to ``signoff.csv``, and no line of the file changed
+against commit 0dbefac. The derivative's excerpt, with its worst setup
+path at SS and worst hold path at FF, is ``release_2.1_ipe_l6_signoff.txt``.
+Its own checks gave::
 
    clk     slow    15020     263.0     329.6      66.6   pass
    clk     fast    15020     176.6     217.6      41.0   pass
+   oe_clk  slow      127     171.2     182.3      11.1   no limit
    scan chains: 33 chains, longest 469 (at most 480), 15131 of 15131 flops on a chain
-   ipe_l6 own checks: 12 passed, 0 open, 1 failed
+   SS      10    derated  output min   129    -0.5   scan_out[32]  +0.0      scan_out[27]
 
-``make signoff-ipe`` and ``make signoff-ipe_eco1`` were started on the
-first build and stopped when the checkout moved to 9bf7e16 under them.
-They were started again in the clean checkout of 9bf7e16 (23:37) and had
-not ended when these records were written.
+``views-model-check`` passed with at most +0.2 ps of optimism at SS and FF
+and 5, 10 and 20 fF (run record Timing models of the six-lane derivative,
+An output behind another output's net), and its pending row is gone.
 
-The release bars of ``ipe`` and ``ipe_eco1`` ran on the first build
-(``make release RELEASE_LEVELS="ipe ipe_eco1" SIGNOFF_J=3``, 22:20 to
-23:50), whose final DEFs are those of 9bf7e16. Those of ``ipe`` passed::
+The release bars then ran on the same builds, one level a call, with at
+most three sign-off commands side by side (``make release
+RELEASE_LEVELS=ipe`` from 03:10, ``RELEASE_LEVELS=ipe_eco1`` from 03:29
+and ``RELEASE_LEVELS=ipe_l6`` from 04:25, when the derivative's
+sign-off command had ended)::
 
    SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ipe_eco1: 31 passed; not applicable: antenna, levels, faults
+   (ipe_l6: the release bars were still running when this record was written)
 
-Those of ``ipe_eco1`` had passed 28 checks with none failed when the
-kernel's out-of-memory killer ended the sign-off command (8.5 GB), with
-three sign-off runs, the derivative's own checks and a build side by
-side. The release bars of the derivative were not started, since its record
-was written only at 00:54, and the own checks that make runs after the
-sign-off command had not ended when these records were written.
+Memory in use on the 47 GB machine, sampled every five minutes (``free
+-m``), was at most 37.8 GB (03:50, 10.6 GB still available), with the
+derivative's sign-off and the release bars of ``ipe`` and ``ipe_eco1``
+side by side. With the three sign-off commands alone it reached 35.1 GB
+(02:25), so each level's release bars started only as another sign-off
+command ended. Beside the make calls ran only the six draws of the second
+route attempt (to 02:02, while ``ipe`` was being built) and CI from 04:45.
 
 Changes from release 2.0 and their runs:
 
@@ -80,7 +84,7 @@ Changes from release 2.0 and their runs:
        frontier forms, in place of the 720-bit broadcast (no new flops)
      - ``l6_route_closure.rst``: 2.0's six draws mapped, then the
        attempts; global route of 2.1 at six draws, 82 edges after repair
-       against 193
+       against 193, mapped again with the pins held
    * - words behind an unread lead quote are stored, and the shown write
        pointer stops at the lead quote and catches up one entry a
        ``clk`` cycle (8 new ``clk`` flops)
@@ -88,29 +92,40 @@ Changes from release 2.0 and their runs:
        quotes in 15.00 cycles, the one-step assertion and its failing
        copy, the controls of the proof and the jitter build
    * - the models' clock-to-output tables written from flat timing, the
-       comparison at 5, 10 and 20 fF
-     - ``l6_models.rst`` on 2.0's layout; on 2.1's layout the check
-       fails at ``out_data[89]`` (open)
+       comparison at 5, 10 and 20 fF, and an output behind another
+       output's net timed with that port at its own load
+     - ``l6_models.rst``: the old tables fail at ``out_data[89]`` (up to
+       13.32 ps), the new ones pass
+   * - the egress's unused ``lead_pending`` input removed
+     - equivalence, the egress proof and its controls, the bench; the
+       synthesized netlist is unchanged
    * - reset tests at ``oe_clk`` of 300 ps and 4.9648 ns
      - ``l6_bench.rst``, Far clock ratios
    * - the frontier proof's invariant of the registered lane slot
      - ``l6_mutants.rst``, Release 2.1: mutant 14 closes from the first
        reset edge on, 23 and 110 stay undecided at the step ``hits``
    * - the derivative's pins placed from a table of 2.0's places
-     - this section and ``l6_route_closure.rst``
+     - ``l6_route_closure.rst``, Pins held at release 2.0's places
 
-Misses of the closing run:
+The first closing run of 2.1 (clean clone of d9bf029, then 9bf7e16, 21:58
+to 00:59) built the same final DEFs and signed off the derivative
+(``SIGNOFF PASS ipe_l6: 29 passed``, record of 0dbefac), but its
+``views-model-check`` failed at ``out_data[89]``, the release bars of
+``ipe_eco1`` were killed by the out-of-memory killer with three sign-off
+runs, own checks and a build side by side, and those of the derivative
+did not start. That run led to the table writer's change and to the
+order of this one.
 
-* The views-model-check own check failed on the 2.1 layout at one
-  output, ``out_data[89]``, whose model arcs read 8 to 11 ps later than
-  flat timing at SS, so its hold arcs are up to 13.3 ps optimistic. The
-  check had passed on 2.0's layout with the same table writer, and the
-  cause was not found. Its pending row was put back after the run that
-  found it (an own-check run on a copy of the closing build, 23:28 to
-  23:45, which ended ``ipe_l6 own checks: 12 passed, 0 open, 1 failed``).
-* The global route still overflows at every draw, the own draw worst.
-* The ``clk`` insertion after the clock tree stage read more than 350 ps
-  at four draws before routing. The routed own draw reads 329.6 ps.
+Misses and what was not run:
+
+* The global route still overflows at every draw (82 edges after repair,
+  47 at the own draw), and the derivative routes in detail over it with
+  ``ROUTE_OVERFLOW=allow``. The router leaves no violation.
+* Draws 2 to 6 were not routed in detail, and their ``clk`` insertion
+  after the tree is up to 370.4 ps (draw 4) against the 350 ps read on
+  the routed layout.
+* ``ipe`` and ``ipe_eco1`` were signed off from 0a18f47 and not again
+  from a07c62d.
 
 Release 2.0
 -----------
