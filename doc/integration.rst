@@ -949,7 +949,6 @@ Open items of the derivative
   above).
 * The mutants 23 and 110 of the ranking are not proved unobservable
   (run record Six-lane derivative: surviving mutants).
-* Release 2.1's release bars have not run for the derivative.
 
 Estimates, checks not run and open items
 ----------------------------------------

@@ -481,7 +481,7 @@ the stage, macros excluded unless noted.
      - l6_route_closure.rst, Map with the pins held
    * - closing run of release 2.1: ipe and ipe_eco1 signed off from 0a18f47, ipe_l6 from a07c62d, each with --record, then the release bars of each level
      - 0a18f47 (ipe, ipe_eco1), a07c62d (ipe_l6)
-     - ipe, ipe_eco1, ipe_l6 SIGNOFF PASS, own checks pass with none open (ipe_l6 13 of 13); release bars ipe and ipe_eco1 PASS, ipe_l6 running at this record
+     - ipe, ipe_eco1, ipe_l6 SIGNOFF PASS, own checks pass with none open (ipe_l6 13 of 13); release bars ipe and ipe_eco1 PASS, ipe_l6 PASS (30 passed, record 61 of 61 compared)
      - ipe_l6: +44.8 (SS)
      - 0
      - ipe_l6: +12.0 (FF)

@@ -57,13 +57,15 @@ An output behind another output's net), and its pending row is gone.
 
 The release bars then ran on the same builds, one level a call, with at
 most three sign-off commands side by side (``make release
-RELEASE_LEVELS=ipe`` from 03:10, ``RELEASE_LEVELS=ipe_eco1`` from 03:29
-and ``RELEASE_LEVELS=ipe_l6`` from 04:25, when the derivative's
-sign-off command had ended)::
+RELEASE_LEVELS=ipe`` 03:10 to 04:18, ``RELEASE_LEVELS=ipe_eco1`` 03:29 to
+04:53 and ``RELEASE_LEVELS=ipe_l6`` 04:25 to 06:39, started when the
+derivative's sign-off command had ended). The derivative's record check
+compared 61 of 61 figures within their tolerance. Release 2.1 therefore
+has release verdicts at all three levels::
 
    SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS ipe_eco1: 31 passed; not applicable: antenna, levels, faults
-   (ipe_l6: the release bars were still running when this record was written)
+   SIGNOFF PASS ipe_l6: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Memory in use on the 47 GB machine, sampled every five minutes (``free
 -m``), was at most 37.8 GB (03:50, 10.6 GB still available), with the
