@@ -397,7 +397,8 @@ crossings, and the full behaviour in the interface description, Resets.
        dropped until the core sees the release. An edge write is held at
        the ingress, with ``in_ready`` low while it occupies the register.
      - ``out_valid`` falls at once and the offered word is withdrawn.
-       A pending acknowledgement is sent again after the release.
+       A pending acknowledgement is sent again after the release, and one
+       transferred just before the fall can be as well.
 
 Scan
 ----

@@ -168,9 +168,13 @@ these cases:
   until the table clear that follows the release has finished,
 * while the ingress register holds a word, and whenever a book update
   taken now could not be handed to the frontier in the next cycle, that
-  is, while the frontier is issuing an update and is not yet in its
-  second-last issue cycle (see Conflicts). An update is therefore never
-  kept waiting inside the block behind another one.
+  is, while the frontier is issuing an update and is not yet in its last
+  issue cycle (see Conflicts). An update is therefore never kept waiting
+  inside the block behind another one.
+* in the cycle after that last issue cycle, although the frontier is then
+  idle, because the ingress registers its acceptance from the frontier's
+  state in the cycle before. A word offered first in that cycle is taken
+  one cycle later.
 
 On the east link the block is the sender. ``out_valid`` is forced low at
 once when ``oe_rst_n`` is asserted, and the word that was offered is then
@@ -428,8 +432,8 @@ pruned when its target is U, when its leg is U, or, for a hop-two path,
 when its target is neighbour k. All hop-two paths through neighbour k are
 dropped when hop-one path k is not live. Duplicate paths are removed
 inside the block as well, but a duplicate always has the price and
-quantity of an earlier path that it repeats, so the removal changes no
-quote.
+quantity of an earlier path that it repeats, so the removal changes the
+content of no quote.
 
 Quotes
 ~~~~~~
@@ -457,10 +461,11 @@ sides and the update tag, and the side that did not improve is sent as
 price 0 and quantity 0.
 
 The quotes of one update are in ranking order: by issue cycle, and within
-an issue cycle by the lowest slot of each candidate. Note that the merge
-depends on ``LANES``. Two hop-one paths to one target in slots 2 and 4 are
-merged into one candidate at six lanes, but at four lanes they fall in
-different issue cycles and can make two quotes.
+an issue cycle by the lowest slot of each candidate, not counting removed
+duplicates. Note that the merge depends on ``LANES``. Two hop-one paths to
+one target in slots 2 and 4 are merged into one candidate at six lanes,
+but at four lanes they fall in different issue cycles and can make two
+quotes.
 
 Ordering
 --------
@@ -544,7 +549,7 @@ frontier pauses the ordinary issue cycles of the update in hand until
 enough credits are free again. The following is then seen at the ports:
 
 * The paused update keeps the price tables, and the ingress takes the next
-  word only when that update has reached its second-last issue cycle.
+  word only when that update has reached its last issue cycle.
   ``in_ready`` is therefore high for one cycle in each update interval
   while ``in_valid`` is held high, and the interval grows to the quotes of
   one update divided by the egress rate. The pace of the egress thus
@@ -599,8 +604,9 @@ The first quote of an update is transferred on the east link within 15
 ``clk`` periods (18.62 ns) of the ``clk`` edge that accepted the update,
 whatever the quote load, while ``out_ready`` is high from 10 ``oe_clk``
 cycles before the acceptance until the transfer. An edge write in
-progress at the acceptance delays the hand-off until its write-back, and
-that delay adds to the bound.
+progress at the acceptance delays the hand-off until its write-back, by
+one cycle at most, which adds one cycle to the bound of each table (here
+and under Six-lane derivative) and stays within 15 ``clk`` periods.
 
 The update is handed off in the cycle after its acceptance, because the
 ingress takes a word only when that hand-off can follow and the last
@@ -704,9 +710,11 @@ Resets
 
 Each reset is active low and asserts asynchronously. In its own domain it
 releases two clock edges after it rises. It also reaches the other domain,
-where it asserts within two edges of that domain's clock and releases
-about four edges after it rises. Both clocks must run while a reset is
-asserted, because the minimum lengths are counted in clock edges.
+where it asserts within two edges of that domain's clock and releases at
+the fourth edge of that clock after it rises (the fifth if the rise falls
+in the first synchronizer flop's capture window). Both clocks must run
+while a reset is asserted, because the minimum lengths are counted in
+clock edges.
 
 .. list-table::
    :header-rows: 1
@@ -754,7 +762,10 @@ Other ratios, and ``clk`` at another period, are not checked.
        are emptied. Book updates are still accepted, written and priced,
        and every quote made until the core sees the release is dropped.
        Edge writes are held at the ingress. A pending acknowledgement is
-       kept and queued again after the release.
+       kept and queued again after the release. An acknowledgement
+       transferred less than two ``clk`` periods before ``oe_rst_n`` falls
+       can also be sent again, because its transfer may not yet have been
+       reported to the core.
      - ``out_valid`` falls at once and the word offered is withdrawn.
        Every register of the order-entry side is reset and the words in
        the FIFO are lost.
@@ -787,8 +798,9 @@ is outstanding.
 After ``oe_rst_n``, the order-entry side releases after two ``oe_clk``
 edges. ``out_ready`` high in the first cycle after the release transfers
 nothing, because ``out_valid`` stays low until a word has crossed the
-FIFO. The core leaves the reset about four ``clk`` edges after
-``oe_rst_n`` rises. A pending acknowledgement is then the first word
+FIFO. The core leaves the reset at the fourth ``clk`` edge after
+``oe_rst_n`` rises (the fifth if the rise falls in the first synchronizer
+flop's capture window). A pending acknowledgement is then the first word
 queued, though a lead quote can still overtake it. A held edge write is
 taken after that acknowledgement has been transferred. Updates accepted
 after the core has left the reset are delivered in full.

@@ -233,17 +233,17 @@ Admission and configuration
 
 The ingress holds one word in its register and presents the words in link
 order. It takes a word from the link only when a book update taken then
-could be handed to the frontier in the next cycle, that is, while the
-frontier is idle or in its second-last issue cycle, so that an update
-never waits inside the block behind another one and the one-hop latency
-counts from a hand-off in the next cycle. A book update is handed to the frontier when the price tables are
-free for its write cycle, that is, in the cycle after the last issue
-cycle of the update before it at the earliest, and when no edge write is
-in progress. An
-update thus occupies the tables for one write cycle and floor(71 /
-``LANES``) + 3 issue cycles, 15 cycles at six lanes against the
-required interval of ceil(72 / ``LANES``) + 4 = 16, and 21 at four lanes
-against 22. Admission does not wait for credits or for the egress.
+could be handed to the frontier in the next cycle, that is, in the last
+issue cycle of the update before it, or once the frontier has been idle
+for a cycle, so that an update never waits inside the block behind another
+one and the one-hop latency counts from a hand-off in the next cycle. A
+book update is handed to the frontier when the price tables are free for
+its write cycle, that is, in the cycle after the last issue cycle of the
+update before it at the earliest, and when no edge write is in progress.
+An update thus occupies the tables for one write cycle and floor(71 /
+``LANES``) + 3 issue cycles, 15 cycles at six lanes against the required
+interval of ceil(72 / ``LANES``) + 4 = 16, and 21 at four lanes against
+22. Admission does not wait for credits or for the egress.
 
 An edge write is taken when the previous update's last candidate has been
 ranked, when the acknowledgement of the previous edge write has left the
@@ -252,10 +252,10 @@ unit reads the adjacency word that holds the edge slot, replaces the
 32-bit edge, writes the word back and passes the acknowledgement to the
 egress. Only one edge write is outstanding at a time. Its acknowledgement
 is kept in a core register until the order-entry side reports, across the
-crossing, that it has been transferred. If the order-entry domain is reset
-before that report, the acknowledgement is sent again after the reset, so
-order entry can see an acknowledgement twice and tells a repeat by its
-config tag.
+crossing, that it has been transferred. If the order-entry reset reaches
+the core before that report, the acknowledgement is sent again after the
+reset, so order entry can see an acknowledgement twice and tells a repeat
+by its config tag.
 
 Words of any kind other than 1 and 2 are taken from the link and
 dropped.
