@@ -45,4 +45,5 @@ $(LAYOUT_DIR)/ipe_place.png: $(LAYOUT_DIR)/ipe_place.def flow/picture.tcl
 
 check-floorplan: $(CHECKS_PLACED)
 	python3 flow/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(LAYOUT_SETTINGS)) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(CHECKS_PLACED) --lanes $(LANES) --chain-limit $(SCAN_CHAIN_LIMIT)
+	  --floorplan $(LAYOUT_DIR)/ipe_floorplan.def --placed $(CHECKS_PLACED) --lanes $(LANES) --chain-limit $(SCAN_CHAIN_LIMIT) \
+	  $(addprefix --pin-table ,$(PIN_TABLE))
