@@ -42,25 +42,26 @@ help:
 	@echo "functional ECO: eco eco-sources eco-synth eco-patch eco-equiv eco-equiv-fault eco-layout"
 
 # continuous integration, the levels side by side after their shared
-# inputs: for release 1.1 the function checks, the flow through global
-# placement, its constraints before routing, the floorplan targets and the
-# placed netlist against the RTL; for the ECO the function checks on the
-# patched RTL and bench and its constraints on the patched synthesis; for
-# the six-lane derivative its function checks, its flow through global
-# placement, its constraints there, its jitter build and the proof of its
-# egress crossings, each with its control failing on a copy of the FIFO
-# without the hold of its shown write pointer, the proof's control on a copy
-# whose shown pointer jumps, its reset tests at two far clock ratios with
-# their bad inputs, and the proofs of the surviving mutants that close, with
-# their bad inputs; the proofs run as a group of their own
-CI_GROUPS    := ipe eco1 l6 l6-proofs
+# inputs: for release 1.1 the function checks with coverage and mutants, the
+# flow through global placement, its constraints before routing, the
+# floorplan targets and the placed netlist against the RTL; for the ECO the
+# function checks on the patched RTL and bench and its constraints on the
+# patched synthesis; for the derivative the same as for release 1.1 on its
+# own sources, with its pins held to its pin table; beside it the
+# derivative's jitter build and its reset tests at two far clock ratios,
+# each with its bad input, and, as a group of their own, the proof of its
+# egress crossings with the controls that must fail and the proofs of the
+# surviving mutants that close, with their bad inputs
+CI_GROUPS    := ipe eco1 l6 l6-bench l6-proofs
 CI_STEPS_ipe  := ci-function place check-floorplan early equiv-placed
 CI_STEPS_eco1 := ci-eco1 early-eco1
-CI_STEPS_l6   := l6-place ci-l6 early-l6 bench-jitter bench-jitter-control bench-ratio bench-ratio-bad
+CI_STEPS_l6   := ci-l6 l6-place l6-check-floorplan early-l6 l6-equiv-placed
+CI_STEPS_l6-bench := bench-jitter bench-jitter-control bench-ratio bench-ratio-bad
 CI_STEPS_l6-proofs := formal-egress formal-egress-control formal-egress-jump mutants-ranking mutants-frontier-own \
                       mutants-ready mutants-bad
 
-.PHONY: ci ci-prepare $(addprefix ci-group-,$(CI_GROUPS)) ci-function early equiv-placed ci-eco1 early-eco1 ci-l6 early-l6
+.PHONY: ci ci-prepare $(addprefix ci-group-,$(CI_GROUPS)) ci-function early equiv-placed ci-eco1 early-eco1 ci-l6 early-l6 \
+        l6-equiv-placed
 ci:
 	@mkdir -p $(BUILD)/ci; \
 	if ! $(MAKE) --no-print-directory ci-prepare > $(BUILD)/ci/prepare.log 2>&1; then \
@@ -110,10 +111,13 @@ early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
 
 ci-l6: tech l6-power-sources
-	signoff run signoff/ipe_l6.toml --only lock,design,bench --out $(BUILD)/signoff/ci_l6 -j $(THREADS)
+	signoff run signoff/ipe_l6.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_l6 -j $(THREADS)
 
 early-l6: l6-place
 	signoff run signoff/ipe_l6.toml --early $(L6_LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early_l6 -j $(THREADS)
+
+l6-equiv-placed: l6-place
+	$(MAKE) --no-print-directory equiv $(L6_LEVEL) EQUIV_NETLIST=$(L6_LAYOUT_DIR)/ipe_place.v EQUIV_DIR=$(L6_DIR)/equiv
 
 # patched sources: the released RTL, bench, model and constraints copied under a level's
 # build folder with its patches applied, made anew when any of them changes;
@@ -181,7 +185,8 @@ L6_LAYOUT_DIR := $(L6_DIR)/layout
 L6_FINAL      := $(L6_LAYOUT_DIR)/ipe_final
 L6_LEVEL      := SYNTH_DIR=$(L6_SYNTH_DIR) LAYOUT_DIR=$(L6_LAYOUT_DIR) RTL_FILES="$(L6_RTL)" \
                  RTL_INCLUDE=$(L6_SRC)/rtl LAYOUT_SETTINGS=flow/l6_settings.tcl ROUTE_SETTINGS=flow/l6_route_settings.tcl \
-                 SDC_FUNC=$(L6_SDC_FUNC) SDC_SHIFT=$(L6_SDC_SHIFT) CHECKS_DIR=$(L6_DIR)/checks ROUTE_OVERFLOW=allow
+                 SDC_FUNC=$(L6_SDC_FUNC) SDC_SHIFT=$(L6_SDC_SHIFT) CHECKS_DIR=$(L6_DIR)/checks ROUTE_OVERFLOW=allow \
+                 PIN_TABLE=flow/l6_pins.txt
 L6_OWN        := NETLIST=$(L6_FINAL).v DEF=$(L6_FINAL).def GDS=$(L6_FINAL).gds FLOORPLAN=$(L6_LAYOUT_DIR)/ipe_floorplan.def \
                  CLOCK_FINAL=$(L6_FINAL) CHECKS_PLACED=$(L6_FINAL).def CHECKS_RTL="$(L6_RTL)" CHECKS_INCLUDE=$(L6_SRC)/rtl
 
@@ -197,7 +202,7 @@ L6_STAGE_FILES := synth:$(L6_SYNTH_DIR)/ipe.v floorplan:$(L6_LAYOUT_DIR)/ipe_flo
                   cts:$(L6_LAYOUT_DIR)/ipe_cts.def route:$(L6_LAYOUT_DIR)/ipe_route.def timing-eco:$(L6_LAYOUT_DIR)/ipe_eco.def \
                   final:$(L6_FINAL).def gds:$(L6_FINAL).gds final-picture:$(L6_FINAL).png
 L6_STAGES      := $(foreach entry,$(L6_STAGE_FILES),$(firstword $(subst :, ,$(entry))))
-L6_REPORTS     := global-route track-count clock-report check-floorplan
+L6_REPORTS     := global-route track-count clock-report
 L6_DONE        := $(L6_DIR)/done
 L6_INPUTS      := $(RELEASED_SOURCES) $(L6_PATCHES) Makefile flow/tech.mk flow/l6_pins.txt \
                   $(sort $(wildcard tools/*.mk tools/*.tcl flow/*.tcl flow/*.py))
@@ -205,7 +210,7 @@ L6_INPUTS      := $(RELEASED_SOURCES) $(L6_PATCHES) Makefile flow/tech.mk flow/l
 $(L6_DIR)/inputs.stamp: $(L6_INPUTS)
 	$(content_stamp)
 
-.PHONY: $(addprefix l6-,$(L6_STAGES) $(L6_REPORTS)) l6-power-sources l6-force
+.PHONY: $(addprefix l6-,$(L6_STAGES) $(L6_REPORTS)) l6-check-floorplan l6-power-sources l6-force
 
 # a mark is redone when the inputs change or its stage's file is missing
 define l6_stage
@@ -223,7 +228,11 @@ $(addprefix l6-,$(L6_REPORTS)): l6-%: $(L6_DONE)/cts
 	@mkdir -p $(L6_DIR)
 	$(L6_HOLD) $(MAKE) --no-print-directory $* $(L6_LEVEL)
 
-l6-clock-report l6-check-floorplan: $(L6_DONE)/final
+l6-clock-report: $(L6_DONE)/final
+
+# the floorplan and scan targets on the placed design
+l6-check-floorplan: $(L6_DONE)/place
+	$(L6_HOLD) $(MAKE) --no-print-directory check-floorplan $(L6_LEVEL)
 
 $(L6_DONE)/place: $(L6_LAYOUT_DIR)/power_sources.toml
 

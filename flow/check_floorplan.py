@@ -216,6 +216,36 @@ def check_pins(placed):
     report("pin layers", not high, "all pins on M7 or below" if not high else f"pins on {high}")
 
 
+def check_pin_table(placed, path):
+    # a level whose pins stand at the places of its released views
+    units = placed["units"]
+    wanted = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        name, layer, x, y, width, height = line.split()
+        wanted[name] = (layer, float(x), float(y), float(width), float(height))
+    found = {}
+    for words in placed["PINS"]:
+        if "SPECIAL" in words:
+            continue
+        layer = words[words.index("LAYER") + 1]
+        corner = words.index("LAYER") + 2
+        x1, y1, x2, y2 = (float(words[corner + offset]) for offset in (1, 2, 5, 6))
+        x, y, orientation, _ = point_after(words, ("FIXED", "PLACED"))
+        if orientation != "N":
+            found[words[1]] = (layer, orientation)
+            continue
+        found[words[1]] = (layer, (x + (x1 + x2) / 2) / units, (y + (y1 + y2) / 2) / units,
+                           (x2 - x1) / units, (y2 - y1) / units)
+    moved = [name for name in sorted(set(wanted) | set(found))
+             if name not in wanted or name not in found or len(found[name]) != 5
+             or found[name][0] != wanted[name][0]
+             or any(abs(a - b) > 0.5 / units for a, b in zip(found[name][1:], wanted[name][1:]))]
+    report("pin places", not moved, f"{len(found) - len(set(moved) & set(found))} of {len(found)} signal pins "
+           f"at their places in {os.path.basename(path)}, which lists {len(wanted)}" + (f", not: {moved[:5]}" if moved else ""))
+
+
 def check_layers(placed, settings, layers):
     report("routing layers", settings.get("signal_layers") == SIGNAL_LAYERS,
            f"signal_layers {settings.get('signal_layers')}, target {SIGNAL_LAYERS}")
@@ -338,6 +368,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chain-limit", type=int, default=CHAIN_LENGTH, help="flops a scan chain")
     parser.add_argument("--lanes", type=int, help=f"lane count, by default the design's own from {LANES_HEADER}")
+    parser.add_argument("--pin-table", help="pin, layer, centre and size of every signal pin, which the placed pins must match")
     arguments = parser.parse_args()
     if arguments.lanes is None:
         arguments.lanes = design_lanes(LANES_HEADER)
@@ -352,6 +383,8 @@ def main():
     core = check_outline(floorplan, cells, settings)
     check_macros(placed, cells, core, arguments.lanes, settings)
     check_pins(placed)
+    if arguments.pin_table:
+        check_pin_table(placed, arguments.pin_table)
     check_layers(placed, settings, layers)
     check_straps(placed, core, layers)
     check_scan(placed, arguments.chain_limit)
