@@ -336,8 +336,9 @@ $(LAYOUT_DIR)/ipe_place.v: $(LAYOUT_DIR)/ipe_place.def ;
 runs/ipe_place.png: $(LAYOUT_DIR)/ipe_place.png
 	magick $< -resize 640x -colors 64 -strip $@
 
-# IR feed points on the M7 straps, which the floorplan already holds; the
-# sign-off configuration includes them
+# IR feed points on the M7 straps, which the floorplan already holds, one for
+# each bump on the strap of its own net; the sign-off configuration includes
+# them
 $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/ipe_floorplan.def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 

@@ -106,8 +106,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--pitch", type=float, default=40.0)
-    parser.add_argument("--pad", type=float, default=16.0,
-                        help="landing pad edge in um; 0 feeds each bump at one point")
+    parser.add_argument("--pad", type=float, default=0.0,
+                        help="landing pad edge in um, for studies; 0 feeds each bump at one point, "
+                             "since no layer above M7 can carry a pad")
     parser.add_argument("--step", type=float, default=2.0)
     parser.add_argument("--offset", choices=("y", "xy", "checkerboard"), default="y",
                         help="directions in which the VSS array is offset by half a pitch, or both rails "
@@ -158,8 +159,7 @@ def main():
                       f"{distance:.3f} um away" + (", on the other rail" if other else ""))
                 failed = True
             else:
-                # the bump's landing pad feeds its net's strap wherever the strap
-                # runs under the pad, not at one point
+                # with a landing pad, every point of its net's strap under the pad
                 for landed in pad_points(wires[rail], point, arguments.pad, arguments.step):
                     if landed not in sources[rail]:
                         sources[rail].append(landed)
