@@ -13,6 +13,14 @@ set macro_row {{P0 P1} {P2 -} {A0 A1} {- P3} {P4 P5}}
 # at the places of release 2.0's views, whose LEF the chip's floorplan reads
 set pin_table [file join [file dirname [info script]] l6_pins.txt]
 
+# power grid
+# Each bump feeds one point of an M7 strap of its own net, and the
+# checkerboard gives each rail half of release 1.2's bumps. Wider M6 straps
+# and M7 pairs at half the pitch keep the drop at the adjacency tables within
+# 3%, at 24.0% of the M6 and 23.4% of the M7 tracks.
+set m6_width 0.416
+set m7_pitch 5.4
+
 # placement
 # The egress queue and the FIFO are the densest logic of the derivative, and
 # the route stage's global route overflowed over them. A site of padding on
