@@ -554,3 +554,42 @@ run, or the run records named.
        netlist is unchanged byte for byte.
      - ``make equiv`` with the derivative's variables, ``make
        formal-egress`` and its controls
+
+Release 2.2
+-----------
+
+Rows R22-1 and R22-2 were found in the IR feed and in CI's steps of the
+released levels after release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22-1
+     - The IR analysis fed each bump over a 16 um landing pad on M7, which
+       cannot be drawn, since the two rails' M7 straps stand 0.096 um
+       apart and no layer lies above M7. Fed at one point a bump, the
+       derivative dropped 3.37% on ``VSS``, and ``ipe`` and ``ipe_eco1``
+       about twice their figures with pads.
+     - high
+     - One feed point a bump at every level. The derivative's M6 straps
+       are 0.416 um wide and its M7 straps stand in pairs at 5.4 um, which
+       take its drop to 2.71%. Bump patterns on the 40 um rule did not
+       meet 3% on both rails.
+     - sign-off's IR check of every level; run record Static IR drop of
+       the six-lane derivative
+   * - R22-2
+     - CI ran only the lock, design and bench checks on the derivative,
+       with no coverage, mutants, floorplan and scan target check or
+       equivalence of its placed netlist, although the derivative is the
+       level handed over and its RTL and layout inputs changed after its
+       freeze.
+     - medium
+     - CI runs on the derivative the steps that it runs on release 1.1,
+       and the floorplan check also holds its pins to the pin table.
+     - ``make ci``

@@ -667,9 +667,11 @@ write-data pins of every macro lie and the price tables' write bus and the
 frontier's wires cross the pair. The pair keeps its M6 feed below that band. The straps take
 17.7% of the M6 tracks and 11.9% of the M7 tracks, against a limit of 25%.
 The power bumps stand every 40 um for each rail, the VSS array in the VDD
-array's columns and half a pitch off it in y, and each bump's 16 um landing pad
-feeds the M7 strap of its net under it. Those landings are the feed points
-of the IR-drop analysis, with 5 mW taken for each SRAM. The M6 pitch was
+array's columns and half a pitch off it in y. Each bump lands on an M7 strap
+of its own net, and the point of that strap nearest to the bump's centre is
+its feed point in the IR-drop analysis, with 5 mW taken for each SRAM. No
+landing pad wider than a strap can be drawn, because the two rails' M7
+straps stand 0.096 um apart and no layer lies above M7. The M6 pitch was
 halved from 8.64 um after the first analysis read 4.4% of drop on VSS at
 the westmost price table, which then lay 27 um from its nearest VSS bump.
 
@@ -1013,31 +1015,33 @@ repair of the six-lane derivative).
 Power grid and bumps
 ^^^^^^^^^^^^^^^^^^^^
 
-The grid is that of ``ipe``: M1 and M2 rails, M5 straps of 0.12 um at
-2.16 um, M6 straps of 0.288 um at 4.32 um (leaving out the top 24 um of the
-adjacency pair) and M7 straps of 0.544 um at 10.8 um, with the block's
-supply pins on M7. The straps take 18.1% of the M6 tracks and 11.7% of the
-M7 tracks, against a limit of 25%.
+The grid has the layers of ``ipe`` with wider M6 straps and twice the M7
+straps: M1 and M2 rails, M5 straps of 0.12 um at 2.16 um, M6 straps of
+0.416 um at 4.32 um (leaving out the top 24 um of the adjacency pair) and
+M7 straps of 0.544 um in pairs at 5.4 um, with the block's supply pins on
+M7. The straps take 24.0% of the M6 tracks and 23.4% of the M7 tracks,
+against a limit of 25%.
 
 The bumps stand on one 40 um grid, VDD and VSS alternating like a
 checkerboard, 7 columns by 5 rows centred on the straps: 18 VDD and 17 VSS
 bumps. No two bumps of either rail are closer than 40 um, and the bumps of
 one rail form a square array of 56.6 um turned by 45 degrees, half the
-density of release 1.2's array of each rail at 40 um. Each bump's 16 um
-landing pad feeds the M7 strap of its own net wherever the strap runs under
-it, 158 feed points on VDD and 150 on VSS (``flow/power_sources.py
---offset checkerboard --min-distance 40``, which fails on any two bumps
-closer than the distance). Those are the feed points of the IR analysis,
-with 5 mW for each SRAM.
+density of release 1.2's array of each rail at 40 um. Each bump feeds the
+point of an M7 strap of its own net nearest to its centre
+(``flow/power_sources.py --offset checkerboard --min-distance 40``, which
+fails on any two bumps closer than the distance). Those are the feed points
+of the IR analysis, with 5 mW for each SRAM.
 
-Release 1.2 read 1.95% on VSS with each rail's bumps 40 um apart, and its
-farthest point from a bump of its rail was 28.3 um away. On the
-checkerboard that distance is 40 um, at every bump of the other rail, while
-the bump rows at y = 9.4, 49.4 and 89.4 um cross the SRAMs, which draw most
-of the current. The plan estimated about 1.9% per rail, and the sign-off
-analysis of the first full pass read 1.95% (13.7 mV) on VDD and 2.05%
-(14.4 mV) on VSS, both worst at the middle of ``u_adjacency_0``
-(118.52, 44.06 um), against the limit of 3%.
+The SRAMs draw most of the current, and each bump carries about 5.5 mA
+into one strap. On release 2.1's grid, that of ``ipe``, the drop so fed
+was 3.37% on VSS and 3.25% on VDD, worst at the middle of
+``u_adjacency_0`` (118.52, 44.06 um), whose nearest bump columns lay 7.5
+and 19 um beyond its edges and whose top 24 um have no M6 straps. No
+pattern on the 40 um rule puts a bump of each rail on every SRAM, and
+shifted or staggered patterns read 3.45% to 5.41% on the worse rail. The
+wider M6 straps and the M7 pairs at half the pitch bring the drop to 2.71%
+on VSS and 2.53% on VDD at the same place (run record Static IR drop of
+the six-lane derivative).
 
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -519,6 +519,56 @@ the stage, macros excluded unless noted.
      - none
      - none
      - l6_mutants.rst, Release 2.1
+   * - IR drop of release 2.1's three layouts with one feed point a bump
+     - cfcc22e
+     - power and IR only; ``ipe_l6`` fails at 3.37% (``VSS``)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - l6_ir_drop.rst, Feed at one point a bump
+   * - derivative ipe_l6: six bump patterns on the 40 um rule
+     - working tree of cfcc22e
+     - power and IR only, 3.45% to 5.41% on the worse rail
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - l6_ir_drop.rst, Bump patterns
+   * - derivative ipe_l6: M7 pairs at 5.4 um, layout and IR
+     - working tree of aa0e976
+     - final, IR 3.07% (``VSS``)
+     - +32.8 (final stage)
+     - 0
+     - +13.7 (final stage)
+     - 37 edges after repair
+     - 0 router violations
+     - 24,083 with macros
+     - l6_ir_drop.rst, Grid
+   * - derivative ipe_l6: M6 straps of 0.416 um, layout and IR
+     - working tree of aa0e976
+     - final, IR 2.96% (``VSS``)
+     - +22.9 (final stage)
+     - 0
+     - +9.5 (final stage)
+     - 12 edges after repair
+     - 0 router violations
+     - 24,067 with macros
+     - l6_ir_drop.rst, Grid
+   * - derivative ipe_l6: both, layout, IR and draws 2 to 6
+     - working tree of aa0e976
+     - final, IR 2.71% (``VSS``); draws to global route
+     - +32.2 (final stage)
+     - 0
+     - +8.1 (final stage)
+     - 30, 11, 6, 25, 9, 4 edges after repair
+     - 0 router violations
+     - 24,067 with macros
+     - l6_ir_drop.rst, Grid
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of

@@ -16,6 +16,15 @@ kept.
        ``out_valid`` moved to the west edge
      - ``FAIL macro orientation: 7 of 8 in R0 or MY``, ``FAIL pin sides:
        281 of 282``, exit 1
+   * - pin places (``make l6-check-floorplan``, with the pin table)
+     - the derivative's pin table with ``out_data[5]`` 36 nm north, and
+       the table without ``out_data[7]``, on release 2.1's placement
+     - ``FAIL pin places: 267 of 268 signal pins at their places in
+       bad_pins.txt, which lists 268, not: ['out_data[5]']`` and ``...
+       which lists 267, not: ['out_data[7]']``, exit 1 both
+   * - the derivative's placed netlist (``make l6-equiv-placed``)
+     - the placed netlist with one ``AND2x2`` turned into an ``OR2x2``
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, make stops
    * - clock insertion and skew (``make clock-report``)
      - skew limit tightened to 20 ps (``CLOCK_SKEW_LIMIT=20``)
      - fails at both corners, make stops with an error
