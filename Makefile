@@ -110,8 +110,12 @@ ci-eco1: tech eco-sources $(LAYOUT_DIR)/power_sources.toml
 early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
 
+# the derivative's function run is the longest step of CI, so it takes more
+# jobs than the other steps
+CI_L6_JOBS ?= 8
+
 ci-l6: tech l6-power-sources
-	signoff run signoff/ipe_l6.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_l6 -j $(THREADS)
+	signoff run signoff/ipe_l6.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_l6 -j $(CI_L6_JOBS)
 
 early-l6: l6-place
 	signoff run signoff/ipe_l6.toml --early $(L6_LAYOUT_DIR)/ipe_place.def --out $(BUILD)/signoff/early_l6 -j $(THREADS)
