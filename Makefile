@@ -84,13 +84,26 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# inputs that more than one group reads
-ci-prepare: tech $(LAYOUT_DIR)/power_sources.toml eco-sources l6-sources
+# inputs that more than one group or step reads
+ci-prepare: tech $(LAYOUT_DIR)/power_sources.toml eco-sources l6-sources l6-power-sources
+
+# A step of CI_BESIDE starts with its group and runs beside the group's
+# other steps, which follow one another. It is long and, once ci-prepare
+# has run, builds nothing that they build.
+CI_BESIDE := ci-l6
 
 $(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS_$*); do \
+	@passed=0; failed=0; beside=""; \
+	for step in $(filter $(CI_BESIDE),$(CI_STEPS_$*)); do \
+	  $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$*_$$step.log 2>&1 & beside="$$beside $$!:$$step"; \
+	done; \
+	for step in $(filter-out $(CI_BESIDE),$(CI_STEPS_$*)); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	for entry in $$beside; do \
+	  step=$${entry#*:}; cat $(BUILD)/ci/$*_$$step.log; \
+	  if wait $${entry%%:*}; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"
@@ -111,7 +124,7 @@ early-eco1: eco-synth $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/ipe_eco1.toml --early $(BUILD)/eco1/synth/ipe.v --out $(BUILD)/signoff/early_eco1 -j $(THREADS)
 
 # the derivative's function run is the longest step of CI, so it takes more
-# jobs than the other steps
+# jobs than the other steps and runs beside its group's other steps
 CI_L6_JOBS ?= 8
 
 ci-l6: tech l6-power-sources
