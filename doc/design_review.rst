@@ -559,7 +559,7 @@ Release 2.2
 -----------
 
 Rows R22-1 and R22-2 were found in the IR feed and in CI's steps of the
-released levels after release 2.1.
+released levels after release 2.1, and R22-3 in the closing run of 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -593,3 +593,14 @@ released levels after release 2.1.
      - CI runs on the derivative the steps that it runs on release 1.1,
        and the floorplan check also holds its pins to the pin table.
      - ``make ci``
+   * - R22-3
+     - The floorplan and its check count a strap's tracks with the minimum
+       spacing of 0.032 um, and the target check with the spacing that
+       the strap's width asks for, 0.072 um. The derivative's grid of
+       release 2.2 read 24.0% and 23.4% at the floorplan and 25.5% and
+       25.1% at the target check.
+     - medium
+     - Not fixed in 2.2. The same straps at pitches of 4.59 um (M6) and
+       5.76 um (M7) read 24.0% and 23.4% at the target check and drop
+       2.57%, and were not signed off.
+     - ``make check-targets``; ``signoff/pending``

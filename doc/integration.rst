@@ -516,23 +516,20 @@ macros.
      - y 2.151 to 149.319
 
 The block is fed by power bumps that land on its M7 straps, because the
-chip has no layer above M7. The IR analysis took the bump pattern below,
-which the chip must therefore provide. Each rail has its own array at a
-pitch of 40 um in x and y. The ``VSS`` array stands in the columns of the
-``VDD`` array and is offset from it by half a pitch in y, so a ``VDD`` and
-a ``VSS`` bump stand 20 um apart in each column. Each bump has a square
-landing pad of 16 um that connects to the M7 straps of its own net
-wherever they run under it, and to none of the other net. The arrays are
-centred on the straps, so the pads of the southern ``VDD`` row and of the
-northern ``VSS`` row reach 2.27 um beyond the outline. The pad size, the
-pitch and the offset are requirements on the chip. With each bump fed at
-one point of its strap the drop stays within the limit, by about 1% on
-``VSS``. The chip's bump rules must allow a ``VDD`` and a ``VSS`` pad
-4 um apart along a whole edge, which was not checked. With the former
+chip has no layer above M7. Each bump must land on a strap of its own net
+only. No landing pad wider than a strap can be drawn, because the ``VDD``
+and ``VSS`` straps stand in pairs 0.096 um apart, so the IR analysis feeds
+each bump at one point, the point of its strap nearest to the bump's
+centre. The analysis took the bump pattern below, which the chip must
+therefore provide. Each rail has its own array at a pitch of 40 um in x
+and y. The ``VSS`` array stands in the columns of the ``VDD`` array and is
+offset from it by half a pitch in y, so a ``VDD`` and a ``VSS`` bump stand
+20 um apart in each column. The arrays are centred on the straps. The
+pitch and the offset are requirements on the chip, and its bump rules must
+allow two bumps 20 um apart, which was not checked. With the former
 pattern, ``VSS`` offset by half a pitch in x as well, the same grid drops
-2.84% on ``VSS`` with one feed point a bump, which leaves 0.16% of margin
-(IR drop record, VSS against VDD). A chip whose bumps land elsewhere must
-repeat the analysis with its own feed points.
+2.84% on ``VSS`` (IR drop record, VSS against VDD). A chip whose bumps land
+elsewhere must repeat the analysis with its own feed points.
 
 .. list-table::
    :header-rows: 1
@@ -546,12 +543,12 @@ repeat the analysis with its own feed points.
      - 12.48 + 40 i, i = 0 to 5
      - 5.735 + 40 j, j = 0 to 3
      - 24
-     - 204
+     - 24
    * - ``VSS``
      - 12.48 + 40 i, i = 0 to 5
      - 25.735 + 40 j, j = 0 to 3
      - 24
-     - 198
+     - 24
 
 The power figure is taken at the typical corner over the bench workload.
 The SRAM has a typical view only, and the specification adds 5 mW to each
@@ -573,18 +570,10 @@ therefore rests on an estimate. The static drop is analysed at that power.
    * - of which standard cells
      - 4.1 mW
      - sign-off, 78a0d69
-   * - static drop, 16 um landing pads, ``VSS``
-     - 0.93% (6.5 mV), worst at a clock buffer of the frontier
-       (116.53, 41.04)
-     - IR drop record, VSS against VDD
-   * - static drop, 16 um landing pads, ``VDD``
-     - 0.88% (6.1 mV), worst at a clock buffer of the frontier
-       (116.53, 41.31)
-     - sign-off, 78a0d69
    * - static drop, each bump fed at one point
      - 1.96% (13.8 mV) on ``VSS``, 1.57% (11.0 mV) on ``VDD``, worst at
-       the same clock buffer
-     - IR drop record, VSS against VDD
+       a clock buffer of the frontier (116.53, 41.04 and 41.31)
+     - sign-off of release 2.2, commit fa06002
 
 The specification limits the static drop to 3% of the supply on each
 rail.
@@ -700,10 +689,12 @@ The derivative ``ipe_l6`` has six pricing lanes and eight SRAM macros,
 one book update every 16 cycles at the shortest, with the ports, word
 formats, functions and port timing of release 1.2 and 33 scan chain ports
 (interface description, Six-lane derivative). Release 2.0 is commit
-1db2dda. Release 2.1, the build inputs of commit a07c62d, signed off at
-its three levels (run record Releases, Release 2.1), keeps 2.0's outline, pins, ports, clocks, modes and constraints, and its
-figures below are those of its closing run where they are marked so (run
-record Releases, Release 2.1); the others are 2.0's.
+1db2dda, and release 2.1 the build inputs of commit a07c62d. Release 2.2,
+the build inputs of commit fa06002, keeps 2.0's outline, pins, ports,
+clocks, modes and constraints and 2.1's RTL, with a denser power grid
+(Power and bumps, below), and its figures below are those of its closing
+run where they are marked so (run record Releases, Release 2.2); the
+others are 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -726,8 +717,8 @@ record Releases, Release 2.1); the others are 2.0's.
      - ``views/l6/ipe_scan_chains.txt``
 
 The timing models are written as those of release 1.1 (Timing models,
-above). Read back on release 2.1's layout with every output loaded with 5,
-10 or 20 fF, no arc gives more than 0.2 ps of slack above flat timing at
+above). Read back on release 2.2's layout with every output loaded with 5,
+10 or 20 fF, no arc gives more than 0.3 ps of slack above flat timing at
 SS or FF (run record Timing models of the six-lane derivative).
 
 ``out_data[89]`` is the one output whose timing depends on another port's
@@ -800,20 +791,24 @@ are those of release 1.1 (Pins, above).
    * - ``VDD``, ``VSS``
      - inout
      - over the block, M7
-     - 25 and 24 straps of 0.544 um at a pitch of 10.8 um, the first at x
+     - 49 and 48 straps of 0.544 um at a pitch of 5.4 um, the first at x
        3.888 (VDD) and 4.528 (VSS)
 
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-The grid is that of release 1.1 (Power, above), with the supply pins on
-the M7 straps. The derivative is fed by 35 bumps on one 40 um grid, VDD
-and VSS alternating like a checkerboard (18 VDD, 17 VSS, 7 columns by 5
-rows), so that no two bumps are closer than 40 um. Each bump's 16 um
-landing pad feeds the M7 strap of its own net where the strap runs under
-it. The chip must place its bumps or its feed on this pattern, or give
-each rail at least the same feed. The static drop with that feed is
-given in the run record of the release.
+The grid has the layers of release 1.1 (Power, above), with M6 straps of
+0.416 um and the M7 straps in pairs at 5.4 um, and the supply pins on the
+M7 straps. The derivative is fed by 35 bumps on one 40 um grid, VDD and
+VSS alternating like a checkerboard (18 VDD, 17 VSS, 7 columns by 5 rows,
+x 13.76 + 40 i and y 9.42 + 40 j, centred on the straps), so that no two
+bumps are closer than 40 um. Each bump must land on an M7 strap of its own
+net only, with no landing pad, and the IR analysis feeds it at the point of
+that strap nearest to its centre. The chip must place its bumps on this
+pattern, or give each rail at least the same feed. With that feed the
+static drop is 2.71% (19.0 mV) on ``VSS`` and 2.53% (17.7 mV) on ``VDD``,
+both worst at the middle of ``u_adjacency_0`` (118.52, 44.06 um), against
+the limit of 3% (sign-off of release 2.2, commit fa06002).
 
 Clocks and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -822,7 +817,7 @@ Clocks and crossings
 buffers, ``oe_clk`` enters on the east edge. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin with the
 5% late derate, and the skew the spread of those arrivals (``make
-l6-clock-report``, release 2.1's layout of commit a07c62d):
+l6-clock-report``, release 2.2's layout of commit fa06002):
 
 .. list-table::
    :header-rows: 1
@@ -836,27 +831,27 @@ l6-clock-report``, release 2.1's layout of commit a07c62d):
    * - ``clk``
      - SS
      - 15,020
-     - 263.0 ps
-     - 329.6 ps
-     - 66.6 ps
+     - 267.8 ps
+     - 334.8 ps
+     - 67.0 ps
    * - ``clk``
      - FF
      - 15,020
-     - 176.6 ps
-     - 217.6 ps
-     - 41.0 ps
+     - 177.3 ps
+     - 225.5 ps
+     - 48.3 ps
    * - ``oe_clk``
      - SS
      - 127
-     - 171.2 ps
-     - 182.3 ps
-     - 11.1 ps
+     - 171.1 ps
+     - 181.9 ps
+     - 10.8 ps
    * - ``oe_clk``
      - FF
      - 127
-     - 104.4 ps
-     - 112.5 ps
-     - 8.1 ps
+     - 104.0 ps
+     - 114.0 ps
+     - 9.9 ps
 
 The clocks are asynchronous, and two FIFOs cross between them inside the
 block: the word FIFO of 8 entries and the lead FIFO of 2 entries, both
@@ -889,7 +884,7 @@ Scan
 ~~~~
 
 The derivative has 33 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 31 hold the ``clk`` flops, 469 each in release 2.1 (468 or 469 in 2.0), and chain 32 the 123
+0 to 31 hold the ``clk`` flops, 469 each in releases 2.1 and 2.2 (468 or 469 in 2.0), and chain 32 the 123
 ``oe_clk`` flops. Every flop is on a chain except the eight cleared flops
 of the reset synchronizers, and no chain ends on a synchronizer's first
 stage. The chains are formed along the clock tree after it is built, so
@@ -940,11 +935,15 @@ Rates and bounds
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The route stage's global route keeps 2 to 47 gcell edges over capacity
-  after repair at the six placement draws of release 2.1 (10 to 50 in
-  2.0), and the layout is routed in detail over them with no violation
-  (``signoff/pending``). At the own draw 28 of the 47 lie at the edges of
-  price table P3, where the egress and FIFO are split across the table.
+* The power straps take 25.5% of the M6 and 25.1% of the M7 tracks,
+  against the 25% that the specification allows, counted with the
+  straps' width-dependent spacing of 0.072 um (``signoff/pending``).
+* The route stage's global route keeps 4 to 30 gcell edges over capacity
+  after repair at the six placement draws of release 2.2 (2 to 47 in 2.1,
+  10 to 50 in 2.0), and the layout is routed in detail over them with no
+  violation (``signoff/pending``). At the own draw 25 of the 30 lie at the
+  edges of price table P3, where the egress and FIFO are split across the
+  table.
 * The model of ``out_data[89]`` holds only while ``scan_out[32]`` carries
   no more external load than ``out_data[89]`` (Six-lane derivative,
   above).
@@ -996,11 +995,10 @@ Estimates, checks not run and open items
      - The activity comes from a simulation without cell delays, so glitch
        power is left out. Power is given at the typical corner only.
    * - IR drop
-     - Static only, with the bump pattern and pad size of Power. Dynamic
-       drop and current density were not analysed. With one feed point a
-       bump, ``VSS`` keeps 1.04% of margin. The pattern puts a ``VDD`` and
-       a ``VSS`` bump 20 um apart, which was not checked against a bump
-       rule.
+     - Static only, with the bump pattern of Power and one feed point a
+       bump. Dynamic drop and current density were not analysed. ``VSS``
+       keeps 1.04% of margin. The pattern puts a ``VDD`` and a ``VSS`` bump
+       20 um apart, which was not checked against a bump rule.
    * - parasitics
      - One extraction serves every corner.
    * - timing models

@@ -569,6 +569,38 @@ the stage, macros excluded unless noted.
      - 0 router violations
      - 24,067 with macros
      - l6_ir_drop.rst, Grid
+   * - CI on the derivative's new steps
+     - 48134df
+     - ``.ci/run``, 23 passed, 0 failed, 1,984 s beside the IR runs
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - none
+   * - closing run of release 2.2, three levels
+     - fa06002
+     - sign-off: ipe, ipe_eco1 and ipe_l6 SIGNOFF PASS; ipe_l6 own check
+       check-targets failed (strap share); ipe_l6 release bars SIGNOFF PASS
+     - +42.7
+     - 0
+     - +8.2
+     - 30 edges after repair (own draw)
+     - 0 beyond stock markers
+     - 12,625 (ipe_l6)
+     - release.rst, Release 2.2
+   * - derivative ipe_l6: M6 at 4.59 um and M7 pairs at 5.76 um, layout,
+       strap share and IR
+     - working tree of 6f26a13
+     - final; straps 24.0% and 23.4% (check-targets); IR 2.57% (``VSS``)
+     - +26.7 (final stage)
+     - 0
+     - not read
+     - 61 edges after repair
+     - 0 router violations
+     - not read
+     - release.rst, Release 2.2
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of
@@ -578,7 +610,8 @@ between placement and sign-off, and ``own_checks.rst`` the project's own
 checks on bad inputs. ``release_2.0_ipe_l6_signoff.txt`` is an excerpt of
 the derivative's sign-off log in the closing run of 1db2dda, and
 ``release_2.0_ipe_l6_release.txt`` one of its release bars' log in their
-own run. ``release_2.1_ipe_l6_signoff.txt`` is the derivative's sign-off
-log in the closing run of release 2.1 with its worst setup and hold
+own run. ``release_2.1_ipe_l6_signoff.txt`` and
+``release_2.2_ipe_l6_signoff.txt`` are the derivative's sign-off logs in
+the closing runs of releases 2.1 and 2.2 with their worst setup and hold
 paths, printed by ``runs/worst_path.py``. ``signoff.csv`` holds the main figures of the last
 whole sign-off, written by its ``--record``.

@@ -1503,3 +1503,45 @@ synthesis estimate's clock margin fell from 36 to 5 ps on a ranking path
 with the two words, which was not traced. Only the own
 draw is routed in detail, and its router leaves no violation (run record
 Releases, Release 2.1).
+
+Grid of release 2.2
+-------------------
+
+Release 2.2 widens the M6 straps to 0.416 um and sets the M7 pairs at
+5.4 um (run record Static IR drop of the six-lane derivative, Grid), which
+takes 24.0% of the M6 and 23.4% of the M7 tracks, against 18.1% and 11.7%.
+M7 carried 23% of its resources at the global route and no congestion, so
+the M7 straps were not expected to move the overflow. The six draws were
+judged again on the new grid with the pins held (``make l6-gds THREADS=6``
+for the own draw and ``make l6-draws THREADS=4``):
+
+.. list-table:: Gcell edges over capacity, before and after repair
+   :header-rows: 1
+
+   * - draw
+     - release 2.1
+     - release 2.2
+   * - own
+     - 85 and 47
+     - 34 and 30
+   * - 2
+     - 15 and 8
+     - 15 and 11
+   * - 3
+     - 8 and 6
+     - 15 and 6
+   * - 4
+     - 14 and 10
+     - 26 and 25
+   * - 5
+     - 12 and 9
+     - 15 and 9
+   * - 6
+     - 4 and 2
+     - 4 and 4
+
+The sum after repair is 85, against 82. At the own draw 25 of the 30 lie
+at the east and west edges of P3, at x 184 and 199 to 201 um, as in 2.1,
+so the cause is unchanged, and the derivative still routes in detail over
+the overflow with ``ROUTE_OVERFLOW=allow``, with no router violation.
+Draws 2 to 6 were not routed in detail.

@@ -4,6 +4,97 @@ Releases
 Releases are named by commit, since a clone of the repository holds no
 tags.
 
+Release 2.2
+-----------
+
+Release 2.2 is the build inputs of commit fa06002: release 2.1 with the IR
+feed points at one point a bump for every level, the derivative's M6
+straps at 0.416 um and its M7 straps in pairs at 5.4 um, and its views
+rebuilt from that layout. The later commits change CI's steps, documents
+and records, which no build or sign-off reads.
+
+The closing run built the three levels from a clean checkout of fa06002
+with ``build/`` a link to an empty folder, at ``THREADS=6`` (14:28 to
+14:45), and ran each level's sign-off with ``SIGNOFF_FLAGS=--record
+SIGNOFF_J=4`` as a make call of its own: ``make signoff-ipe`` 14:39 to
+15:26, ``make signoff-ipe_l6`` 14:46 to 16:38 and ``make signoff-ipe_eco1``
+15:37 to 16:39, the last started when ``ipe`` had ended, so that no more
+than three sign-off commands ran side by side. ``make release-ipe_l6`` ran
+beside the derivative's sign-off, 14:46 to 16:27, and its record check
+compared the new layout's 61 figures with 2.1's record. Final DEFs:
+``ipe`` 25effa4b... and ``ipe_eco1`` cdc4bcc7..., as released, and
+``ipe_l6`` dda54ea0..., as in the layout of the grid trial (run record
+Static IR drop of the six-lane derivative, Grid).
+
+::
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ipe own checks: 6 passed, 0 open, 0 failed
+   ipe: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   ipe_eco1 own checks: 6 passed, 0 open, 0 failed
+   ipe_eco1: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_l6: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff step failed: ipe_l6, check-targets
+   ipe_l6 own checks: 12 passed, 0 open, 1 failed
+   ipe_l6: 13 passed, 0 open, 1 failed
+
+   SIGNOFF PASS ipe_l6: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The last line is the derivative's release bars. The static drop with one
+feed point a bump:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+   * - ``ipe``
+     - 1.57% (11.0 mV)
+     - 1.96% (13.8 mV)
+   * - ``ipe_eco1``
+     - 1.58% (11.0 mV)
+     - 1.98% (13.9 mV)
+   * - ``ipe_l6``
+     - 2.53% (17.7 mV)
+     - 2.71% (18.9 mV)
+
+The derivative's own check ``check-targets`` failed on the strap share,
+25.5% of the M6 and 25.1% of the M7 tracks against 25%. The check counts a
+track as taken within the spacing that the strap's width asks for
+(0.072 um), while the floorplan's count, which guided the grid trial, uses
+the minimum spacing (0.032 um) and read 24.0% and 23.4%. The row
+``own-ipe_l6:check-targets`` was added to ``signoff/pending`` after the
+run. The record check wrote the three levels' figures to ``signoff.csv``,
+where five of the derivative's lines changed (cell area 12,625 um2, hold
+slack 8.2 ps, power 65.05 mW, setup slack 42.7 ps, wire length
+958,659 um). The derivative's excerpt is ``release_2.2_ipe_l6_signoff.txt``.
+
+Memory in use on the 47 GB machine, sampled every five minutes, was at
+most 41.0 GB (15:44). A CI trial of the derivative's group ran beside the
+three sign-off commands from about 15:35, under ``nice``, and a watchdog
+stopped it at 15:41, when less than 3.5 GB was available; the sign-off
+commands were not touched.
+
+After the run, the same straps at pitches of 4.59 um (M6) and 5.76 um
+(M7) were laid out from the floorplan at ``THREADS=6`` and checked with
+``make check-targets`` and ``signoff run --only power,ir -j 8``: 24.0% of
+the M6 and 23.4% of the M7 tracks, and a drop of 2.57% on ``VSS`` and
+2.55% on ``VDD`` at ``u_adjacency_0``, but 61 gcell edges over capacity
+after repair at the own draw (against 30) and +26.7 ps of setup at the
+final stage. That grid meets both targets on these checks; it was not
+signed off or judged at the other draws, so the release keeps the grid
+that was signed off.
+
+Misses and what was not run:
+
+* The strap share of the derivative, as above.
+* The release bars of ``ipe`` and ``ipe_eco1`` were not run with the new
+  feed points; their sign-off passed.
+* The global route keeps 85 gcell edges over capacity after repair over
+  the six draws, and only the own draw was routed in detail.
+
 Release 2.1
 -----------
 
