@@ -1019,8 +1019,11 @@ The grid has the layers of ``ipe`` with wider M6 straps and twice the M7
 straps: M1 and M2 rails, M5 straps of 0.12 um at 2.16 um, M6 straps of
 0.416 um at 4.32 um (leaving out the top 24 um of the adjacency pair) and
 M7 straps of 0.544 um in pairs at 5.4 um, with the block's supply pins on
-M7. The straps take 24.0% of the M6 tracks and 23.4% of the M7 tracks,
-against a limit of 25%.
+M7. Counted with the minimum spacing, as the floorplan counts them, the
+straps take 24.0% of the M6 tracks and 23.4% of the M7 tracks. Counted
+with the spacing that their width asks for, as the target check counts
+them, they take 25.5% and 25.1%, over the limit of 25% (design review,
+Release 2.2, row R22-3).
 
 The bumps stand on one 40 um grid, VDD and VSS alternating like a
 checkerboard, 7 columns by 5 rows centred on the straps: 18 VDD and 17 VSS
