@@ -579,6 +579,16 @@ the stage, macros excluded unless noted.
      - none
      - none
      - none
+   * - CI with the derivative's function run beside its group
+     - 2c7e6a5
+     - ``.ci/run``, 23 passed, 0 failed, 977 s on a quiet machine
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - none
    * - closing run of release 2.2, three levels
      - fa06002
      - sign-off: ipe, ipe_eco1 and ipe_l6 SIGNOFF PASS; ipe_l6 own check
