@@ -66,7 +66,10 @@ track as taken within the spacing that the strap's width asks for
 (0.072 um), while the floorplan's count, which guided the grid trial, uses
 the minimum spacing (0.032 um) and read 24.0% and 23.4%. The row
 ``own-ipe_l6:check-targets`` was added to ``signoff/pending`` after the
-run. The record check wrote the three levels' figures to ``signoff.csv``,
+run, and ``make own-checks-ipe_l6`` on the same build from a checkout of
+2dfe359 (17:12 to 17:26) then gave ``signoff step open: ipe_l6,
+check-targets, in signoff/pending`` and ``ipe_l6 own checks: 12 passed, 1
+open, 0 failed``. The record check wrote the three levels' figures to ``signoff.csv``,
 where five of the derivative's lines changed (cell area 12,625 um2, hold
 slack 8.2 ps, power 65.05 mW, setup slack 42.7 ps, wire length
 958,659 um). The derivative's excerpt is ``release_2.2_ipe_l6_signoff.txt``.
