@@ -16,10 +16,12 @@ set pin_table [file join [file dirname [info script]] l6_pins.txt]
 # power grid
 # Each bump feeds one point of an M7 strap of its own net, and the
 # checkerboard gives each rail half of release 1.2's bumps. Wider M6 straps
-# and M7 pairs at half the pitch keep the drop at the adjacency tables within
-# 3%, at 24.0% of the M6 and 23.4% of the M7 tracks.
+# and M7 pairs at about half the pitch keep the drop at the adjacency tables
+# within 3%; their pitches keep the straps within 25% of the M6 and of the M7
+# tracks (24.0% and 23.4%).
 set m6_width 0.416
-set m7_pitch 5.4
+set m6_pitch 4.59
+set m7_pitch 5.76
 
 # placement
 # The egress queue and the FIFO are the densest logic of the derivative, and
