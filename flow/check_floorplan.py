@@ -8,6 +8,7 @@ import re
 import sys
 
 from lef_reader import read_lef
+from strap_share import STRAP_LAYERS, STRAP_SHARE, strap_share
 
 UTILIZATION = 0.50
 UTILIZATION_TOLERANCE = 0.005
@@ -15,7 +16,6 @@ ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
 SIGNAL_LAYERS = "M2-M7"
 TOP_LAYER = 7
-STRAP_SHARE = 0.25
 CHAIN_LENGTH = 480
 UNSCANNED_FLOPS = 8
 CLOCK_PIN_TOLERANCE = 2.0
@@ -254,33 +254,12 @@ def check_layers(placed, settings, layers):
     report("metal stack", not high, "no tracks or technology layers above M7" if not high else f"above M7: {sorted(set(high))}")
 
 
-def check_straps(placed, core, layers):
-    # in database units, so that a track exactly at spacing from a strap stays free
-    units = placed["units"]
-    for layer, axis in (("M6", "Y"), ("M7", "X")):
-        tracks = []
-        for words in placed["TRACKS"]:
-            if words[-2] == layer and words[1] == axis:
-                start, count, step = int(words[2]), int(words[4]), int(words[6])
-                tracks += [start + index * step for index in range(count)]
-        low, high = (core[1], core[3]) if axis == "Y" else (core[0], core[2])
-        tracks = [track for track in tracks if round(low * units) <= track <= round(high * units)]
-        reach = round((layers[layer]["spacing"] + layers[layer]["width"] / 2) * units)
-        spans = []
-        for words in placed["SPECIALNETS"]:
-            for index, word in enumerate(words):
-                if word != layer or words[index + 2:index + 5] != ["+", "SHAPE", "STRIPE"] or words[index + 9:index + 10] != ["("]:
-                    continue
-                half = int(words[index + 1]) // 2
-                x1, y1, x2, y2 = words[index + 6], words[index + 7], words[index + 10], words[index + 11]
-                along = (y2 in ("*", y1)) if axis == "Y" else (x2 in ("*", x1))
-                if half > 0 and along:
-                    centre = int(y1 if axis == "Y" else x1)
-                    spans.append((centre - half - reach, centre + half + reach))
-        taken = sum(1 for track in tracks if any(lower < track < upper for lower, upper in spans))
-        share = taken / len(tracks) if tracks else 1.0
-        report(f"strap share {layer}", share <= STRAP_SHARE, f"{taken} of {len(tracks)} tracks, {100 * share:.1f}%, limit {100 * STRAP_SHARE:.0f}%")
-
+def check_straps(path, core, layers):
+    for name in STRAP_LAYERS:
+        taken, total, straps = strap_share(path, name, {"direction": "", **layers[name]}, core)
+        share = taken / total if total else 1.0
+        report(f"strap share {name}", total > 0 and share <= STRAP_SHARE,
+               f"{taken} of {total} tracks under {straps} straps, {100 * share:.1f}%, limit {100 * STRAP_SHARE:.0f}%")
 
 def check_scan(placed, chain_limit):
     masters = {words[1]: words[2] for words in placed["COMPONENTS"]}
@@ -386,7 +365,7 @@ def main():
     if arguments.pin_table:
         check_pin_table(placed, arguments.pin_table)
     check_layers(placed, settings, layers)
-    check_straps(placed, core, layers)
+    check_straps(arguments.placed, core, layers)
     check_scan(placed, arguments.chain_limit)
 
     if failures:

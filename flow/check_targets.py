@@ -7,11 +7,9 @@ import re
 import sys
 
 from lef_reader import read_lef
-from power_sources import special_wires
+from strap_share import STRAP_LAYERS, STRAP_SHARE, strap_share
 
 SLVT_SHARE = 0.28
-STRAP_SHARE = 0.25
-STRAP_LAYERS = ("M6", "M7")
 TOP_METAL = 7
 UTILIZATION = 0.50
 UTILIZATION_TOLERANCE = 0.005
@@ -33,19 +31,16 @@ def read_cells_and_layers(paths):
     for cell in cells.values():
         cell["area"] = cell["width"] * cell["height"]
     for layer in layers.values():
-        layer["spacing"] = layer["spacing_by_width"]
         layer.setdefault("direction", "")
     return cells, layers
 
 
 def read_def(path):
     text = open(path).read()
-    found = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)), "tracks": [], "rows": []}
+    found = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)), "rows": []}
     for line in text.splitlines():
         words = line.split()
-        if line.startswith("TRACKS "):
-            found["tracks"].append(words)
-        elif line.startswith("ROW "):
+        if line.startswith("ROW "):
             x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
             found["rows"].append((x, y, x + count * step, y))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -89,39 +84,12 @@ def check_slvt(layout, cells, netlist):
                f"{slvt} of {len(logic)} standard cells, {100 * share:.1f}%, limit {100 * SLVT_SHARE:.0f}%")
 
 
-def spacing_to(layer, width):
-    return max((spacing for above, spacing in layer["spacing"] if width >= above), default=0.0)
-
-
-def check_straps(layout, path, layers, core):
-    # a track is taken when a wire of minimum width on it would sit closer to a strap
-    # than the spacing that the strap's width asks for
-    units = layout["units"]
+def check_straps(path, layers, core):
     for name in STRAP_LAYERS:
-        layer = layers[name]
-        horizontal = layer["direction"] == "HORIZONTAL"
-        axis = "Y" if horizontal else "X"
-        low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
-        tracks = set()
-        for words in layout["tracks"]:
-            if words[1] == axis and words[-2] == name:
-                start, count, step = int(words[2]), int(words[4]), int(words[6])
-                tracks.update(start + index * step for index in range(count))
-        tracks = [track / units for track in sorted(tracks) if low <= track / units <= high]
-        wires = [box for boxes in special_wires(path, name).values() for box in boxes]
-        spans = []
-        for x1, y1, x2, y2 in wires:
-            across = (y1, y2) if horizontal else (x1, x2)
-            along = (x2 - x1) if horizontal else (y2 - y1)
-            if along <= across[1] - across[0]:
-                continue
-            reach = spacing_to(layer, across[1] - across[0]) + layer["width"] / 2
-            spans.append((across[0] - reach, across[1] + reach))
-        taken = sum(1 for track in tracks if any(lower + 1e-6 < track < upper - 1e-6 for lower, upper in spans))
-        share = taken / len(tracks) if tracks else 1.0
-        report(f"strap share {name}", bool(tracks) and share <= STRAP_SHARE,
-               f"{taken} of {len(tracks)} tracks under {len(spans)} straps, {100 * share:.1f}%, limit {100 * STRAP_SHARE:.0f}%")
-
+        taken, total, straps = strap_share(path, name, layers[name], core)
+        share = taken / total if total else 1.0
+        report(f"strap share {name}", total > 0 and share <= STRAP_SHARE,
+               f"{taken} of {total} tracks under {straps} straps, {100 * share:.1f}%, limit {100 * STRAP_SHARE:.0f}%")
 
 def read_layer_map(path):
     # layer properties name each layer as "80 / 0 M8 drawing"
@@ -197,7 +165,7 @@ def main():
     floorplan = read_def(arguments.floorplan)
 
     check_slvt(layout, cells, arguments.netlist)
-    check_straps(layout, arguments.def_file, layers, core_area(layout))
+    check_straps(arguments.def_file, layers, core_area(layout))
     if arguments.gds and os.path.isfile(arguments.gds):
         check_gds(arguments.gds, arguments.layer_map)
     else:

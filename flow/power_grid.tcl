@@ -46,14 +46,15 @@ foreach obstruction $corridor_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
-# strap share of the M6 and M7 tracks
-# a track is taken when a wire of minimum width on it would sit closer to a strap than the minimum spacing
+# strap share of the M6 and M7 tracks, counted as the target check counts it:
+# a track is taken when a wire of minimum width on it would sit closer to a
+# strap than the spacing that the strap's width asks for
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
-  set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set half_track [expr {[$layer getWidth] / 2}]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   if {$horizontal} {
     set low [$core yMin]
@@ -72,10 +73,18 @@ foreach layer_name {M6 M7} {
           continue
         }
         if {$horizontal} {
-          lappend spans [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+          set across [list [$box yMin] [$box yMax]]
+          set along [expr {[$box xMax] - [$box xMin]}]
         } else {
-          lappend spans [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+          set across [list [$box xMin] [$box xMax]]
+          set along [expr {[$box yMax] - [$box yMin]}]
         }
+        set width [expr {[lindex $across 1] - [lindex $across 0]}]
+        if {$along <= $width} {
+          continue
+        }
+        set reach [expr {[$layer getSpacing $width] + $half_track}]
+        lappend spans [list [expr {[lindex $across 0] - $reach}] [expr {[lindex $across 1] + $reach}]]
       }
     }
   }
@@ -94,7 +103,7 @@ foreach layer_name {M6 M7} {
     }
   }
   set share [expr {double($taken) / $total}]
-  puts [format "strap share %s: %d of %d tracks, %.1f%%" $layer_name $taken $total [expr {100 * $share}]]
+  puts [format "strap share %s: %d of %d tracks under %d straps, %.1f%%" $layer_name $taken $total [llength $spans] [expr {100 * $share}]]
   if {$share > $strap_share_limit} {
     error "straps take more than [expr {100 * $strap_share_limit}]% of the $layer_name tracks"
   }
