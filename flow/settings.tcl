@@ -45,6 +45,13 @@ set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : ""}
 # scan
 set chain_length_limit 480
 
+# timing views
+# external loads (fF) at which the output tables are written from flat
+# timing; the delay of the long scan output nets is concave in the load, so
+# points 5 fF apart read 0.72 ps low at 5 fF, and these are 3 fF apart up to
+# 24 fF, with the chip's load of 10 fF among them
+set views_output_loads {0 3 6 9 10 12 15 18 21 24 30 40}
+
 # a derivative's own settings, named by LAYOUT_SETTINGS, overlay these
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)

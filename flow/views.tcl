@@ -15,8 +15,7 @@ source [file join [file dirname [info script]] views_reset_arcs.tcl]
 # The writer takes no load points, and the delay of the long scan output
 # nets is concave in the load between them, so interpolation at the chip's
 # 10 fF read up to 0.78 ps low. The output tables are written again from
-# flat timing at these external loads (fF) and at the writer's own points.
-# Points 5 fF apart still read 0.72 ps low at 5 fF, so they are 3 fF apart
-# up to 24 fF, with the chip's load among them.
-set output_loads {0 3 6 9 10 12 15 18 21 24 30 40}
+# flat timing at the external loads of the settings (views_output_loads,
+# fF) and at the writer's own points.
+set output_loads $views_output_loads
 source [file join [file dirname [info script]] views_output_arcs.tcl]
