@@ -34,6 +34,8 @@ set place_padding {u_egress.* 1 u_fifo.* 1 u_ranking.* 1}
 
 # timing views
 # On this layout points 3 fF apart read scan_out[11]'s early arc 0.54 ps
-# low at 5 fF; the interpolation error goes with the square of the spacing,
-# so the points stand 2 fF apart up to 24 fF.
-set views_output_loads {0 2 4 6 8 10 12 14 16 18 20 22 24 30 40}
+# low at 5 fF. The delay bends most at small loads, and the error of
+# interpolation goes with the square of the spacing, so the points stand
+# 2 fF apart up to 18 fF; 5 and 20 fF, where views-model-check reads the
+# interpolation, stay between points.
+set views_output_loads {0 2 4 6 8 10 12 14 16 18 21 24 30 40}
