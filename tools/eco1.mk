@@ -49,7 +49,7 @@ $(ECO1_CONES_DIR)/parameters.txt: eco-parameters
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO1_CONES_DIR)/cones.stamp: $(ECO1_CONES_DIR)/released.stamp $(SYNTH_DIR)/ipe.v $(ECO1_NETLIST) flow/eco1_cones.py \
-                               flow/scan_shift/scan_chains.py flow/lef_reader.py flow/check_floorplan.py flow/settings.tcl \
+                               flow/scan_shift/scan_chains.py flow/lef_reader.py flow/check_floorplan.py flow/strap_share.py flow/settings.tcl \
                                $(ECO1_CONES_DIR)/parameters.txt
 	$(content_stamp)
 

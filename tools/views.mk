@@ -43,7 +43,7 @@ $(LAYOUT_DIR)/ipe_final.odb $(LAYOUT_DIR)/ipe_final.v $(LAYOUT_DIR)/ipe_final.sp
 $(VIEWS_DIR)/inputs.stamp: flow/settings.tcl flow/corners.tcl flow/tool_defaults.tcl tools/layout_hooks.tcl \
                            flow/views_libraries.tcl flow/views_layout.tcl flow/views.tcl flow/views_reset_arcs.tcl \
                            flow/views_output_arcs.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/views_compare.tcl flow/views.py flow/lef_reader.py \
-                           flow/check_targets.py flow/power_sources.py flow/scan_shift/scan_chains.py
+                           flow/check_targets.py flow/strap_share.py flow/power_sources.py flow/scan_shift/scan_chains.py $(LAYOUT_SETTINGS)
 	$(content_stamp)
 
 # GDS, netlist and SPEF
