@@ -136,16 +136,16 @@ ipe_l6,bench_reset_oe_quotes_per_cycle_oe_plus_200ppm,0.128
 ipe_l6,bench_reset_oe_update_interval_cycles_oe_minus_200ppm,25.4
 ipe_l6,bench_reset_oe_update_interval_cycles_oe_plus_200ppm,25.18
 ipe_l6,bench_update_interval_cycles,15
-ipe_l6,cell_area_um2,12625
+ipe_l6,cell_area_um2,12633.3
 ipe_l6,core_area_um2,45614.7
 ipe_l6,die_area_um2,47516.6
 ipe_l6,excepted_endpoints,34434
 ipe_l6,exceptions,20
-ipe_l6,hold_slack_ns,0.008235
+ipe_l6,hold_slack_ns,0.007164
 ipe_l6,max_delays_ns,12.7927
 ipe_l6,period_ns,1.2412
-ipe_l6,power_mw,65.0507
-ipe_l6,setup_slack_ns,0.042662
+ipe_l6,power_mw,65.0558
+ipe_l6,setup_slack_ns,0.032155
 ipe_l6,synth_cells,66600
 ipe_l6,timed_endpoints,62996
-ipe_l6,wire_length_um,958659
+ipe_l6,wire_length_um,961282
