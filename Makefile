@@ -468,6 +468,7 @@ release:
 	test $$failed -eq 0
 
 $(addprefix release-,$(RELEASE_LEVELS)): release-%:
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/release_$* -j $(SIGNOFF_J) | tee $(BUILD)/signoff/$*_release.log; \
 	tail -1 $(BUILD)/signoff/$*_release.log | grep -q '^SIGNOFF PASS'
 
