@@ -600,7 +600,36 @@ released levels after release 2.1, and R22-3 in the closing run of 2.2.
        release 2.2 read 24.0% and 23.4% at the floorplan and 25.5% and
        25.1% at the target check.
      - medium
-     - Not fixed in 2.2. The same straps at pitches of 4.59 um (M6) and
-       5.76 um (M7) read 24.0% and 23.4% at the target check and drop
-       2.57%, and were not signed off.
-     - ``make check-targets``; ``signoff/pending``
+     - Fixed in 2.3. The floorplan's power grid step, the floorplan check
+       and the target check count with the spacing that the strap's width
+       asks for, and the floorplan step stops over 25%. The derivative's
+       straps stand at 4.59 um (M6) and 5.76 um (M7) and take 24.0% and
+       23.4%.
+     - ``make check-targets``, ``make l6-check-floorplan`` and the
+       floorplan step, each seen failing on 2.2's grid
+
+Release 2.3
+-----------
+
+Row R23-1 was found in the own checks of the derivative on the layout of
+the grid of release 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23-1
+     - With the output tables written at loads 3 fF apart, the model of
+       ``scan_out[11]`` read its early arc 0.54 ps optimistic at 5 fF
+       (SS) against flat timing of the new layout, over the 0.5 ps
+       allowed.
+     - medium
+     - The load points are a setting of each level, and the
+       derivative's stand 2 fF apart up to 24 fF; the worst optimism is
+       then 0.4 ps.
+     - ``make views-model-check`` at SS and FF

@@ -573,7 +573,7 @@ therefore rests on an estimate. The static drop is analysed at that power.
    * - static drop, each bump fed at one point
      - 1.96% (13.8 mV) on ``VSS``, 1.57% (11.0 mV) on ``VDD``, worst at
        a clock buffer of the frontier (116.53, 41.04 and 41.31)
-     - sign-off of release 2.2, commit fa06002
+     - sign-off of release 2.3, commit 1e150dc
 
 The specification limits the static drop to 3% of the supply on each
 rail.
@@ -689,12 +689,12 @@ The derivative ``ipe_l6`` has six pricing lanes and eight SRAM macros,
 one book update every 16 cycles at the shortest, with the ports, word
 formats, functions and port timing of release 1.2 and 33 scan chain ports
 (interface description, Six-lane derivative). Release 2.0 is commit
-1db2dda, and release 2.1 the build inputs of commit a07c62d. Release 2.2,
-the build inputs of commit fa06002, keeps 2.0's outline, pins, ports,
-clocks, modes and constraints and 2.1's RTL, with a denser power grid
-(Power and bumps, below), and its figures below are those of its closing
-run where they are marked so (run record Releases, Release 2.2); the
-others are 2.0's.
+1db2dda, release 2.1 the build inputs of commit a07c62d and release 2.2
+those of commit fa06002. Release 2.3, the build inputs of commit 1e150dc,
+keeps 2.0's outline, pins, ports, clocks, modes and constraints and 2.1's
+RTL and 2.2's placement, with the power grid of Power and bumps (below),
+and its figures below are those of its closing run where they are marked
+so (run record Releases, Release 2.3); the others are 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -717,9 +717,11 @@ others are 2.0's.
      - ``views/l6/ipe_scan_chains.txt``
 
 The timing models are written as those of release 1.1 (Timing models,
-above). Read back on release 2.2's layout with every output loaded with 5,
-10 or 20 fF, no arc gives more than 0.3 ps of slack above flat timing at
-SS or FF (run record Timing models of the six-lane derivative).
+above), with the output tables at loads 2 fF apart up to 18 fF. Read back
+on release 2.3's layout with every output loaded with 5, 10 or 20 fF, no
+arc gives more than 0.4 ps of slack above flat timing at SS (0.2 ps at
+FF), against 0.5 ps allowed (run record Timing models of the six-lane
+derivative).
 
 ``out_data[89]`` is the one output whose timing depends on another port's
 load. Its register drives ``scan_out[32]`` directly, since the ``oe_clk``
@@ -791,24 +793,25 @@ are those of release 1.1 (Pins, above).
    * - ``VDD``, ``VSS``
      - inout
      - over the block, M7
-     - 49 and 48 straps of 0.544 um at a pitch of 5.4 um, the first at x
+     - 46 and 45 straps of 0.544 um at a pitch of 5.76 um, the first at x
        3.888 (VDD) and 4.528 (VSS)
 
 Power and bumps
 ~~~~~~~~~~~~~~~
 
 The grid has the layers of release 1.1 (Power, above), with M6 straps of
-0.416 um and the M7 straps in pairs at 5.4 um, and the supply pins on the
-M7 straps. The derivative is fed by 35 bumps on one 40 um grid, VDD and
+0.416 um at 4.59 um and the M7 straps in pairs at 5.76 um, and the supply
+pins on the M7 straps. The straps take 24.0% of the M6 and 23.4% of the M7
+tracks. The derivative is fed by 35 bumps on one 40 um grid, VDD and
 VSS alternating like a checkerboard (18 VDD, 17 VSS, 7 columns by 5 rows,
-x 13.76 + 40 i and y 9.42 + 40 j, centred on the straps), so that no two
+x 13.76 + 40 i and y 9.37 + 40 j, centred on the straps), so that no two
 bumps are closer than 40 um. Each bump must land on an M7 strap of its own
 net only, with no landing pad, and the IR analysis feeds it at the point of
 that strap nearest to its centre. The chip must place its bumps on this
 pattern, or give each rail at least the same feed. With that feed the
-static drop is 2.71% (19.0 mV) on ``VSS`` and 2.53% (17.7 mV) on ``VDD``,
+static drop is 2.57% (18.0 mV) on ``VSS`` and 2.55% (17.8 mV) on ``VDD``,
 both worst at the middle of ``u_adjacency_0`` (118.52, 44.06 um), against
-the limit of 3% (sign-off of release 2.2, commit fa06002).
+the limit of 3% (sign-off of release 2.3, commit 1e150dc).
 
 Clocks and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -817,7 +820,7 @@ Clocks and crossings
 buffers, ``oe_clk`` enters on the east edge. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin with the
 5% late derate, and the skew the spread of those arrivals (``make
-l6-clock-report``, release 2.2's layout of commit fa06002):
+l6-clock-report``, release 2.3's layout, in its closing run):
 
 .. list-table::
    :header-rows: 1
@@ -831,27 +834,27 @@ l6-clock-report``, release 2.2's layout of commit fa06002):
    * - ``clk``
      - SS
      - 15,020
-     - 267.8 ps
-     - 334.8 ps
-     - 67.0 ps
+     - 265.5 ps
+     - 335.7 ps
+     - 70.2 ps
    * - ``clk``
      - FF
      - 15,020
-     - 177.3 ps
-     - 225.5 ps
-     - 48.3 ps
+     - 177.0 ps
+     - 229.3 ps
+     - 52.3 ps
    * - ``oe_clk``
      - SS
      - 127
-     - 171.1 ps
-     - 181.9 ps
-     - 10.8 ps
+     - 172.7 ps
+     - 182.7 ps
+     - 10.0 ps
    * - ``oe_clk``
      - FF
      - 127
-     - 104.0 ps
-     - 114.0 ps
-     - 9.9 ps
+     - 104.4 ps
+     - 115.8 ps
+     - 11.4 ps
 
 The clocks are asynchronous, and two FIFOs cross between them inside the
 block: the word FIFO of 8 entries and the lead FIFO of 2 entries, both
@@ -884,7 +887,7 @@ Scan
 ~~~~
 
 The derivative has 33 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 31 hold the ``clk`` flops, 469 each in releases 2.1 and 2.2 (468 or 469 in 2.0), and chain 32 the 123
+0 to 31 hold the ``clk`` flops, 469 each in releases 2.1 to 2.3 (468 or 469 in 2.0), and chain 32 the 123
 ``oe_clk`` flops. Every flop is on a chain except the eight cleared flops
 of the reset synchronizers, and no chain ends on a synchronizer's first
 stage. The chains are formed along the clock tree after it is built, so
@@ -935,15 +938,12 @@ Rates and bounds
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The power straps take 25.5% of the M6 and 25.1% of the M7 tracks,
-  against the 25% that the specification allows, counted with the
-  straps' width-dependent spacing of 0.072 um (``signoff/pending``).
-* The route stage's global route keeps 4 to 30 gcell edges over capacity
-  after repair at the six placement draws of release 2.2 (2 to 47 in 2.1,
-  10 to 50 in 2.0), and the layout is routed in detail over them with no
-  violation (``signoff/pending``). At the own draw 25 of the 30 lie at the
+* The route stage's global route keeps 6 to 61 gcell edges over capacity
+  after repair at the six placement draws of release 2.3 (140 in all; 85
+  in 2.2, 82 in 2.1), and the layout is routed in detail over them with no
+  violation (``signoff/pending``). At the own draw 33 of the 61 lie at the
   edges of price table P3, where the egress and FIFO are split across the
-  table.
+  table, and 19 in the logic above the macro row.
 * The model of ``out_data[89]`` holds only while ``scan_out[32]`` carries
   no more external load than ``out_data[89]`` (Six-lane derivative,
   above).

@@ -1017,13 +1017,15 @@ Power grid and bumps
 
 The grid has the layers of ``ipe`` with wider M6 straps and twice the M7
 straps: M1 and M2 rails, M5 straps of 0.12 um at 2.16 um, M6 straps of
-0.416 um at 4.32 um (leaving out the top 24 um of the adjacency pair) and
-M7 straps of 0.544 um in pairs at 5.4 um, with the block's supply pins on
-M7. Counted with the minimum spacing, as the floorplan counts them, the
-straps take 24.0% of the M6 tracks and 23.4% of the M7 tracks. Counted
-with the spacing that their width asks for, as the target check counts
-them, they take 25.5% and 25.1%, over the limit of 25% (design review,
-Release 2.2, row R22-3).
+0.416 um at 4.59 um (leaving out the top 24 um of the adjacency pair) and
+M7 straps of 0.544 um in pairs at 5.76 um, with the block's supply pins on
+M7. A track counts as taken where a wire of minimum width on it would sit
+closer to a strap than the spacing that the strap's width asks for
+(0.072 um), and so counted the straps take 24.0% of the M6 tracks and
+23.4% of the M7 tracks, within the limit of 25%. The floorplan's power
+grid step, the floorplan check and the target check count them the same
+way (``flow/strap_share.py``), and the floorplan step stops on a grid over
+the limit.
 
 The bumps stand on one 40 um grid, VDD and VSS alternating like a
 checkerboard, 7 columns by 5 rows centred on the straps: 18 VDD and 17 VSS
@@ -1042,9 +1044,9 @@ was 3.37% on VSS and 3.25% on VDD, worst at the middle of
 and 19 um beyond its edges and whose top 24 um have no M6 straps. No
 pattern on the 40 um rule puts a bump of each rail on every SRAM, and
 shifted or staggered patterns read 3.45% to 5.41% on the worse rail. The
-wider M6 straps and the M7 pairs at half the pitch bring the drop to 2.71%
-on VSS and 2.53% on VDD at the same place (run record Static IR drop of
-the six-lane derivative).
+wider M6 straps at 4.59 um and the M7 pairs at 5.76 um bring the drop to
+2.57% on VSS and 2.55% on VDD at the same place (run record Static IR drop
+of the six-lane derivative).
 
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

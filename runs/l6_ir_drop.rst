@@ -177,12 +177,53 @@ violation. At placement draws 2 to 6 the route stage's global route leaves
 the edges of price table P3, as before (run record Global route closure of
 the six-lane derivative).
 
+Grid of release 2.3
+-------------------
+
+Release 2.2's grid took 25.5% of the M6 and 25.1% of the M7 tracks by the
+target check, which counts a track as taken within the spacing that the
+strap's width asks for (0.072 um); the floorplan had counted with the
+minimum spacing (0.032 um) and read 24.0% and 23.4%. The three counts are
+now one (``flow/strap_share.py``). The same straps set further apart, M6
+at 4.59 um and the M7 pairs at 5.76 um, take 24.0% (654 of 2,725 tracks
+under 100 straps) and 23.4% (955 of 4,086 under 91 straps) by that count.
+The layout was built from commit 6d34a81 (final DEF 12213c04..., the same
+at ``THREADS=6`` and 8) and signed off in the closing run of release 2.3
+(run record Releases, Release 2.3), with 35 bumps on the pattern x 13.76 +
+40 i, y 9.37 + 40 j:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - M6 / M7 tracks, target check's count
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - own draw, edges over capacity after repair
+     - setup at the final stage
+   * - release 2.2: M6 at 4.32 um, M7 pairs at 5.4 um
+     - 25.5% / 25.1%
+     - 2.53%
+     - 2.71%
+     - 30
+     - +32.2 ps
+   * - release 2.3: M6 at 4.59 um, M7 pairs at 5.76 um
+     - 24.0% / 23.4%
+     - 2.55% (17.8 mV)
+     - 2.57% (18.0 mV)
+     - 61
+     - +26.7 ps
+
+The worst point of both rails is at the middle of ``u_adjacency_0`` (118.52, 44.06 um), as on 2.2's grid. The placement is 2.2's, and
+the route stage's global route keeps more edges over capacity (run record
+Global route closure of the six-lane derivative, Grid of release 2.3).
+
 Not run
 -------
 
 * Dynamic drop and current density were not analysed. The technology gives
   no current limits.
-* The patterns were analysed on release 2.1's grid only, not on the kept
-  grid.
+* The bump patterns were analysed on release 2.1's grid only, not on the
+  grids of 2.2 and 2.3.
 * The draws were judged at the route stage's global route and not routed
   in detail.

@@ -1545,3 +1545,55 @@ at the east and west edges of P3, at x 184 and 199 to 201 um, as in 2.1,
 so the cause is unchanged, and the derivative still routes in detail over
 the overflow with ``ROUTE_OVERFLOW=allow``, with no router violation.
 Draws 2 to 6 were not routed in detail.
+
+Grid of release 2.3
+-------------------
+
+Release 2.3 keeps the straps of 2.2 and sets them further apart, M6 at
+4.59 um and the M7 pairs at 5.76 um, so that they take 24.0% of the M6
+and 23.4% of the M7 tracks by the target check's count (run record Static
+IR drop of the six-lane derivative, Grid of release 2.3). The six draws
+were judged again with the pins held, on a build of commit 6d34a81
+(``make l6-final-picture THREADS=8`` for the own draw, and ``make l6-draws
+L6_DRAWS=N THREADS=3`` for N = 2 to 6, five side by side):
+
+.. list-table:: Gcell edges over capacity, before and after repair
+   :header-rows: 1
+
+   * - draw
+     - release 2.2
+     - release 2.3
+   * - own
+     - 34 and 30
+     - 101 and 61
+   * - 2
+     - 15 and 11
+     - 26 and 19
+   * - 3
+     - 15 and 6
+     - 28 and 28
+   * - 4
+     - 26 and 25
+     - 37 and 18
+   * - 5
+     - 15 and 9
+     - 16 and 8
+   * - 6
+     - 4 and 4
+     - 6 and 6
+
+The sum after repair is 140, against 85. The placement is 2.2's: the
+placed DEFs of 2.2's closing build and of this build hold their 74,532
+components at the same places, so the rise comes from the straps' new
+places in the route stage. Sorted by the middle of each edge in the route
+stage's congestion report, the own draw's 61 lie 33 over P3 (6 at its
+west edge, x 184.4 um, and 27 at its east edge, x 197.5 to 200.9 um, where
+the tightest edge lies on M6), 6 over P2, 1 over A0, 2 in a channel and
+19 in the logic above the macro row (y above 87 um), where 2.2's own draw
+had 3. At draws 2 to 6 most edges lie above the macro row (18, 23, 15, 5
+and 4), and the tightest edge of each is on M2, M4 or M6. The M6 straps,
+now 100 in place of 106, leave more east-west tracks over the core in all,
+but they stand at other heights against the gcell rows; which gcell edges
+lost tracks to them was not traced. The derivative routes in detail over
+the overflow with ``ROUTE_OVERFLOW=allow``, and the router leaves no
+violation at the own draw. Draws 2 to 6 were not routed in detail.

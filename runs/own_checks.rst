@@ -52,6 +52,17 @@ kept.
    * - strap share
      - M7 straps widened from 0.544 to 2.4 um
      - ``FAIL strap share M7: 1055 of 3448 tracks, 30.6%``
+   * - strap share, counted with the spacing that the strap's width asks
+       for, in the floorplan step (``make l6-floorplan``) and the floorplan
+       check (``make check-floorplan``)
+     - release 2.2's grid of the derivative (M6 straps of 0.416 um at
+       4.32 um, M7 pairs at 5.4 um): the floorplan from that grid's
+       settings, and that build's placed DEF
+     - ``strap share M6: 694 of 2725 tracks under 106 straps, 25.5%`` and
+       ``Error: floorplan.tcl, 206 straps take more than 25.0% of the M6
+       tracks``, make stops; ``FAIL strap share M6: ... 25.5%`` and ``FAIL
+       strap share M7: 1024 of 4086 tracks under 97 straps, 25.1%``, exit
+       1 (commit e515aeb)
    * - shapes above M7
      - GDS with one box on layer 80/0
      - ``FAIL metal stack (GDS): 1 shapes on M8 (80/0)``
