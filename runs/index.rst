@@ -611,6 +611,61 @@ the stage, macros excluded unless noted.
      - 0 router violations
      - not read
      - release.rst, Release 2.2
+   * - strap share counted with the spacing for the strap's width, on
+       release 2.2's grid (floorplan step, floorplan check)
+     - e515aeb
+     - floorplan stopped at 25.5% (M6); check failed, 25.5% and 25.1%
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - own_checks.rst
+   * - derivative ipe_l6: M6 at 4.59 um and M7 pairs at 5.76 um, six draws
+     - 6d34a81
+     - final (own draw), global route (draws 2 to 6)
+     - +26.7 (final stage)
+     - 0
+     - not read
+     - 61, 19, 28, 18, 8 and 6 edges after repair (140)
+     - 0 router violations (own draw)
+     - not read
+     - l6_route_closure.rst, Grid of release 2.3
+   * - derivative's own checks on that layout
+     - 6d34a81
+     - views-model-check failed (0.54 ps at SS, 5 fF); 12 others passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - design_review.rst, R23-1
+   * - CI on the new grid and counts
+     - 0c01666
+     - ``.ci/run``, 23 passed, 0 failed, 18 minutes beside the closing
+       builds
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - none
+   * - closing run of release 2.3, three levels
+     - 1e150dc
+     - sign-off: ipe, ipe_eco1 and ipe_l6 SIGNOFF PASS, own checks 6, 6
+       and 13 passed, none open or failed; release bars SIGNOFF PASS at all three
+       (ipe_l6's make target failed on a missing log folder, then passed
+       on a rerun)
+     - +32.2
+     - 0
+     - +7.2
+     - 61 edges after repair (own draw)
+     - 0 beyond stock markers
+     - 12,633 (ipe_l6)
+     - release.rst, Release 2.3
 
 ``runs/ipe_place.png`` and ``runs/ipe_final.png`` are made by ``make
 runs/ipe_place.png`` and ``make runs/ipe_final.png`` from the pictures of
@@ -620,8 +675,9 @@ between placement and sign-off, and ``own_checks.rst`` the project's own
 checks on bad inputs. ``release_2.0_ipe_l6_signoff.txt`` is an excerpt of
 the derivative's sign-off log in the closing run of 1db2dda, and
 ``release_2.0_ipe_l6_release.txt`` one of its release bars' log in their
-own run. ``release_2.1_ipe_l6_signoff.txt`` and
-``release_2.2_ipe_l6_signoff.txt`` are the derivative's sign-off logs in
-the closing runs of releases 2.1 and 2.2 with their worst setup and hold
+own run. ``release_2.1_ipe_l6_signoff.txt``,
+``release_2.2_ipe_l6_signoff.txt`` and ``release_2.3_ipe_l6_signoff.txt``
+are the derivative's sign-off logs in the closing runs of releases 2.1,
+2.2 and 2.3 with their worst setup and hold
 paths, printed by ``runs/worst_path.py``. ``signoff.csv`` holds the main figures of the last
 whole sign-off, written by its ``--record``.

@@ -4,6 +4,113 @@ Releases
 Releases are named by commit, since a clone of the repository holds no
 tags.
 
+Release 2.3
+-----------
+
+Release 2.3 is the build inputs of commit 1e150dc: release 2.2 with one
+count of the strap share in the floorplan's power grid step, the floorplan
+check and the target check (e515aeb), the derivative's M6 straps at
+4.59 um and its M7 pairs at 5.76 um (6d34a81), its timing models' output
+tables at loads 2 fF apart up to 18 fF (0c01666, c3741e5), the views'
+input stamps (394dd8a) and the pending row of the route draws (1e150dc).
+The later commits change the record, the release target's log folder
+(34fbfba) and documents.
+
+The closing run built the three levels from a clean clone of 1e150dc with
+``build/`` a link to an empty folder, at ``THREADS=6`` (19:42 to 19:51),
+and ran each level's sign-off with ``SIGNOFF_FLAGS=--record
+SIGNOFF_J=4`` as a make call of its own: ``make signoff-ipe`` 19:51 to
+20:27, ``make signoff-ipe_l6`` 19:51 to 21:13 (the sign-off command until
+21:05, then the own checks) and ``make signoff-ipe_eco1`` 20:27 to 21:16.
+``make release-ipe_l6`` ran beside the derivative's sign-off, 19:51 to
+21:07, and compared the new layout's 61 figures with 2.2's record. The
+release bars of ``ipe`` ran from 21:07 to 21:45 and those of
+``ipe_eco1`` from 21:16 to 22:03, so that no more than three sign-off
+commands ran side by side.
+Final DEFs: ``ipe`` 25effa4b... and ``ipe_eco1`` cdc4bcc7..., as
+released, and ``ipe_l6`` 12213c04..., as in the layout of 6d34a81 at
+``THREADS=8``.
+
+::
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ipe own checks: 6 passed, 0 open, 0 failed
+   ipe: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   ipe_eco1 own checks: 6 passed, 0 open, 0 failed
+   ipe_eco1: 7 passed, 0 open, 0 failed
+   SIGNOFF PASS ipe_l6: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ipe_l6 own checks: 13 passed, 0 open, 0 failed
+   ipe_l6: 14 passed, 0 open, 0 failed
+
+   SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ipe_eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS ipe_l6: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The last lines are the release bars. ``make release-ipe_l6`` started in
+the same second as the sign-off calls, before any of them had made
+``build/signoff``, so ``tee`` could not open its log there: the sign-off
+command's release bars printed ``SIGNOFF PASS ipe_l6: 30 passed``, with
+the record check at 61 of 61, on the make's own output, and the target
+failed on the missing log. The target makes the folder first since
+34fbfba. The derivative's release bars ran again on
+the same build from 21:18 to 22:35, against the record that the run had
+written, and ``make release-ipe_l6`` passed with the line above (record 61
+of 61).
+
+The static drop with one feed point a bump:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+   * - ``ipe``
+     - 1.57% (11.0 mV)
+     - 1.96% (13.8 mV)
+   * - ``ipe_eco1``
+     - 1.58% (11.0 mV)
+     - 1.98% (13.9 mV)
+   * - ``ipe_l6``
+     - 2.55% (17.8 mV)
+     - 2.57% (18.0 mV)
+
+The derivative's own check ``check-targets`` read 24.0% of the M6 tracks
+(654 of 2,725 under 100 straps) and 23.4% of the M7 tracks (955 of 4,086
+under 91 straps), and ``check-floorplan`` the same. ``views-model-check``
+passed with at most +0.4 ps of optimism (SS, 5 fF, ``scan_out[11]``,
+early arc). The record check wrote the three levels' figures to
+``signoff.csv``, where five of the derivative's lines changed (cell area
+12,633.3 um2, hold slack 7.2 ps, power 65.06 mW, setup slack 32.2 ps, wire
+length 961,282 um) and none of ``ipe`` or ``ipe_eco1``. The derivative's
+excerpt is ``release_2.3_ipe_l6_signoff.txt``.
+
+Before the run, the counts were seen on release 2.2's grid (build of
+e515aeb): the floorplan step stopped (``strap share M6: 694 of 2725 tracks
+under 106 straps, 25.5%``, ``straps take more than 25.0% of the M6
+tracks``) and the floorplan check failed on 2.2's placed derivative
+(25.5% and 25.1%), where the former count had passed it at 24.0% and
+23.4%. The derivative's own checks on a build of 6d34a81 failed at
+``views-model-check`` (0.54 ps at SS and 5 fF, design review R23-1); the
+other twelve passed.
+
+CI (``.ci/run`` in a clean clone, with an empty home) passed 23 steps
+with none failed on 0c01666 (19:19 to 19:37, beside the first closing
+build) and on e15c273 (21:50 to 22:06, beside the release bars), whose
+build inputs are those of 1e150dc with the release target's log folder.
+
+Misses and what was not run:
+
+* The global route keeps 140 gcell edges over capacity after repair over
+  the six draws (85 in 2.2), and only the own draw was routed in detail
+  (run record Global route closure of the six-lane derivative, Grid of
+  release 2.3).
+* The timing models' worst arc is 0.4 ps optimistic against 0.5 ps
+  allowed.
+* Hold at FF is 7.2 ps (2.2: 8.2 ps), and setup at SS 32.2 ps (2.2:
+  42.7 ps).
+
 Release 2.2
 -----------
 
